@@ -39,6 +39,10 @@ The first row of a page has ``vin_psync`` high together with ``vin_lsync``
 and ``vin_valid``. ``LINE_LENGTH`` and ``PAGE_LINES`` are copied from their
 registers at that cycle and hold for the whole page.
 
+An ignored row (below) still occupies the input for ``W`` cycles, with ``W``
+of the last page (``LINE_LENGTH`` before the first page), and a gap in it
+counts as a pixel gap.
+
 The error cases below each set a sticky status bit (interface specification,
 ``STATUS``), and none of them changes the timing of rows already started.
 

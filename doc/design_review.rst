@@ -1,0 +1,189 @@
+Design review
+=============
+
+The implementation plan was reviewed against the requirements before design
+work started, by reviewers who had no part in it, each working concrete cases
+through it. A second set of cases was later worked through the plan and the
+requirements. Each row gives the failing case, its severity, the fix now in
+the specification or the plan, and the test or run that covers it. Runs of
+the testbench are named by their plusarg (``+test=pages`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 50% screen at 150 lpi gives products near -16,000 at lag 2, so a
+       16-bit tile sum wraps after three pixels and the tile class is random.
+     - serious
+     - Products are added per tile row at full width, scaled so that 256 of
+       them fit 16 bits, and accumulated with saturation.
+     - full-contrast screen tiles in ``+test=screens``, checked against the
+       reference model's class
+   * - R2
+     - A 3x3 Sobel gives the same gradient at a 2x2 dot edge as at a text
+       edge, so screened photo areas are tagged and the thresholds print the
+       removed screen back.
+     - serious
+     - The gradient comes from 3-column and 3-row box sums across the whole
+       window.
+     - screened gray and text areas in ``+test=screens`` with the tag rate
+       of each
+   * - R3
+     - A 7,168-pixel row followed by the next with no gap is legal, and the
+       plan demanded a 32-cycle gap.
+     - serious
+     - Each line port uses two of eight SRAM slots and reads the next row's
+       first word during the last word of the current one.
+     - ``+test=lines`` at 7,168 and 4,961 pixels
+   * - R4
+     - In shift, functional paths between groups keep a hold check on the
+       scan flops' D pins of up to three stagger steps.
+     - serious
+     - Hold false path to the scan flops' D pins in shift, since D is not
+       sampled while ``scan_en`` is 1.
+     - shift sign-off at both corners, and the scan shift simulation of every
+       chain as the exception's test
+   * - R5
+     - The SPI flops stay on ``spi_sclk`` in shift and capture, unclocked and
+       out of the chains.
+     - serious
+     - A fifth test clock mux for the SPI flops, the ``spi_cs_n`` reset
+       bypassed in test mode, the falling-edge MISO flop last in its chain.
+     - constrained check in shift and capture, SPI flops in the scan shift
+       simulation
+   * - R6
+     - With PCLK stopped, 200 coefficient writes flip the request toggle 200
+       times and land nothing, and a write made during reset lands after it.
+     - serious
+     - Acknowledge toggle, a ready bit in the command byte, a dropped request
+       sets a sticky overrun, and the SPI stays in reset after ``rst_n``
+       until ``spi_cs_n`` has been high.
+     - ``+test=spi`` with PCLK stopped and writes during reset, ``+test=resets``
+   * - R7
+     - BIST started mid-line changes ``A_BIST_EN`` beside a functional access,
+       and the page resumes on March data.
+     - serious
+     - BIST start asserts the soft reset, ``A_BIST_EN`` comes from a flop
+       beside each macro with two idle cycles on each side, and video resumes
+       at the next ``vin_psync``.
+     - ``+test=bist``, and the BIST run on the final netlist
+   * - R8
+     - An A4 page under an A3 ``PAGE_LINES`` never flushes its last three
+       rows, and a page that follows at once collides with the flush.
+     - serious
+     - A page ends at ``PAGE_LINES`` or the next ``vin_psync``, flush slots
+       start at the earlier of the next row and a timer, and the page
+       registers are copied at ``vin_psync``.
+     - ``+test=pages``: short page, back-to-back pages, a page followed by
+       silence
+   * - R9
+     - A west chain's last flop shifts 11.8 ns after the east group at the
+       slow corner and misses the 20 ns scan output budget.
+     - serious
+     - Scan outputs retimed in flops on the undelayed ``tclk`` beside the
+       south pads.
+     - shift sign-off of ``scan_out*``
+   * - R10
+     - With all group muxes at the west, the east registers see about 4.8 ns
+       of PCLK insertion.
+     - serious
+     - A Metal5 trunk of large buffers with each group's mux at its tap,
+       trees balanced within 0.3 ns, insertion budget 3.2 ns.
+     - the insertion and skew script at every corner
+   * - R11
+     - A throughput figure over output-active cycles is blind to a dropped
+       row or fails with any row gap.
+     - minor
+     - The figure is taken over input-active cycles, and each output row's
+       length and period are checked.
+     - ``+test=workload``
+   * - R12
+     - A 10-bit center tap in 1/1024 cannot exceed 0.5, so no pass-through
+       kernel exists.
+     - minor
+     - The center tap is 12-bit signed.
+     - pass-through set in ``+test=screens`` and ``+test=coef``
+   * - R13
+     - Capture-mode ``scan_out`` and shift-mode outputs other than scan had
+       no feasible or stated budget.
+     - minor
+     - The project's own port entries for those pins, each with its reason.
+     - sign-off in every mode
+   * - R14
+     - A mid-page coefficient reload tears a kernel set, and the host cannot
+       see whether a page is active.
+     - minor
+     - ``PAGE_ACTIVE`` and ``FLUSH_DONE`` status, and ``COEF_IN_PAGE`` for a
+       coefficient write during a page.
+     - ``+test=coef``
+   * - R15
+     - Video-out hold at the fast corner misses by 0.39 ns before repair,
+       MISO needs a 16 mA pad beside its flop, and the output pads' Liberty
+       limit is below the 10 pF load.
+     - minor
+     - About 0.6 ns of data delay at the east pads, the MISO flop beside a
+       16 mA pad, and the pad pins listed as macro pins.
+     - func and bist sign-off at both corners
+   * - R16
+     - The kit has no full adder or enable flop, so the filter is nearer
+       18,000 to 20,000 cells.
+     - minor
+     - Estimates raised, coefficient writes through clock gates, the outline
+       set from the measured area at RTL freeze.
+     - the first synthesis count, in the run records
+   * - R17
+     - The plan's latency of 16 cycles has no room for the three-cycle SRAM
+       read through registered pins, so the window could not be formed in
+       time.
+     - serious
+     - The latency is 20 cycles (limit 28), derived in the implementation
+       plan.
+     - ``FIGURE latency_clocks`` in every streaming run
+   * - C1
+     - A page that starts while a timer-started flush line is running either
+       cuts that flush line short or starts its first row at the wrong
+       column.
+     - serious
+     - A row that starts during a timer-started flush slot is paired with
+       it: stored with its own column counter behind the slot's reads, and
+       the next flush slot's timer runs from that row's start.
+     - ``+test=pages``, the page opening during a timed flush
+   * - C2
+     - A following page with shorter rows, back to back, cuts the last three
+       rows of the old page, since its rows come faster than the old rows
+       can be output.
+     - serious
+     - Flush slots keep the old row length. A row that arrives while a flush
+       slot that already carries a row is busy is ignored with
+       ``FLUSH_CONFLICT``, and a wider following page is cut to the old
+       length with the same flag.
+     - ``+test=pages``, the shorter and the wider following page
+   * - C3
+     - Scaling each correlation product by 1/512 turns a faint +15/-15 screen
+       into all-zero tile sums, so such a tile is never classified.
+     - serious
+     - The products of a tile's row are added at full width and scaled and
+       rounded once before joining the 16-bit tile sum.
+     - the faint screen in ``+test=screens`` and the reference model's tests
+   * - C4
+     - An SPI write made while PCLK is stopped with the handshake idle is
+       held and lands seconds later without an overrun.
+     - serious
+     - A probe toggle is sent to PCLK in the command byte, and a request is
+       issued only if the probe has come back; otherwise it is dropped with
+       ``OVERRUN``.
+     - ``+test=spi``, PCLK stopped with the handshake idle
+   * - C5
+     - A falling-edge MISO flop last in its chain, right behind a
+       rising-edge flop, takes that flop's new value, so one captured bit is
+       never shifted out.
+     - serious
+     - One extra rising-edge scan flop is stitched between the last
+       rising-edge flop and the MISO flop.
+     - the scan shift simulation of every chain

@@ -1,0 +1,265 @@
+Cashewen-DSR implementation plan
+================================
+
+Cashewen-DSR is built as one flat sign-off level, ``dsr_chip``: the pad ring
+around ``dsr_core``, which holds every unit, the 13 SRAM macros, the clock
+and reset control and the test logic. This page explains how the
+specification is built: the units, the pipeline and its latency, the use of
+the memories, the floorplan, the clocks, scan and power, and the budgets that
+the constraints carry. The function itself is in the functional and interface
+specifications.
+
+Units
+-----
+
+Everything but the SPI shift logic runs on PCLK. A pixel enters the input
+register, is written into the line buffer chain, and enters the 7x7 window as
+column ``x + 3`` of row ``y + 3``, so the window is centered on output pixel
+``(x, y)``. The analyzer, the filter and the edge map read that window in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14
+
+   * - Module
+     - Function
+     - Cells (estimate)
+   * - ``dsr_video_in``
+     - input register, row and page counters, line slots and flush slots,
+       status events
+     - 600
+   * - ``dsr_line_port`` (x6)
+     - one port beside each line SRAM: reads a word per 8 pixels, unpacks it
+       for the window and hands it down the chain
+     - 2,500
+   * - ``dsr_window``
+     - 7x7 register array and border replication
+     - 1,500
+   * - ``dsr_analyzer``, ``dsr_tile_accum``, ``dsr_classifier``
+     - mean-removed products in sign-magnitude, row partial sums, saturating
+       tile sums, tile class and kernel set per tile
+     - 6,000
+   * - ``dsr_coef_table``, ``dsr_filter``
+     - ``KERNEL_SETS`` x 25 coefficients behind clock gates, set select,
+       pair pre-adds, 25 multipliers, adder tree, rounding and clip
+     - 18,000 at 8 sets
+   * - ``dsr_edge``
+     - box-sum gradient, edge tag and threshold offset
+     - 900
+   * - ``dsr_rescreen``
+     - error diffusion with the error row in two SRAMs
+     - 1,500
+   * - ``dsr_video_out``
+     - output registers and forwarded clock
+     - 100
+   * - ``dsr_spi``, ``dsr_regs``
+     - SPI slave on SCLK, register file on PCLK, request and probe
+       handshakes
+     - 1,200
+   * - ``dsr_mbist``
+     - March C- on all 13 macros at once, compare beside each macro
+     - 2,500
+   * - ``dsr_clock_ctrl``, ``dsr_reset_sync``
+     - test clock muxes and shift clock delay line, reset synchronizer
+     - 100
+
+The SRAMs, clock gates, clock muxes and synchronizers are kit cells behind
+the wrappers ``dsr_sram_1024x64``, ``dsr_sram_512x64``, ``dsr_sram_512x16``,
+``dsr_clock_gate``, ``dsr_clock_mux`` and ``dsr_sync``. Each SRAM wrapper
+registers the macro's inputs and its read data in flops beside the pins, so a
+read requested in cycle ``t`` is seen in cycle ``t + 3``.
+
+Latency
+-------
+
+The plan's first count of 16 cycles left out the registered SRAM read. The
+window needs row ``y + 2`` to ``y - 3`` from the line SRAMs at the same time
+as the live pixel, and a row's first word can only be requested once its
+``vin_lsync`` is in the input register. The count is therefore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - First pixel of the slot in cycle
+   * - input register
+     - 1
+     - ``S + 1``
+   * - line SRAM read through the pin registers
+     - 3
+     - ``S + 4``
+   * - three columns of lookahead
+     - 3
+     - ``S + 7``
+   * - window array and border select
+     - 2
+     - ``S + 9``
+   * - filter, with the kernel set selected three cycles ahead
+     - 7
+     - ``S + 16``
+   * - diffusion
+     - 3
+     - ``S + 19``
+   * - output register
+     - 1
+     - ``S + 20``
+
+The latency is 20 cycles on every row against the limit of 28, and it is a
+constant of the design.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Kit macro
+     - Use
+     - Traffic
+   * - ``LB0`` to ``LB5``
+     - 1024x64
+     - one row each, 8 pixels a word, 896 words at 7,168 pixels
+     - one read and one write per 8 pixels
+   * - ``TS0`` to ``TS2``
+     - 512x64
+     - twelve 16-bit tile sums of a tile (four in each), 448 tiles
+     - one read and one write per 16 pixels
+   * - ``CL0``, ``CL1``
+     - 512x16
+     - tile class and set, written for the next tile row and read for this
+       one, swapped at each tile-row boundary
+     - one read or write per 16 pixels
+   * - ``ER0``, ``ER1``
+     - 1024x64
+     - the error row as one 128-bit word of 12 pixels of 10 bits, 598 words
+     - one read and one write per 12 pixels
+
+Every macro has exactly one request per cycle. A line port uses two of every
+eight cycles, so rows follow each other with no gap at any length, and a row
+paired with a timer-started flush slot has room for its own write phase.
+
+Floorplan
+---------
+
+The 13 macros stand in two rows along the north and south edges of the core,
+with their pins (all on one long edge, Metal2) facing the center. The band
+between the rows holds all standard-cell logic, and data flows through it from
+west to east, so neither the 25-tap window nor the coefficient mux crosses a
+macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+     - Orientation
+   * - North
+     - ``LB0``, ``LB1``, ``LB2``, ``TS0``, ``TS1``, ``TS2``
+     - R0, pins south
+   * - South
+     - ``LB5``, ``LB4``, ``LB3``, ``CL0``, ``CL1``, ``ER0``, ``ER1``
+     - MX, pins north
+
+The line buffer chain runs east along the north row and back west along the
+south row, so ``LB2`` hands its words straight across the band to ``LB3``.
+
+The macro sizes come from the kit's LEF views: 784.48 x 336.46 um for
+1024x64, 784.48 x 191.34 um for 512x64 and 236.8 x 191.34 um for 512x16. The
+north row is six macros of 784.48 um, 4,707 um, plus a channel of about
+100 um for the north pad signals, which sets the core width near 4.9 mm. The
+macro area is 2.65 mm2. With 0.9 to 1.1 mm2 of standard cells after scan, the
+clock tree and repair, 52% utilization (cells and macros over the core) needs
+7.0 mm2 of core, so the core is about 5.0 mm by 1.4 mm and the band between
+the two 336 um macro rows about 730 um high. The outline is fixed at RTL
+freeze from the measured cell area.
+
+Clocks
+------
+
+PCLK enters on the west and leaves on the east as ``vout_clk``, 4.8 mm away,
+so its distribution is designed rather than left to the tree builder. A trunk
+of ``sg13g2_buf_16`` buffers, about one every 500 um, runs east along the band
+on Metal5 with double width and spacing. Each of the four clock groups has its
+mux at its own trunk tap, and its tree is built below the mux. ``vout_clk``
+is taken from the east group's tree beside the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion from the ``vin_clk`` pad
+     - Slow corner
+   * - pad
+     - 0.25 ns
+   * - trunk
+     - 1.6 ns
+   * - group mux
+     - 0.3 ns
+   * - clock gate
+     - 0.35 ns
+   * - three tree levels
+     - 0.7 ns
+   * - total, against the limit of 3.5 ns
+     - 3.2 ns
+
+The four group trees are balanced to each other within 0.3 ns in the
+functional mode.
+
+Scan
+----
+
+Scan is inserted after synthesis: every flop becomes a scan flop after the
+floorplan, and the chains are stitched after global placement. The flops are
+split into four west-to-east stripes with equal flop counts, each with two of
+the eight chains, balanced to within one flop. Each group's mux selects PCLK
+or a tap of a ``tclk`` delay line. The east group shifts first, and each group
+to the west 2.5 ns later at the typical corner, so the functional paths,
+which mostly run west to east, gain hold margin in shift. The SPI flops have a
+fifth mux of the same kind. Their falling-edge MISO flop is the last flop of
+its chain, after one extra rising-edge scan flop, so that the bit captured in
+the flop before it is not lost. The eight scan outputs are retimed in flops on
+the undelayed ``tclk`` beside the south pads.
+
+In shift mode every functional path between groups would carry a hold check
+of up to three stagger steps. D is never sampled while ``scan_en`` is 1, so
+the shift constraints set a hold false path to the scan flops' D pins, and
+the scan shift simulation of every chain is its test. Scan inputs, macro pins
+and ports keep their checks.
+
+Power
+-----
+
+Standard-cell rails are on Metal1. The main grid is TopMetal1 (vertical) and
+TopMetal2 (horizontal) with a core ring on both, fed from the twelve core
+supply pads. Over each SRAM, Metal5 straps cross its Metal4 supply pins (VDD,
+VDDARRAY, VSS) and join the TopMetal1 straps. Static IR drop is linear in
+current, so the 2% limit at 1.25 times a load is 1.6% at that load, which is
+the functional limit that sign-off checks. The scan-shift load is measured by
+the project's own script on a shift simulation of the final netlist.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner with 5% OCV
+   * - register to register
+     - 10 ns less 0.3 ns setup uncertainty
+   * - SRAM read
+     - 7.35 ns clock to data, captured in the flops at the pins
+   * - diffusion loop
+     - one cycle, about 9 ns of logic
+   * - ``vin_*``
+     - input delay 4.5 ns against ``vin_clk``, minimum 0
+   * - ``vout_*``
+     - output delay 5.0 ns against ``vout_clk``, minimum 0, 10 pF board load
+   * - ``spi_*``
+     - 40 ns each way against ``sclk``
+   * - ``scan_in*``, ``scan_out*``
+     - 20 ns each way against the shift clock
+   * - PCLK insertion
+     - 3.2 ns planned against 3.5 ns
