@@ -145,6 +145,17 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
      - The latency is 20 cycles (limit 28), derived in the implementation
        plan.
      - ``FIGURE latency_clocks`` in every streaming run
+   * - R18
+     - With the plan's line buffer chain, every slot shifts the rows one
+       SRAM down. A timer-started flush slot must shift before it is known
+       whether a row joins it. When the next page's rows 0 and 1 join flush
+       slots 0 and 1 and slot 2 carries none, row 0 has left ``LB5`` when the
+       window of row 3 needs it.
+     - serious
+     - The line SRAMs are a rotating buffer: a stored row goes into the SRAM
+       of the oldest row, and the window selects each row by the write
+       pointer. A slot that carries no row writes nothing.
+     - ``+test=pages`` with a slower following page
    * - C1
      - A page that starts while a timer-started flush line is running either
        cuts that flush line short or starts its first row at the wrong

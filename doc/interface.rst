@@ -259,12 +259,14 @@ not listed read 0 and ignore writes.
      - ``LINE_LENGTH``
      - rw
      - 7168
-     - bits 12:0, pixels in a row, 16 to 7168, copied at ``vin_psync``
+     - bits 12:0, pixels in a row, 16 to 7168 (other values are clamped to
+       that range), copied at ``vin_psync``
    * - ``0x155``
      - ``PAGE_LINES``
      - rw
      - 9921
-     - bits 13:0, rows in a page, 1 to 16383, copied at ``vin_psync``
+     - bits 13:0, rows in a page, 1 to 16383 (0 counts as 1), copied at
+       ``vin_psync``
    * - ``0x156``
      - ``SCREEN_LEVEL``
      - rw

@@ -13,10 +13,19 @@ Units
 -----
 
 Everything but the SPI shift logic runs on PCLK. A pixel enters the input
-register, is written into the line buffer chain, and enters the 7x7 window as
+register, is written into the line buffers, and enters the 7x7 window as
 column ``x + 3`` of row ``y + 3``, so the window is centered on output pixel
 ``(x, y)``. The analyzer, the filter and the edge map read that window in the
 same cycle.
+
+The six line SRAMs form a rotating buffer rather than the chain of the first
+plan. Each stored row is written into the SRAM that holds the oldest row,
+word by word after that SRAM's read of the same word, and a write pointer
+steps once per stored row. The window maps "m rows back" to SRAM
+``(pointer - m) mod 6``. A chain would have to shift every row down in each
+slot, also in a timer-started flush slot before it is known whether a row
+will join it, and a slot that then carries no row would push the next page's
+first row out one slot too early (review row R18).
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +39,9 @@ same cycle.
        status events
      - 600
    * - ``dsr_line_port`` (x6)
-     - one port beside each line SRAM: reads a word per 8 pixels, unpacks it
-       for the window and hands it down the chain
+     - one port beside each line SRAM: reads a word per 8 pixels and unpacks
+       it for the window, and writes the packed input row when its SRAM holds
+       the oldest row
      - 2,500
    * - ``dsr_window``
      - 7x7 register array and border replication
@@ -122,7 +132,8 @@ Memories
    * - ``LB0`` to ``LB5``
      - 1024x64
      - one row each, 8 pixels a word, 896 words at 7,168 pixels
-     - one read and one write per 8 pixels
+     - one read per 8 pixels in each, and one write per 8 pixels in the one
+       that takes the new row
    * - ``TS0`` to ``TS2``
      - 512x64
      - twelve 16-bit tile sums of a tile (four in each), 448 tiles
@@ -137,9 +148,11 @@ Memories
      - the error row as one 128-bit word of 12 pixels of 10 bits, 598 words
      - one read and one write per 12 pixels
 
-Every macro has exactly one request per cycle. A line port uses two of every
-eight cycles, so rows follow each other with no gap at any length, and a row
-paired with a timer-started flush slot has room for its own write phase.
+Every macro has at most one request per cycle. A line SRAM is busy in at
+most two of every eight cycles, so rows follow each other with no gap at any
+length. The row write waits for the first cycle without a read (a queue of two
+words), which also gives a row paired with a timer-started flush slot, whose
+column phase differs, room for its writes.
 
 Floorplan
 ---------
@@ -163,8 +176,9 @@ macro.
      - ``LB5``, ``LB4``, ``LB3``, ``CL0``, ``CL1``, ``ER0``, ``ER1``
      - MX, pins north
 
-The line buffer chain runs east along the north row and back west along the
-south row, so ``LB2`` hands its words straight across the band to ``LB3``.
+The window former sits in the band between the line SRAMs, so that its six
+read buses are short and the shared 64-bit write bus from the input register
+spans only the west half of the band.
 
 The macro sizes come from the kit's LEF views: 784.48 x 336.46 um for
 1024x64, 784.48 x 191.34 um for 512x64 and 236.8 x 191.34 um for 512x16. The

@@ -138,6 +138,12 @@ length (their extra pixels count as a long row) and ``FLUSH_CONFLICT`` is set.
 The line buffers then never hold a row wider than the flush slots that shift
 them.
 
+Flush slots of successive pages queue in page order, which matters only for
+pages of one or two rows. A flush slot whose timer expires while the output
+is busy starts when the output is free. At most two pages can have flush
+slots waiting, and a row that would open a third page then is ignored with
+``FLUSH_CONFLICT``. The reference model does not cover these nested flushes.
+
 Flush slot 0 of a page that was cut by ``vin_psync`` is the slot of the new
 page's first row. When the third flush slot ends, ``FLUSH_DONE`` is set. Rows
 0 to 2 of the new page carry the old page's flush slots when they follow at

@@ -1,0 +1,735 @@
+// Video input and line slot control. The input register feeds the row rules,
+// which count columns, fill pixel gaps and pack each stored row into 8-pixel
+// words. Every stored row starts a line slot or joins a flush slot that a
+// timer started. Every slot reads LB0..LB5 once per eight columns for the
+// window, and a stored row overwrites the buffer that holds the oldest row,
+// after that buffer's read of each word. A page that ends queues its three
+// flush slots, which start at the next row or by the timer.
+module dsr_video_in (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        soft_reset,
+  input  logic [7:0]  vin_data,
+  input  logic        vin_valid,
+  input  logic        vin_lsync,
+  input  logic        vin_psync,
+  input  logic [12:0] cfg_line_length,
+  input  logic [13:0] cfg_page_lines,
+  output logic        lb_rd,
+  output logic [9:0]  lb_rd_addr,
+  output logic        lb_load,
+  output logic [2:0]  lb_byte,
+  output logic [5:0]  lb_we,
+  output logic [9:0]  lb_wr_addr,
+  output logic [63:0] lb_wdata,
+  output logic [7:0]  live_pix,
+  output logic [20:0] row_sel,
+  output logic        col_valid,
+  output logic        col_first,
+  output logic        col_last,
+  output logic        col_top,
+  output logic [1:0]  col_left,
+  output logic [1:0]  col_right,
+  output logic        slot_start,
+  output logic [13:0] slot_y,
+  output logic [12:0] slot_width,
+  output logic        page_active,
+  output logic        ev_long_line,
+  output logic        ev_short_line,
+  output logic        ev_pixel_gap,
+  output logic        ev_no_page,
+  output logic        ev_flush_conflict,
+  output logic        ev_flush_done
+);
+
+  localparam int CountBits = 24;
+
+  // Input register
+  logic [7:0]  in_data;
+  logic        in_valid;
+  logic        in_lsync;
+  logic        in_psync;
+  logic [12:0] in_width;
+  logic [13:0] in_lines;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_lsync <= 1'b0;
+      in_psync <= 1'b0;
+    end else if (soft_reset) begin
+      in_valid <= 1'b0;
+      in_lsync <= 1'b0;
+      in_psync <= 1'b0;
+    end else begin
+      in_valid <= vin_valid;
+      in_lsync <= vin_lsync;
+      in_psync <= vin_psync;
+    end
+  end
+
+  // The page registers are sampled with the pixel, so a write that lands at
+  // the edge sampling vin_psync leaves the new page with the old value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_data  <= '0;
+      in_width <= 13'd7168;
+      in_lines <= 14'd1;
+    end else begin
+      in_data <= vin_data;
+      if (cfg_line_length < 13'd16) begin
+        in_width <= 13'd16;
+      end else if (cfg_line_length > 13'd7168) begin
+        in_width <= 13'd7168;
+      end else begin
+        in_width <= cfg_line_length;
+      end
+      if (cfg_page_lines == '0) begin
+        in_lines <= 14'd1;
+      end else begin
+        in_lines <= cfg_page_lines;
+      end
+    end
+  end
+
+  // State declarations
+  logic                 row_busy;
+  logic [12:0]          row_left;
+  logic [12:0]          row_col;
+  logic                 row_keep;
+
+  logic                 page_open;
+  logic                 have_page;
+  logic [12:0]          page_w;
+  logic [13:0]          page_lines;
+  logic [13:0]          page_rows;
+  logic [CountBits-1:0] page_period;
+  logic [2:0]           write_ptr;
+  logic [CountBits-1:0] gap_count;
+
+  logic                 queue_valid [2];
+  logic [12:0]          queue_w     [2];
+  logic [13:0]          queue_h     [2];
+  logic [CountBits-1:0] queue_p     [2];
+  logic [2:0]           queue_newer [2];
+  logic [CountBits-1:0] queue_age   [2];
+  logic [1:0]           head_k;
+
+  logic                 slot_busy;
+  logic [12:0]          slot_left;
+  logic [12:0]          slot_col;
+  logic                 slot_row;
+  logic                 slot_flush;
+  logic                 slot_final;
+  logic [CountBits-1:0] ref_count;
+
+  logic [12:0]          param_w;
+  logic [13:0]          param_y;
+  logic                 param_out;
+  logic                 param_top;
+  logic [2:0]           param_base;
+  logic [2:0]           param_hi;
+  logic [3:0]           param_off;
+  logic [2:0]           param_ptr;
+
+  // Row rules
+  logic row_begin;
+  logic no_page;
+  logic conflict;
+  logic take;
+  logic pair;
+  logic [12:0] ignored_w;
+
+  assign row_begin = in_valid & in_lsync & ~row_busy & ~soft_reset;
+  assign no_page   = row_begin & ~in_psync & ~page_open;
+  assign conflict  = row_begin & ~no_page & slot_busy & slot_flush & slot_row;
+  assign take      = row_begin & ~no_page & ~conflict;
+  assign pair      = take & slot_busy;
+  assign ignored_w = have_page ? page_w : in_width;
+
+  // Width of a new page, cut to the last queued or cut page
+  logic        limit_on;
+  logic [12:0] limit_w;
+  logic        width_cut;
+  logic [12:0] new_w;
+
+  always_comb begin
+    limit_on = page_open | queue_valid[0];
+    if (page_open) begin
+      limit_w = page_w;
+    end else if (queue_valid[1]) begin
+      limit_w = queue_w[1];
+    end else begin
+      limit_w = queue_w[0];
+    end
+    width_cut = limit_on & (in_width > limit_w);
+    new_w = width_cut ? limit_w : in_width;
+  end
+
+  // Row index and length of a starting row
+  logic [13:0] row_index;
+  logic [12:0] row_w;
+  logic        row_closes;
+
+  always_comb begin
+    if (in_psync) begin
+      row_index  = '0;
+      row_closes = (in_lines == 14'd1);
+    end else begin
+      row_index  = page_rows;
+      row_closes = (page_rows + 14'd1 == page_lines);
+    end
+    if (take) begin
+      row_w = in_psync ? new_w : page_w;
+    end else begin
+      row_w = ignored_w;
+    end
+  end
+
+  // Flush queue with this cycle's closing pages appended. Each entry counts
+  // the rows stored after the page's last row, which locates its rows in the
+  // line buffers, and the age of that last row for the first flush timer.
+  logic                 push_cut;
+  logic                 push_end;
+  logic                 list_valid [4];
+  logic [12:0]          list_w     [4];
+  logic [13:0]          list_h     [4];
+  logic [CountBits-1:0] list_p     [4];
+  logic [2:0]           list_newer [4];
+  logic [CountBits-1:0] list_age   [4];
+  logic                 list_own   [4];
+  logic                 placed;
+
+  assign push_cut = take & in_psync & page_open;
+  assign push_end = take & row_closes;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      list_valid[i] = 1'b0;
+      list_w[i]     = '0;
+      list_h[i]     = '0;
+      list_p[i]     = '0;
+      list_newer[i] = '0;
+      list_age[i]   = '0;
+      list_own[i]   = 1'b0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      list_valid[i] = queue_valid[i];
+      list_w[i]     = queue_w[i];
+      list_h[i]     = queue_h[i];
+      list_p[i]     = queue_p[i];
+      list_newer[i] = queue_newer[i];
+      list_age[i]   = queue_age[i];
+    end
+    placed = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (push_cut && !placed && !list_valid[i]) begin
+        placed        = 1'b1;
+        list_valid[i] = 1'b1;
+        list_w[i]     = page_w;
+        list_h[i]     = page_rows;
+        list_p[i]     = page_period;
+        list_newer[i] = '0;
+        list_age[i]   = gap_count;
+      end
+    end
+    placed = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (push_end && !placed && !list_valid[i]) begin
+        placed        = 1'b1;
+        list_valid[i] = 1'b1;
+        list_w[i]     = in_psync ? new_w : page_w;
+        list_h[i]     = in_psync ? 14'd1 : page_lines;
+        list_p[i]     = in_psync ? CountBits'(new_w) : gap_count;
+        list_newer[i] = '0;
+        list_age[i]   = '0;
+        list_own[i]   = 1'b1;
+      end
+    end
+  end
+
+  // Slot start
+  logic go_row;
+  logic go_timer;
+  logic go;
+  logic go_flush;
+  logic pop;
+
+  assign go_row   = take & ~slot_busy;
+  // Flush slot 0 is timed from the page's last row, later slots from the
+  // reference of the slot before. A timer that expires while another page's
+  // slot is still active waits for it to end.
+  logic [CountBits-1:0] timer;
+
+  assign timer    = (head_k == 2'd0) ? queue_age[0] : ref_count;
+  assign go_timer = ~take & ~slot_busy & ~soft_reset & queue_valid[0] & (timer >= queue_p[0]);
+  assign go       = go_row | go_timer;
+  assign go_flush = go_timer | (go_row & (queue_valid[0] | push_cut));
+  assign pop      = go_flush & (head_k == 2'd2);
+
+  // Parameters of a starting slot
+  logic [12:0] next_w;
+  logic [13:0] next_y;
+  logic        next_out;
+  logic        next_top;
+  logic [2:0]  next_base;
+  logic [2:0]  next_hi;
+  logic [3:0]  next_off;
+  logic [14:0] flush_row;
+
+  always_comb begin
+    flush_row = {1'b0, list_h[0]} + 15'(head_k) - 15'd3;
+    if (go_flush) begin
+      next_w    = list_w[0];
+      next_y    = flush_row[13:0];
+      next_out  = ~flush_row[14];
+      next_top  = (flush_row == '0);
+      next_base = 3'd5 - 3'(head_k);
+      next_hi   = (list_h[0] >= 14'd7) ? 3'd6 : list_h[0][2:0] - 3'd1;
+      next_off  = {1'b0, list_newer[0]} + 4'd1;
+    end else begin
+      next_w    = row_w;
+      next_y    = row_index - 14'd3;
+      next_out  = (row_index >= 14'd3);
+      next_top  = (row_index == 14'd3);
+      next_base = 3'd6;
+      next_hi   = (row_index >= 14'd6) ? 3'd6 : row_index[2:0];
+      next_off  = '0;
+    end
+  end
+
+  assign slot_start = go & next_out;
+  assign slot_y     = go ? next_y : param_y;
+  assign slot_width = go ? next_w : param_w;
+
+  // Input row state
+  logic        row_last;
+  logic [12:0] column;
+  logic        store;
+  logic [7:0]  pixel;
+  logic [7:0]  live_1;
+  logic [7:0]  live_2;
+  logic [7:0]  live_3;
+
+  assign row_last = row_busy & (row_left == 13'd1);
+  assign column   = row_begin ? '0 : row_col;
+  assign store    = take | (row_busy & row_keep);
+  assign pixel    = (row_busy & ~in_valid) ? live_1 : in_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_busy <= 1'b0;
+      row_left <= '0;
+      row_col  <= '0;
+      row_keep <= 1'b0;
+    end else if (soft_reset) begin
+      row_busy <= 1'b0;
+      row_left <= '0;
+      row_col  <= '0;
+      row_keep <= 1'b0;
+    end else if (row_begin) begin
+      row_busy <= 1'b1;
+      row_left <= row_w - 13'd1;
+      row_col  <= 13'd1;
+      row_keep <= take;
+    end else if (row_busy) begin
+      row_busy <= ~row_last;
+      row_left <= row_left - 13'd1;
+      row_col  <= row_col + 13'd1;
+    end
+  end
+
+  // Live row, delayed to meet the line buffer streams
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_1 <= '0;
+      live_2 <= '0;
+      live_3 <= '0;
+    end else begin
+      live_1 <= pixel;
+      live_2 <= live_1;
+      live_3 <= live_2;
+    end
+  end
+
+  assign live_pix = live_3;
+
+  // Page state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      page_open   <= 1'b0;
+      have_page   <= 1'b0;
+      page_w      <= '0;
+      page_lines  <= '0;
+      page_rows   <= '0;
+      page_period <= '0;
+      gap_count   <= '0;
+    end else if (soft_reset) begin
+      page_open   <= 1'b0;
+      have_page   <= 1'b0;
+      page_rows   <= '0;
+    end else begin
+      if (take && in_psync) begin
+        page_open   <= ~row_closes;
+        have_page   <= 1'b1;
+        page_w      <= new_w;
+        page_lines  <= in_lines;
+        page_rows   <= 14'd1;
+        page_period <= CountBits'(new_w);
+      end else if (take) begin
+        page_open   <= ~row_closes;
+        page_rows   <= page_rows + 14'd1;
+        page_period <= gap_count;
+      end
+      if (take) begin
+        gap_count <= CountBits'(1);
+      end else if (gap_count != '1) begin
+        gap_count <= gap_count + CountBits'(1);
+      end
+    end
+  end
+
+  // Flush queue
+  logic queue_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 2; i++) begin
+        queue_valid[i] <= 1'b0;
+        queue_w[i]     <= '0;
+        queue_h[i]     <= '0;
+        queue_p[i]     <= '0;
+        queue_newer[i] <= '0;
+        queue_age[i]   <= '0;
+      end
+      head_k <= '0;
+    end else if (soft_reset) begin
+      for (int i = 0; i < 2; i++) begin
+        queue_valid[i] <= 1'b0;
+      end
+      head_k <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (pop) begin
+          queue_valid[i] <= list_valid[i + 1];
+          queue_w[i]     <= list_w[i + 1];
+          queue_h[i]     <= list_h[i + 1];
+          queue_p[i]     <= list_p[i + 1];
+          queue_newer[i] <= list_newer[i + 1] + 3'((take && list_valid[i + 1] && !list_own[i + 1] && list_newer[i + 1] != 3'd7) ? 1 : 0);
+          queue_age[i]   <= list_age[i + 1] + CountBits'((list_age[i + 1] != '1) ? 1 : 0);
+        end else begin
+          queue_valid[i] <= list_valid[i];
+          queue_w[i]     <= list_w[i];
+          queue_h[i]     <= list_h[i];
+          queue_p[i]     <= list_p[i];
+          queue_newer[i] <= list_newer[i] + 3'((take && list_valid[i] && !list_own[i] && list_newer[i] != 3'd7) ? 1 : 0);
+          queue_age[i]   <= list_age[i] + CountBits'((list_age[i] != '1) ? 1 : 0);
+        end
+      end
+      if (pop) begin
+        head_k <= '0;
+      end else if (go_flush) begin
+        head_k <= head_k + 2'd1;
+      end
+    end
+  end
+
+  // A page that closes with two flushes already queued is dropped and counts
+  // as a flush conflict.
+  assign queue_overflow = pop ? list_valid[3] : list_valid[2];
+
+  // Slot state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy  <= 1'b0;
+      slot_left  <= '0;
+      slot_col   <= '0;
+      slot_row   <= 1'b0;
+      slot_flush <= 1'b0;
+      slot_final <= 1'b0;
+      ref_count  <= '0;
+    end else if (soft_reset) begin
+      slot_busy  <= 1'b0;
+      slot_left  <= '0;
+      slot_col   <= '0;
+      slot_row   <= 1'b0;
+      slot_flush <= 1'b0;
+      slot_final <= 1'b0;
+      ref_count  <= '0;
+    end else begin
+      if (go) begin
+        slot_busy  <= 1'b1;
+        slot_left  <= next_w - 13'd1;
+        slot_col   <= 13'd1;
+        slot_row   <= go_row;
+        slot_flush <= go_flush;
+        slot_final <= go_flush & (head_k == 2'd2);
+      end else if (slot_busy) begin
+        slot_busy <= (slot_left != 13'd1);
+        slot_left <= slot_left - 13'd1;
+        slot_col  <= slot_col + 13'd1;
+        if (pair) begin
+          slot_row <= 1'b1;
+        end
+      end
+      if (go || pair) begin
+        ref_count <= CountBits'(1);
+      end else if (ref_count != '1) begin
+        ref_count <= ref_count + CountBits'(1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      param_w    <= '0;
+      param_y    <= '0;
+      param_out  <= 1'b0;
+      param_top  <= 1'b0;
+      param_base <= '0;
+      param_hi   <= '0;
+      param_off  <= '0;
+      param_ptr  <= '0;
+    end else if (go) begin
+      param_w    <= next_w;
+      param_y    <= next_y;
+      param_out  <= next_out;
+      param_top  <= next_top;
+      param_base <= next_base;
+      param_hi   <= next_hi;
+      param_off  <= next_off;
+      param_ptr  <= write_ptr;
+    end
+  end
+
+  // Line buffer reads, one word per eight columns from S+1
+  assign lb_rd      = go | (slot_busy & (slot_col[2:0] == 3'd0));
+  assign lb_rd_addr = go ? '0 : slot_col[12:3];
+
+  logic [2:0] go_delay;
+  logic [2:0] read_delay;
+  logic [2:0] window_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      go_delay     <= '0;
+      window_delay <= '0;
+      read_delay   <= '0;
+    end else if (soft_reset) begin
+      go_delay     <= '0;
+      window_delay <= '0;
+      read_delay   <= '0;
+    end else begin
+      go_delay     <= {go_delay[1:0], go};
+      window_delay <= {window_delay[1:0], go_delay[2]};
+      read_delay   <= {read_delay[1:0], lb_rd};
+    end
+  end
+
+  assign lb_load = read_delay[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_byte <= '0;
+    end else if (lb_load) begin
+      lb_byte <= 3'd1;
+    end else begin
+      lb_byte <= lb_byte + 3'd1;
+    end
+  end
+
+  // Row writes. A stored row goes to the buffer that holds the oldest row,
+  // and the write pointer steps once per stored row.
+  logic [2:0] row_target;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      row_target <= '0;
+    end else if (soft_reset) begin
+      write_ptr  <= '0;
+    end else if (take) begin
+      write_ptr  <= (write_ptr == 3'd5) ? 3'd0 : write_ptr + 3'd1;
+      row_target <= write_ptr;
+    end
+  end
+
+  // Packing into 8-pixel words. A row whose last word holds a single pixel
+  // completes it one cycle after the word before, which may still wait behind
+  // a read, so the writes queue in two entries.
+  logic [63:0] pack;
+  logic [63:0] pack_next;
+  logic        word_done;
+  logic        write_pending;
+  logic        write_go;
+  logic [2:0]  write_target;
+  logic        spare_pending;
+  logic [63:0] spare_wdata;
+  logic [9:0]  spare_addr;
+  logic [2:0]  spare_target;
+
+  always_comb begin
+    pack_next = pack;
+    pack_next[8 * column[2:0] +: 8] = pixel;
+  end
+
+  assign word_done   = store & ((column[2:0] == 3'd7) | row_last);
+  assign write_go    = write_pending & ~lb_rd;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      lb_we[i] = write_go & (write_target == 3'(i));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pack <= '0;
+    end else if (store) begin
+      pack <= pack_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      spare_pending <= 1'b0;
+    end else if (soft_reset) begin
+      write_pending <= 1'b0;
+      spare_pending <= 1'b0;
+    end else if (write_go || !write_pending) begin
+      write_pending <= spare_pending | word_done;
+      spare_pending <= spare_pending & word_done;
+    end else begin
+      spare_pending <= spare_pending | word_done;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_wdata     <= '0;
+      lb_wr_addr   <= '0;
+      write_target <= '0;
+      spare_wdata  <= '0;
+      spare_addr   <= '0;
+      spare_target <= '0;
+    end else begin
+      if (write_go || !write_pending) begin
+        lb_wdata     <= spare_pending ? spare_wdata : pack_next;
+        lb_wr_addr   <= spare_pending ? spare_addr : column[12:3];
+        write_target <= spare_pending ? spare_target : row_target;
+      end
+      if (word_done) begin
+        spare_wdata  <= pack_next;
+        spare_addr   <= column[12:3];
+        spare_target <= row_target;
+      end
+    end
+  end
+
+  // Window row sources, from S+4. Window row r takes the stored row m back
+  // from the slot's row (m = 0 is the live row), which sits in buffer
+  // (write pointer - m) mod 6.
+  logic signed [4:0] back [7];
+  logic        [3:0] offset [7];
+  logic signed [4:0] buffer [7];
+  logic        [2:0] source_ahead [7];
+
+  always_comb begin
+    for (int r = 0; r < 7; r++) begin
+      back[r] = 5'(param_base) - 5'(r);
+      if (back[r] < 0) begin
+        back[r] = '0;
+      end
+      if (back[r] > 5'(param_hi)) begin
+        back[r] = 5'(param_hi);
+      end
+      offset[r] = 4'(back[r]) + param_off;
+      if (offset[r] > 4'd6) begin
+        offset[r] = 4'd6;
+      end
+      buffer[r] = 5'(param_ptr) - 5'(offset[r]);
+      if (buffer[r] < 0) begin
+        buffer[r] = buffer[r] + 5'sd6;
+      end
+      source_ahead[r] = (offset[r] == '0) ? 3'd0 : 3'(buffer[r]) + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_sel <= '0;
+    end else if (go_delay[1]) begin
+      for (int r = 0; r < 7; r++) begin
+        row_sel[3 * r +: 3] <= source_ahead[r];
+      end
+    end
+  end
+
+  // Column control of the window, from S+8
+  logic        column_run;
+  logic        column_out;
+  logic [12:0] column_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_run  <= 1'b0;
+      column_out  <= 1'b0;
+      column_left <= '0;
+      col_first   <= 1'b0;
+      col_top     <= 1'b0;
+      col_left    <= '0;
+    end else if (soft_reset) begin
+      column_run <= 1'b0;
+      column_out <= 1'b0;
+      col_first  <= 1'b0;
+    end else if (window_delay[2]) begin
+      column_run  <= 1'b1;
+      column_out  <= param_out;
+      column_left <= param_w - 13'd1;
+      col_first   <= 1'b1;
+      col_top     <= param_top;
+      col_left    <= '0;
+    end else if (column_run) begin
+      column_run  <= ~col_last;
+      column_left <= column_left - 13'd1;
+      col_first   <= 1'b0;
+      if (col_left != 2'd3) begin
+        col_left <= col_left + 2'd1;
+      end
+    end
+  end
+
+  assign col_valid = column_run & column_out;
+  assign col_last  = (column_left == '0);
+  assign col_right = (column_left < 13'd3) ? column_left[1:0] : 2'd3;
+
+  // Status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_long_line      <= 1'b0;
+      ev_short_line     <= 1'b0;
+      ev_pixel_gap      <= 1'b0;
+      ev_no_page        <= 1'b0;
+      ev_flush_conflict <= 1'b0;
+      ev_flush_done     <= 1'b0;
+    end else if (soft_reset) begin
+      ev_long_line      <= 1'b0;
+      ev_short_line     <= 1'b0;
+      ev_pixel_gap      <= 1'b0;
+      ev_no_page        <= 1'b0;
+      ev_flush_conflict <= 1'b0;
+      ev_flush_done     <= 1'b0;
+    end else begin
+      ev_long_line      <= in_valid & ~in_lsync & ~row_busy;
+      ev_short_line     <= in_valid & in_lsync & row_busy;
+      ev_pixel_gap      <= row_busy & ~in_valid;
+      ev_no_page        <= no_page;
+      ev_flush_conflict <= conflict | (take & in_psync & width_cut) | (take & queue_overflow);
+      ev_flush_done     <= slot_busy & slot_final & (slot_left == 13'd1);
+    end
+  end
+
+  assign page_active = page_open | queue_valid[0] | (slot_busy & slot_flush);
+
+endmodule
