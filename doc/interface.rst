@@ -199,7 +199,9 @@ A write lands at PCLK rising edge ``E3``, and a read takes the register's
 value at ``E3``, where ``E1`` is the first PCLK rising edge after the SCLK
 rising edge that issued the request and ``E2`` and ``E3`` the next two. Thus
 a write never lands late: with PCLK stopped or its domain in reset, the probe
-does not return and the write is dropped with ``OVERRUN``.
+does not return and the write is dropped with ``OVERRUN``. The one exception
+is a PCLK that stops in the three PCLK cycles between the issuing SCLK edge
+and ``E3``, after which the write lands when PCLK runs again.
 
 After ``rst_n`` rises, the SPI takes no frame until ``spi_cs_n`` has been
 high, so a frame cut by the reset is never half taken.
@@ -259,8 +261,10 @@ not listed read 0 and ignore writes.
      - ``LINE_LENGTH``
      - rw
      - 7168
-     - bits 12:0, pixels in a row, 16 to 7168 (other values are clamped to
-       that range), copied at ``vin_psync``
+     - bits 12:0, pixels in a row, 64 to 7168 (other values are clamped to
+       that range), copied at ``vin_psync``. The classes of a tile row reach
+       the next tile row in time only when rows start at least 34 cycles
+       apart, which the lower bound keeps.
    * - ``0x155``
      - ``PAGE_LINES``
      - rw

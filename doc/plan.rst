@@ -148,6 +148,10 @@ Memories
      - the error row as one 128-bit word of 12 pixels of 10 bits, 598 words
      - one read and one write per 12 pixels
 
+Sum ``4 j + k`` of a tile sits in ``TSj`` bits ``16 k + 15`` to ``16 k``.
+Tile row ``r`` writes its classes into ``CL[r mod 2]`` and reads those of the
+row above from ``CL[(r - 1) mod 2]``. A class word is ``{8'd0, class, set}``.
+
 Every macro has at most one request per cycle. A line SRAM is busy in at
 most two of every eight cycles, so rows follow each other with no gap at any
 length. The row write waits for the first cycle without a read (a queue of two

@@ -345,11 +345,14 @@ Resets
      - A row from the first cycle after the soft reset ends, and the video
        input waits for a ``vin_psync``.
 
-A soft reset requested by a register write takes effect at the PCLK rising
-edge at which the write lands (interface specification, register crossing)
-and ends likewise. No output row is produced during it, and rows that were in
-progress are lost. During any reset the video input takes no pixel and the
-SPI lands no write, and a read returns 0.
+A write that sets ``SOFT_RESET`` and lands at PCLK rising edge ``E3``
+(interface specification, Register crossing) clears the video pipeline at
+edge ``E3 + 2``: every row and output row in progress then is lost, and no
+output row is produced while the soft reset holds. A write that clears
+``SOFT_RESET`` and lands at ``E3`` lets the video input take a row whose
+first pixel is sampled at edge ``E3 + 1`` or later, again from a
+``vin_psync``. During the chip reset the video input takes no pixel, the SPI
+lands no write and a read returns 0.
 
 In test mode (``test_mode`` high) the synchronizers and the ``spi_cs_n`` reset
 are bypassed, so that ``rst_n`` drives every flop's reset directly.

@@ -470,7 +470,7 @@ class Stream:
             if self.page is not None:
                 self.end_page()
             width = self.registers.line_length
-            if not 16 <= width <= 7168 or self.registers.page_lines == 0:
+            if not 64 <= width <= 7168 or self.registers.page_lines == 0:
                 raise ValueError("LINE_LENGTH or PAGE_LINES out of range at cycle %d" % cycle)
             if self.flush_queue:
                 previous_width = self.flush_queue[-1].width

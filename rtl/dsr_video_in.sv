@@ -77,8 +77,8 @@ module dsr_video_in (
       in_lines <= 14'd1;
     end else begin
       in_data <= vin_data;
-      if (cfg_line_length < 13'd16) begin
-        in_width <= 13'd16;
+      if (cfg_line_length < 13'd64) begin
+        in_width <= 13'd64;
       end else if (cfg_line_length > 13'd7168) begin
         in_width <= 13'd7168;
       end else begin
