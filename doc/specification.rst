@@ -200,8 +200,9 @@ tile ``t`` uses the set that the classifier chose for tile ``t`` of tile row
 ``r - 1``. A set index of ``KERNEL_SETS`` or more selects a kernel whose
 coefficients are all 0.
 
-``KERNEL_SETS`` is a design parameter from 6 to 10. It is 8 in this design
-(see the implementation plan for the cell count that chose it).
+``KERNEL_SETS`` is a design parameter from 6 to 10. It is 6 in this design,
+the setting nearest the planned 32,000 cells (see the implementation plan for
+the cell count that chose it).
 
 Screen analyzer
 ---------------

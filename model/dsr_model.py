@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-KERNEL_SETS = 8
+KERNEL_SETS = 6
 LATENCY = 20
 TILE = 16
 TAPS = 25

@@ -259,16 +259,16 @@ def test_wider_page_during_flush_is_cut():
 
 def test_short_and_gap_rows():
     registers = model.Registers()
-    registers.write(model.LINE_LENGTH, 16)
+    registers.write(model.LINE_LENGTH, 64)
     registers.write(model.PAGE_LINES, 3)
-    rows = [model.InputRow(0, True, list(range(10))),
-            model.InputRow(10, True, [100 + x for x in range(16)]),
-            model.InputRow(40, False, [50, None, 52] + [60] * 13),
-            model.InputRow(60, False, [0] * 16),
-            model.InputRow(200, False, [0] * 16)]
+    rows = [model.InputRow(0, True, list(range(40))),
+            model.InputRow(40, True, [100 + x for x in range(64)]),
+            model.InputRow(160, False, [50, None, 52] + [60] * 61),
+            model.InputRow(240, False, [0] * 64),
+            model.InputRow(800, False, [0] * 64)]
     _, _, stream, _ = model.simulate(registers, rows)
-    assert stream.pages[0].rows[0] == list(range(10)) + [100 + x for x in range(6)]
-    assert stream.pages[0].rows[1] == [50, 50, 52] + [60] * 13
+    assert stream.pages[0].rows[0] == list(range(40)) + [100 + x for x in range(24)]
+    assert stream.pages[0].rows[1] == [50, 50, 52] + [60] * 61
     expected = model.FLUSH_DONE | model.SHORT_LINE | model.LONG_LINE | model.PIXEL_GAP | model.NO_PAGE
     assert registers.status & model.STICKY_BITS == expected
 
@@ -277,7 +277,7 @@ def test_short_and_gap_rows():
 
 def test_register_reset_and_access():
     registers = model.Registers()
-    assert registers.read(model.ID) == 0xD528
+    assert registers.read(model.ID) == 0xD526
     assert registers.read(model.LINE_LENGTH) == 7168
     assert registers.read(model.PAGE_LINES) == 9921
     assert registers.read(model.EDGE_LEVEL) == 16383

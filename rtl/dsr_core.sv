@@ -1,6 +1,6 @@
 // Cashewen-DSR core: units, memories, clocks and resets
 module dsr_core #(
-  parameter int KERNEL_SETS = 8
+  parameter int KERNEL_SETS = 6
 ) (
   input  logic       vin_clk,
   input  logic [7:0] vin_data,

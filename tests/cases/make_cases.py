@@ -59,8 +59,9 @@ KERNELS = [
     SHARPEN,
 ]
 
-# Flat and text areas pass through, screens get a lowpass along their direction
-CLASS_MAP = [0, 0, 0, 0, 3, 4, 2, 6, 2, 2, 2, 2, 2, 2, 2, 2]
+# Flat and text areas pass through, screens get a lowpass along their direction.
+# Sets 6 and 7 lie beyond KERNEL_SETS, so their writes test that such sets are ignored.
+CLASS_MAP = [0, 0, 0, 0, 3, 4, 5, 2, 2, 2, 2, 2, 2, 2, 2, 2]
 
 EDGE_LEVEL = 3000
 EDGE_GAIN = 8
