@@ -1,0 +1,290 @@
+# Global placement, then the four west-to-east group stripes with their clocks
+source [file dirname [info script]]/setup.tcl
+load_stage trunk
+
+set block [ord::get_db_block]
+load_constraints
+set_parasitics
+set_layout_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Pin registers beside their SRAM pins. The read data leaves the macro 7.35 ns
+# after the clock, which leaves about 1.5 ns for the wire to its register and
+# the setup time, so that register must stand at the pin. The write registers
+# need hold delay at the fast corner, which is cheapest there too. Each
+# register is packed into the free row in front of the macro's pin edge
+# nearest its pins (their mean, for one that drives several), and is held
+# there through global placement.
+set row_h 3.78
+set pinned {}
+set core_x0 [um [[$block getCoreArea] xMin]]
+set core_x1 [um [[$block getCoreArea] xMax]]
+set core_y [um [[$block getCoreArea] yMin]]
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set targets [dict create]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[$iterm isOutputSignal]} {
+      set flops {}
+      foreach load [net_loads $net] {
+        if {[regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+          lappend flops [$load getInst]
+        }
+      }
+    } else {
+      set driver [net_driver $net]
+      set flops {}
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+          lappend flops $inst
+        } elseif {[regexp {^sg13g2_(and2|nor2b|nand2|nor2)} [[$inst getMaster] getName]]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              set source [net_driver [$input getNet]]
+              if {$source ne "NULL" && [regexp {^sg13g2_s?df} [[[$source getInst] getMaster] getName]]} {
+                lappend flops [$source getInst]
+              }
+            }
+          }
+        }
+      }
+    }
+    foreach flop $flops {
+      if {![$flop isFixed]} {
+        dict lappend targets [$flop getName] $x
+      }
+    }
+  }
+  set box [$macro getBBox]
+  set north [expr {[$macro getOrient] eq "R0"}]
+  if {$north} {
+    set edge [expr {$core_y + floor(([um [$box yMin]] - 6.0 - $core_y) / $row_h) * $row_h - $row_h / 2}]
+  } else {
+    set edge [expr {$core_y + ceil(([um [$box yMax]] + 6.0 - $core_y) / $row_h) * $row_h + $row_h / 2}]
+  }
+  set step [expr {$north ? -$row_h : $row_h}]
+  set taken [dict create]
+  set order {}
+  dict for {name xs} $targets {
+    lappend order [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] $name]
+  }
+  set packed 0
+  foreach item [lsort -real -index 0 $order] {
+    lassign $item x name
+    set flop [$block findInst $name]
+    set width [um [[$flop getMaster] getWidth]]
+    for {set row 0} {$row < 20} {incr row} {
+      set y [expr {$edge + $row * $step}]
+      set spans [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+      set best ""
+      foreach start [concat [list [expr {$x - $width / 2}]] [lmap span $spans {lindex $span 1}] \
+          [lmap span $spans {expr {[lindex $span 0] - $width}}]] {
+        set start [expr {floor($start / 0.48) * 0.48}]
+        if {$start < max([um [$box xMin]] - 20.0, $core_x0) || $start + $width > min([um [$box xMax]] + 20.0, $core_x1)} {
+          continue
+        }
+        set free 1
+        foreach span $spans {
+          if {$start < [lindex $span 1] && [lindex $span 0] < $start + $width} {
+            set free 0
+            break
+          }
+        }
+        if {$free && ($best eq "" || abs($start - $x) < abs($best - $x))} {
+          set best $start
+        }
+      }
+      if {$best ne ""} {
+        dict lappend taken $row [list $best [expr {$best + $width + 0.48}]]
+        place_in_row $flop $best $y
+        lappend pinned $flop
+        incr packed
+        break
+      }
+    }
+  }
+  puts "pins: [$macro getName] has $packed pin registers beside its pins"
+}
+
+# The band holds about a quarter of cell area over free area, so a target of
+# 0.5 keeps related logic together and leaves the rest of the band empty.
+global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+foreach flop $pinned {
+  $flop setPlacementStatus PLACED
+}
+
+set muxes [group_muxes]
+
+# Chain flops per stripe: the PCLK flops, plus the SPI flops and one added
+# flop in stripe 2, whose shift clock tap the SPI mux shares. The eight chains
+# get L or L+1 flops each, and each stripe holds two of them.
+set spi_flops [spi_flops]
+set units {}
+foreach mux $muxes {
+  lappend units {*}[clock_units [output_net $mux]]
+}
+set pclk_count 0
+foreach unit $units {
+  incr pclk_count [llength [lindex $unit 1]]
+}
+set total [expr {$pclk_count + [llength $spi_flops] + 1}]
+set length [expr {$total / 8}]
+set extra [expr {$total % 8}]
+set chain_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend chain_lengths [expr {$length + ($chain < $extra ? 1 : 0)}]
+}
+set targets {}
+for {set group 0} {$group < 4} {incr group} {
+  set target [expr {[lindex $chain_lengths [expr {2 * $group}]] + [lindex $chain_lengths [expr {2 * $group + 1}]]}]
+  if {$group == 2} {
+    set target [expr {$target - [llength $spi_flops] - 1}]
+  }
+  lappend targets $target
+}
+
+# Units are taken from east to west, group 0 first. A unit that would
+# overshoot a stripe's count is put back for the next stripe, and single
+# flops just west of it fill the count exactly.
+set order {}
+set macros {}
+foreach unit $units {
+  set inst [[lindex $unit 0] getInst]
+  set item [list [lindex [inst_center $inst] 0] $unit]
+  if {[$inst isBlock]} {
+    lappend macros $item
+  } else {
+    lappend order $item
+  }
+}
+set order [lsort -real -decreasing -index 0 $order]
+set groups {}
+set pending $order
+for {set group 0} {$group < 4} {incr group} {
+  set count 0
+  set deferred {}
+  set members {}
+  set rest {}
+  set target [lindex $targets $group]
+  foreach item $pending {
+    set size [llength [lindex [lindex $item 1] 1]]
+    if {$group < 3 && $count + $size > $target} {
+      if {$count < $target} {
+        lappend deferred $item
+      } else {
+        lappend rest $item
+      }
+      continue
+    }
+    lappend members $item
+    incr count $size
+  }
+  set pending [lsort -real -decreasing -index 0 [concat $deferred $rest]]
+  lappend groups $members
+  puts [format "stripes: group %d holds %d flops against %d" $group $count $target]
+}
+
+# Each SRAM joins the stripe that holds its centre, with its pin registers.
+set bounds {}
+for {set group 0} {$group < 3} {incr group} {
+  set west [lindex [lsort -real -index 0 [lindex $groups $group]] 0 0]
+  set east [lindex [lsort -real -index 0 [lindex $groups [expr {$group + 1}]]] end 0]
+  lappend bounds [expr {($west + $east) / 2.0}]
+}
+foreach item $macros {
+  set group 0
+  while {$group < 3 && [lindex $item 0] < [lindex $bounds $group]} {
+    incr group
+  }
+  lset groups $group [concat [lindex $groups $group] [list $item]]
+}
+puts "stripes: boundaries [lmap x $bounds {format %.0f $x}] um"
+
+# each unit's clock pin to its group's mux
+for {set group 0} {$group < 4} {incr group} {
+  set net [output_net [lindex $muxes $group]]
+  set xs {}
+  foreach item [lindex $groups $group] {
+    set iterm [lindex [lindex $item 1] 0]
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[llength [lindex [lindex $item 1] 1]] > 0} {
+      lappend xs [lindex $item 0]
+    }
+  }
+  set xs [lsort -real $xs]
+  set west [lindex $xs 0]
+  set east [lindex $xs end]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  puts [format "stripes: group %d spans %.0f to %.0f um, median %.0f um" $group $west $east $middle]
+
+  # The mux moves to the trunk tap nearest the stripe's median flop.
+  set mux [lindex $muxes $group]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[string match pclk_trunk_buf_* [$inst getName]]} {
+      set x [lindex [inst_center $inst] 0]
+      if {$best eq "" || abs($x - $middle) < abs([lindex [inst_center $best] 0] - $middle)} {
+        set best $inst
+      }
+    }
+  }
+  set tap [output_net $best]
+  $mux setDoNotTouch 0
+  foreach iterm [$mux getITerms] {
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [string match pclk_trunk_* [$old getName]]} {
+      $old setDoNotTouch 0
+      $tap setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tap
+      $old setDoNotTouch 1
+      $tap setDoNotTouch 1
+    }
+  }
+  $mux setDoNotTouch 1
+  $mux setPlacementStatus PLACED
+  place_in_row $mux [um [[$best getBBox] xMin]] [expr {[lindex [inst_center $best] 1] + 3.78}]
+  puts "stripes: group $group mux at [$best getName]"
+}
+
+# Trunk buffers east of the last tap in use would clock nothing, so they go.
+set last 0
+foreach net [$block getNets] {
+  if {[regexp {^pclk_trunk_(\d+)$} [$net getName]]} {
+    foreach iterm [net_loads $net] {
+      if {![string match pclk_trunk_buf_* [[$iterm getInst] getName]]} {
+        set last [expr {max($last, [string range [$net getName] 11 end])}]
+      }
+    }
+  }
+}
+set index [expr {$last + 1}]
+while {[$block findInst pclk_trunk_buf_$index] ne "NULL"} {
+  incr index
+}
+for {incr index -1} {$index > $last} {incr index -1} {
+  set buffer [$block findInst pclk_trunk_buf_$index]
+  set net [$block findNet pclk_trunk_$index]
+  set feed [$block findNet pclk_trunk_[expr {$index - 1}]]
+  foreach object [list $buffer $net $feed] {
+    $object setDoNotTouch 0
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $feed setDoNotTouch 1
+}
+puts "stripes: trunk ends at pclk_trunk_buf_$last"
+
+save_stage gplace

@@ -1,0 +1,245 @@
+# Views, parasitics and common settings, sourced by every stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+set root [file dirname $flow_dir]
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build [file normalize $::env(FLOW_BUILD)]
+} else {
+  set build $root/build/flow
+}
+file mkdir $build
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set_thread_count 8
+
+# technology and cells
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+
+# The platform carries no 512x16 SRAM, so that view comes from the kit itself.
+set sram_cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+foreach cell $sram_cells {
+  read_lef $sram_kit/lef/$cell.lef
+}
+
+# slow corner
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach cell $sram_cells {
+  read_liberty $sram_kit/lib/${cell}_slow_1p08V_125C.lib
+}
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc set_parasitics {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# netlist and placement helpers shared by the stages
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pad_net {pad pin} {
+  set inst [[ord::get_db_block] findInst $pad]
+  if {$inst eq "NULL"} {
+    error "no pad $pad"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# Puts a cell on the row under the point, snapped to a site, in the row's
+# orientation, and fixes it there.
+proc place_in_row {inst x y {status FIRM}} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[dbu $y] >= [$box yMin] && [dbu $y] < [$box yMax] && [dbu $x] >= [$box xMin] && [dbu $x] < [$box xMax]} {
+      set site [$row getSite]
+      set step [$site getWidth]
+      set sx [expr {[$box xMin] + (([dbu $x] - [$box xMin]) / $step) * $step}]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $sx [$box yMin]
+      $inst setPlacementStatus $status
+      return
+    }
+  }
+  error "no row at $x $y for [$inst getName]"
+}
+
+# Finds the four group clock muxes from the netlist's structure: each has
+# PCLK on one data input and a tap of the tclk delay line on the other. The
+# tap with the fewest delay cells is group 0, the east group.
+proc group_muxes {} {
+  set pclk [pad_net u_pad_vin_clk p2c]
+  set tclk [pad_net u_pad_tclk p2c]
+  set depth [dict create [$tclk getName] 0]
+  set front [list $tclk]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+          set out [output_net $inst]
+          if {$out ne "NULL" && ![dict exists $depth [$out getName]]} {
+            dict set depth [$out getName] [expr {[dict get $depth [$net getName]] + 1}]
+            lappend next $out
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set pclk_loads [net_loads $pclk]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match pclk_trunk_* [$net getName]]} {
+      lappend pclk_loads {*}[net_loads $net]
+    }
+  }
+  set found {}
+  foreach iterm $pclk_loads {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_mux2} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A0" ? "A1" : "A0"}]]
+    set net [$other getNet]
+    if {$net ne "NULL" && [dict exists $depth [$net getName]]} {
+      lappend found [list [dict get $depth [$net getName]] $inst]
+    }
+  }
+  set muxes {}
+  foreach item [lsort -integer -index 0 $found] {
+    lappend muxes [lindex $item 1]
+  }
+  if {[llength $muxes] != 4} {
+    error "found [llength $muxes] group clock muxes, not 4"
+  }
+  return $muxes
+}
+
+# Flops and clock gates hanging on a clock net, each as a unit that moves to
+# a group whole: a flop alone, or a clock gate with every flop behind it.
+proc clock_units {net} {
+  set units {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend units [list $iterm [list $inst]]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set flops {}
+      foreach load [net_loads [output_net $inst]] {
+        set flop [$load getInst]
+        if {[regexp {^sg13g2_s?df} [[$flop getMaster] getName]]} {
+          lappend flops $flop
+        }
+      }
+      lappend units [list $iterm $flops]
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend units [list $iterm {}]
+    }
+  }
+  return $units
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc load_constraints {} {
+  global root
+  read_sdc $root/constraints/dsr_chip.common.sdc
+  read_sdc $root/constraints/dsr_chip.func.sdc
+}
+
+# Cells left out of placement repair, as in synthesis
+proc set_layout_dont_use {} {
+  set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_sdf* sg13g2_df*
+    sg13g2_ebufn* sg13g2_einvn* sg13g2_dlh* sg13g2_dll*}
+}
+
+# The SPI mux has SCLK on a data input. Its flops hang on its output, the
+# falling-edge ones behind an inverter.
+proc spi_mux {} {
+  foreach iterm [net_loads [pad_net u_pad_spi_sclk p2c]] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_mux2} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "no SPI clock mux"
+}
+
+proc spi_flops {{edge both}} {
+  set flops {}
+  set front [list [list [output_net [spi_mux]] rise]]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach item $front {
+      lassign $item net polarity
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          if {$edge eq "both" || $edge eq $polarity} {
+            lappend flops $inst
+          }
+        } elseif {[regexp {^sg13g2_(buf|inv)} $master]} {
+          set flipped [expr {[string match sg13g2_inv* $master] ? ($polarity eq "rise" ? "fall" : "rise") : $polarity}]
+          lappend next [list [output_net $inst] $flipped]
+        }
+      }
+    }
+    set front $next
+  }
+  return $flops
+}
