@@ -194,6 +194,28 @@ clock tree and repair, 52% utilization (cells and macros over the core) needs
 the two 336 um macro rows about 730 um high. The outline is fixed at RTL
 freeze from the measured cell area.
 
+Each side of the die adds the seal ring offset (70 um), the bond pads
+(70 um), the pads (180 um) and 40 um for the core ring and its wiring, about
+360 um, so the die is taller than the first estimate of 1.95 mm. The first
+placement measured 1.071 mm2 of standard cells after scan swap and placement
+repair, which gave this outline (trial, before RTL freeze):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - core
+     - 4807.20
+     - 1493.10
+   * - die
+     - 5527.20
+     - 2218.86
+
+The south row is 311 um shorter than the north row, which leaves a gap
+between ``CL1`` and ``ER0``.
+
 Clocks
 ------
 

@@ -1,9 +1,9 @@
-# Layout stages from the synthesized netlist to the placed, scan-stitched database
+# Layout stages from the synthesized netlist to the routed database and its GDS
 
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
 FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.func.sdc
-FLOW_STAGES := floorplan scan power trunk gplace stitch place
+FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
 
@@ -17,6 +17,10 @@ flow_inputs.trunk := $(FLOW_DIR)/power.odb
 flow_inputs.gplace := $(FLOW_DIR)/trunk.odb $(FLOW_SDC)
 flow_inputs.stitch := $(FLOW_DIR)/gplace.odb
 flow_inputs.place := $(FLOW_DIR)/stitch.odb $(FLOW_SDC)
+flow_inputs.cts := $(FLOW_DIR)/place.odb $(FLOW_SDC)
+flow_inputs.repair := $(FLOW_DIR)/cts.odb $(FLOW_SDC)
+flow_inputs.route := $(FLOW_DIR)/repair.odb $(FLOW_SDC)
+flow_inputs.final := $(FLOW_DIR)/route.odb $(FLOW_SDC)
 
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(flow_inputs.$(1)) FORCE
@@ -34,6 +38,7 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # placed netlist and DEF for equivalence and sign-off
 $(FLOW_DIR)/place.v $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
 # CI runs the flow through global placement and holds it to its checks.
 .PHONY: ci-flow floorplan-check floorplan-check-ci
@@ -45,9 +50,34 @@ ci-flow: $(FLOW_DIR)/gplace.odb
 floorplan-check floorplan-check-ci: $(FLOW_DIR)/place.def
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR)/place.def
 
-# Picture of the placed design. The viewer leaves out cells smaller than a
+# Picture of the routed design. The viewer leaves out cells smaller than a
 # few pixels, so the die is drawn at 1.2 um a pixel and then scaled down.
-doc/layout.png: $(FLOW_DIR)/place.def flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
 	convert $(FLOW_DIR)/layout_full.png -resize 1400x -colors 64 $@
+
+# GDS: the routed DEF with the kit's cell, pad and SRAM layouts, the seal
+# ring in the top cell, then metal fill inside the ring. Activ and poly fill
+# are left out, which took the kit's script far too long on a die this size.
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+GDS_SRAMS := 1024x64 512x64 512x16
+GDS_LEFS := $(addprefix $(KIT_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+            $(foreach macro,$(GDS_SRAMS),$(KIT_SRAM)/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+GDS_CELLS := $(addprefix $(KIT_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+             $(foreach macro,$(GDS_SRAMS),$(KIT_SRAM)/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	@mkdir -p $(FLOW_DIR)/gds
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=5527.2 -rd height=2218.86 \
+	    -rd output=$(FLOW_DIR)/gds/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
+	$(PYTHON_EXE) scripts/merge_gds.py $< $(FLOW_DIR)/gds/sealed.gds --lyt $(KIT_PLATFORM)/sg13g2.lyt \
+	    --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+	    --seal $(FLOW_DIR)/gds/sealring.gds --allow-empty 'RM_IHPSG13_1P_BITKIT_' >> $(FLOW_DIR)/gds.log 2>&1
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_DIR)/gds/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1
+
+.PHONY: gds
+gds: $(FLOW_DIR)/final.gds

@@ -26,11 +26,29 @@ foreach cell $sram_cells {
   read_lef $sram_kit/lef/$cell.lef
 }
 
-# slow corner
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-foreach cell $sram_cells {
-  read_liberty $sram_kit/lib/${cell}_slow_1p08V_125C.lib
+# Liberty by corner. Stages up to placement time the slow corner alone; a
+# stage that sets corners to {slow fast} before sourcing this file gets both.
+if {![info exists corners]} {
+  set corners slow
+}
+set corner_suffix {
+  slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+  fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  set suffix [dict get $corner_suffix $corner]
+  read_liberty {*}$corner_option $platform/lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
+  read_liberty {*}$corner_option $platform/lib/sg13g2_io_[dict get $suffix io].lib
+  foreach cell $sram_cells {
+    read_liberty {*}$corner_option $sram_kit/lib/${cell}_[dict get $suffix sram].lib
+  }
 }
 
 proc load_stage {name} {
@@ -193,6 +211,15 @@ proc clock_units {net} {
 proc inst_center {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# worst slacks of each corner, in ns
+proc report_timing_summary {stage} {
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts [format "%s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
 }
 
 proc load_constraints {} {

@@ -119,6 +119,35 @@ Hold misses only at the SRAM data inputs, whose Liberty hold is 1.0 ns at
 the slow corner. The write registers now sit at the pins, where the delay
 cells for hold will go once the tree exists.
 
+Six kernel sets
+---------------
+
+The synthesis rule now builds the RTL's default of six kernel sets (49,167
+cells, 9,411 registers), and the stages were run again on that netlist with
+the same outline. The placed cell area fell to 1.030 mm2 and utilization to
+51.3%. The stripes hold 2,354, 2,354, 2,267 and 2,352 flops, and the chains
+1,177 or 1,178.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Route overflow
+     - Cell area (mm2)
+   * - six kernel sets
+     - -0.256
+     - -1.445
+     - -0.715
+     - 1
+     - 1.030
+
+The six failing endpoints are again the video outputs against the ideal
+forwarded clock, and the worst register path has +0.91 ns. The trial global
+route ended with one overflowing gcell edge.
+
 Unchecked
 ---------
 
@@ -126,5 +155,4 @@ No clock tree, routing or DRC has run, so the DRC count is not known. The
 global route above is a trial for congestion only. The output pads' pad pins
 exceed their Liberty slew and load limits under the 10 pF board load, as
 expected, and are left to the macro pin entries of the sign-off
-configuration. The netlist is not yet the one that the synthesis rule writes
-into the synthesis folder, and the runs will be repeated on it.
+configuration. 

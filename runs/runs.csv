@@ -3,3 +3,8 @@ plan outline,place,-0.253,-1.470,-0.711,2,not run,1.071,52.9
 measured outline,place,-0.253,-1.460,-0.711,0,not run,1.072,51.9
 trunk trimmed,place,-0.242,-1.431,-0.714,0,not run,1.072,51.9
 pin registers at the pins,place,-0.260,-1.467,-0.718,0,not run,1.075,52.0
+six kernel sets,place,-0.256,-1.445,-0.715,1,not run,1.030,51.3
+group trees balanced,cts,not read,not read,not read,not run,not run,not read,not read
+functional repair,repair,1.186,0.000,0.051,not run,not run,1.121,52.6
+routed,route,-0.433,-1.597,0.070,3,16,not read,not read
+routed ECO,final,-0.252,-0.699,0.089,3,16,1.122,52.6

@@ -1,0 +1,141 @@
+# Clock trees below the group muxes, the SPI mux and the clock gates, balanced group to group
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+load_constraints
+set_parasitics
+set_layout_dont_use
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set reports $build/reports
+file mkdir $reports
+
+# The eight retiming flops and two delay-line inputs would give the tclk pad
+# ten loads against the fanout limit of 8, so the flops get a buffer of
+# their own beside them.
+set tclk [pad_net u_pad_tclk p2c]
+set retime_pins {}
+foreach iterm [net_loads $tclk] {
+  if {[string match scan_out_retime_* [[$iterm getInst] getName]]} {
+    lappend retime_pins [get_pins [[$iterm getInst] getName]/CLK]
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $retime_pins -buffer_name scan_out_clk_buf -net_name scan_out_clk
+
+# tree roots
+set muxes [group_muxes]
+set group_roots {}
+set gated_roots {}
+foreach mux [concat $muxes [list [spi_mux]]] {
+  set net [output_net $mux]
+  lappend group_roots [$net getName]
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+      lappend gated_roots [[output_net $inst] getName]
+    }
+  }
+}
+puts "cts: [llength $group_roots] mux roots, [llength $gated_roots] clock gate roots"
+
+# The gated branches are built first. The group trees built after them take
+# each gate's own delay and branch as its insertion delay, and drive the
+# gates early enough that gated and free flops meet within the skew limit.
+# Every leaf drives eight pins at most, the Liberty fanout limit.
+set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -clk_nets $gated_roots -sink_clustering_size 8 -apply_ndr none -buf_list $tree_cells
+clock_tree_synthesis -clk_nets $group_roots -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -buf_list $tree_cells
+set_propagated_clock [all_clocks]
+
+# vout_clk leaves from the leaf net of the output registers, so that the
+# forwarded clock and the video outputs share the east tree down to the
+# leaves.
+set vout_flop [$block findInst {u_core.u_video_out.vout_valid$_DFF_PP0_}]
+if {$vout_flop eq "NULL"} {
+  error "no vout_valid output register"
+}
+set leaf [[$vout_flop findITerm CLK] getNet]
+set branch [$block findInst vout_clk_branch_buf]
+set branch_in [$branch findITerm A]
+$branch setDoNotTouch 0
+$branch_in disconnect
+$branch_in connect $leaf
+$branch setDoNotTouch 1
+puts "cts: vout_clk branch on [$leaf getName], [llength [net_loads $leaf]] loads"
+
+# Mean clock arrival of a group's registers, late, at one corner. Every
+# fifth flop is sampled, which is close enough for the mean.
+proc clock_arrival {pin scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {[regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc group_mean {mux scene} {
+  set times {}
+  set count 0
+  set front [list [output_net $mux]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|s?lgcp)} $master]} {
+        lappend front [output_net $inst]
+      } elseif {[regexp {^sg13g2_s?df} $master] && [incr count] % 5 == 0} {
+        set time [clock_arrival [get_pins [$inst getName]/CLK] $scene]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Group balance
+# The west groups tap the trunk earlier than the east group, so each gets
+# buf_8 stages between its mux and its tree (the mux itself is kept) until its mean arrival is
+# within 0.1 ns of the latest group's at the slow corner.
+estimate_parasitics -placement
+set means {}
+foreach mux $muxes {
+  lappend means [group_mean $mux slow]
+}
+set target [tcl::mathfunc::max {*}$means]
+puts "cts: group means before balance [lmap mean $means {format %.3f $mean}] ns"
+foreach mux $muxes mean $means group {0 1 2 3} {
+  set stages 0
+  while {$target - $mean > 0.1 && $stages < 12} {
+    set loads [lmap iterm [net_loads [output_net $mux]] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lassign [inst_center $mux] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x [expr {$y + 3.78}]] \
+      -buffer_name group${group}_delay -net_name group${group}_delay
+    incr stages
+    estimate_parasitics -placement
+    set mean [group_mean $mux slow]
+  }
+  puts [format "cts: group %d %d delay stages, mean %.3f ns" $group $stages $mean]
+}
+foreach inst [$block getInsts] {
+  if {[string match group?_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+foreach scene {slow fast} {
+  puts "cts: $scene group means [lmap mux $muxes {format %.3f [group_mean $mux $scene]}] ns"
+}
+
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_clock_skew -digits 3 > $reports/cts_skew.rpt
+report_check_types -max_fanout -max_slew -max_capacitance -violators > $reports/cts_electrical.rpt
+
+save_stage cts

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# usage: merge_gds.py DEF OUT.gds --lyt LYT --map MAP --lef LEF... --gds GDS... [--seal SEAL.gds]
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Stream a routed DEF with the layouts of its cells")
+    parser.add_argument("def_file")
+    parser.add_argument("output")
+    parser.add_argument("--lyt", required=True)
+    parser.add_argument("--map", required=True)
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--gds", action="append", default=[])
+    parser.add_argument("--seal")
+    parser.add_argument("--allow-empty", default="")
+    arguments = parser.parse_args()
+
+    # LEF files are named with their full paths, because the technology
+    # file would look for them beside the DEF and drop the vias silently.
+    technology = db.Technology()
+    technology.load(arguments.lyt)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = arguments.lef
+    config.map_file = arguments.map
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 1
+
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    top = layout.top_cell()
+
+    # Cells from the kit's GDS replace the abstracts of the same name.
+    for name in arguments.gds:
+        layout.read(name)
+
+    # The kit's files also bring every cell that the design does not use.
+    for cell in list(layout.top_cells()):
+        if cell.cell_index() != top.cell_index():
+            cell.prune_cell()
+
+    empty = []
+    for cell in layout.each_cell():
+        if cell.is_empty() and cell.cell_index() != top.cell_index():
+            if not (arguments.allow_empty and re.match(arguments.allow_empty, cell.name)):
+                empty.append(cell.name)
+    if empty:
+        sys.exit(f"merge_gds.py: cells without layout: {' '.join(sorted(empty)[:20])}")
+
+    # The seal ring's cell goes into the design's own top cell at the origin.
+    if arguments.seal:
+        seal = db.Layout()
+        seal.read(arguments.seal)
+        seal_top = seal.top_cell()
+        target = layout.create_cell(seal_top.name)
+        target.copy_tree(seal_top)
+        top.insert(db.CellInstArray(target.cell_index(), db.Trans()))
+
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top.name]:
+        sys.exit(f"merge_gds.py: top cells {tops}, expected {top.name} alone")
+    layout.write(arguments.output)
+    print(f"merge_gds.py: wrote {arguments.output}, top cell {top.name}, {layout.cells()} cells")
+
+
+if __name__ == "__main__":
+    main()
