@@ -29,18 +29,49 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "vin_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sclk", "period_ns": 100, "target_ns": 100},
-    {"port": "tclk", "period_ns": null, "target_ns": 40}
+    {
+      "port": "vin_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100,
+      "target_ns": 100
+    },
+    {
+      "port": "tclk",
+      "period_ns": null,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dsr_tb",
-    "files": ["tb/dsr_tb.sv"],
+    "files": [
+      "tb/dsr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 24,
+    "plusargs": [
+      "+test=workload",
+      "+test=screens",
+      "+test=lines",
+      "+test=pages",
+      "+test=errors",
+      "+test=spi",
+      "+test=resets",
+      "+test=bist",
+      "+test=coef"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dsr_model.py",
@@ -50,10 +81,21 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dsr_chip.func.sdc"]},
-  "goal": {"figure": "bench_throughput_mpixel_s", "claimed": 100},
-  "lineage": {"kind": "own", "documents": [
-    "Low-Power Sign-Magnitude FFT Design for FMCW Radar Signal Processing",
-    "Pseudo-Floating Point MAC Units for Programmable High Performance QMF Banks"
-  ]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dsr_chip.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mpixel_s",
+    "claimed": 100
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low-Power Sign-Magnitude FFT Design for FMCW Radar Signal Processing",
+      "Pseudo-Floating Point MAC Units for Programmable High Performance QMF Banks"
+    ]
+  }
 }

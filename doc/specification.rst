@@ -348,11 +348,12 @@ Resets
 
 A write that sets ``SOFT_RESET`` and lands at PCLK rising edge ``E3``
 (interface specification, Register crossing) clears the video pipeline at
-edge ``E3 + 2``: every row and output row in progress then is lost, and no
-output row is produced while the soft reset holds. A write that clears
-``SOFT_RESET`` and lands at ``E3`` lets the video input take a row whose
-first pixel is sampled at edge ``E3 + 1`` or later, again from a
-``vin_psync``. During the chip reset the video input takes no pixel, the SPI
+edge ``E3 + 1``, so the video outputs are low from cycle ``E3 + 2``. Every row
+and output row in progress then is lost, a row whose first pixel is sampled
+at ``E3`` is not taken, and no output row is produced while the soft reset
+holds. A write that clears ``SOFT_RESET`` and lands at ``E3`` lets the video
+input take a row whose first pixel is sampled at edge ``E3 + 1`` or later,
+again from a ``vin_psync``. A row sampled at ``E3`` is still lost. During the chip reset the video input takes no pixel, the SPI
 lands no write and a read returns 0.
 
 In test mode (``test_mode`` high) the synchronizers and the ``spi_cs_n`` reset
