@@ -11,8 +11,8 @@ module dsr_edge (
   output logic [6:0]   edge_offset
 );
 
-  function automatic logic [7:0] pixel(int dx, int dy);
-    return win_pix[8*(7*(dy + 3) + dx + 3) +: 8];
+  function automatic logic [7:0] pixel(logic [391:0] window, int dx, int dy);
+    return window[8*(7*(dy + 3) + dx + 3) +: 8];
   endfunction
 
   // block sums, cycle S+9
@@ -20,22 +20,22 @@ module dsr_edge (
   logic [9:0]  top_middle, bottom_middle, middle_left, middle_right;
 
   always_ff @(posedge clk) begin
-    top_left      <= 12'(pixel(-3, -3)) + 12'(pixel(-2, -3)) + 12'(pixel(-1, -3))
-                     + 12'(pixel(-3, -2)) + 12'(pixel(-2, -2)) + 12'(pixel(-1, -2))
-                     + 12'(pixel(-3, -1)) + 12'(pixel(-2, -1)) + 12'(pixel(-1, -1));
-    top_right     <= 12'(pixel(1, -3)) + 12'(pixel(2, -3)) + 12'(pixel(3, -3))
-                     + 12'(pixel(1, -2)) + 12'(pixel(2, -2)) + 12'(pixel(3, -2))
-                     + 12'(pixel(1, -1)) + 12'(pixel(2, -1)) + 12'(pixel(3, -1));
-    bottom_left   <= 12'(pixel(-3, 1)) + 12'(pixel(-2, 1)) + 12'(pixel(-1, 1))
-                     + 12'(pixel(-3, 2)) + 12'(pixel(-2, 2)) + 12'(pixel(-1, 2))
-                     + 12'(pixel(-3, 3)) + 12'(pixel(-2, 3)) + 12'(pixel(-1, 3));
-    bottom_right  <= 12'(pixel(1, 1)) + 12'(pixel(2, 1)) + 12'(pixel(3, 1))
-                     + 12'(pixel(1, 2)) + 12'(pixel(2, 2)) + 12'(pixel(3, 2))
-                     + 12'(pixel(1, 3)) + 12'(pixel(2, 3)) + 12'(pixel(3, 3));
-    top_middle    <= 10'(pixel(0, -3)) + 10'(pixel(0, -2)) + 10'(pixel(0, -1));
-    bottom_middle <= 10'(pixel(0, 1)) + 10'(pixel(0, 2)) + 10'(pixel(0, 3));
-    middle_left   <= 10'(pixel(-3, 0)) + 10'(pixel(-2, 0)) + 10'(pixel(-1, 0));
-    middle_right  <= 10'(pixel(1, 0)) + 10'(pixel(2, 0)) + 10'(pixel(3, 0));
+    top_left      <= 12'(pixel(win_pix, -3, -3)) + 12'(pixel(win_pix, -2, -3)) + 12'(pixel(win_pix, -1, -3))
+                     + 12'(pixel(win_pix, -3, -2)) + 12'(pixel(win_pix, -2, -2)) + 12'(pixel(win_pix, -1, -2))
+                     + 12'(pixel(win_pix, -3, -1)) + 12'(pixel(win_pix, -2, -1)) + 12'(pixel(win_pix, -1, -1));
+    top_right     <= 12'(pixel(win_pix, 1, -3)) + 12'(pixel(win_pix, 2, -3)) + 12'(pixel(win_pix, 3, -3))
+                     + 12'(pixel(win_pix, 1, -2)) + 12'(pixel(win_pix, 2, -2)) + 12'(pixel(win_pix, 3, -2))
+                     + 12'(pixel(win_pix, 1, -1)) + 12'(pixel(win_pix, 2, -1)) + 12'(pixel(win_pix, 3, -1));
+    bottom_left   <= 12'(pixel(win_pix, -3, 1)) + 12'(pixel(win_pix, -2, 1)) + 12'(pixel(win_pix, -1, 1))
+                     + 12'(pixel(win_pix, -3, 2)) + 12'(pixel(win_pix, -2, 2)) + 12'(pixel(win_pix, -1, 2))
+                     + 12'(pixel(win_pix, -3, 3)) + 12'(pixel(win_pix, -2, 3)) + 12'(pixel(win_pix, -1, 3));
+    bottom_right  <= 12'(pixel(win_pix, 1, 1)) + 12'(pixel(win_pix, 2, 1)) + 12'(pixel(win_pix, 3, 1))
+                     + 12'(pixel(win_pix, 1, 2)) + 12'(pixel(win_pix, 2, 2)) + 12'(pixel(win_pix, 3, 2))
+                     + 12'(pixel(win_pix, 1, 3)) + 12'(pixel(win_pix, 2, 3)) + 12'(pixel(win_pix, 3, 3));
+    top_middle    <= 10'(pixel(win_pix, 0, -3)) + 10'(pixel(win_pix, 0, -2)) + 10'(pixel(win_pix, 0, -1));
+    bottom_middle <= 10'(pixel(win_pix, 0, 1)) + 10'(pixel(win_pix, 0, 2)) + 10'(pixel(win_pix, 0, 3));
+    middle_left   <= 10'(pixel(win_pix, -3, 0)) + 10'(pixel(win_pix, -2, 0)) + 10'(pixel(win_pix, -1, 0));
+    middle_right  <= 10'(pixel(win_pix, 1, 0)) + 10'(pixel(win_pix, 2, 0)) + 10'(pixel(win_pix, 3, 0));
   end
 
   // gradients, cycle S+10

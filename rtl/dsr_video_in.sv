@@ -568,9 +568,15 @@ module dsr_video_in (
   logic [9:0]  spare_addr;
   logic [2:0]  spare_target;
 
+  // Byte lanes are written by a constant index, because Yosys's SystemVerilog
+  // front end kept only byte 0 of a variable part-select on the left.
   always_comb begin
     pack_next = pack;
-    pack_next[8 * column[2:0] +: 8] = pixel;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (column[2:0] == 3'(lane)) begin
+        pack_next[8 * lane +: 8] = pixel;
+      end
+    end
   end
 
   assign word_done   = store & ((column[2:0] == 3'd7) | row_last);
