@@ -84,6 +84,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
+      "constraints/dsr_chip.common.sdc",
       "constraints/dsr_chip.func.sdc"
     ]
   },

@@ -1,5 +1,7 @@
 // Cashewen-DSR chip: pad ring around the core
-module dsr_chip (
+module dsr_chip #(
+  parameter int KERNEL_SETS = 6
+) (
   input  logic       vin_clk,
   input  logic [7:0] vin_data,
   input  logic       vin_valid,
@@ -119,7 +121,9 @@ module dsr_chip (
   (* keep *) sg13g2_IOPadVss   u_pad_s_vss1  ();
   (* keep *) sg13g2_IOPadIOVss u_pad_s_iovss ();
 
-  dsr_core u_core (
+  dsr_core #(
+    .KERNEL_SETS (KERNEL_SETS)
+  ) u_core (
     .vin_clk    (core_vin_clk),
     .vin_data   (core_vin_data),
     .vin_valid  (core_vin_valid),

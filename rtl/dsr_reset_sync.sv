@@ -19,7 +19,13 @@ module dsr_reset_sync (
     end
   end
 
-  // test bypass
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // A kept mux cell, because synthesis rebuilt a plain select with an extra
+  // rst_n & stage2 term that lets the raw reset reach every register.
+  dsr_clock_mux u_bypass (
+    .clk0    (stage2),
+    .clk1    (rst_n),
+    .select  (test_mode),
+    .clk_out (rst_out_n)
+  );
 
 endmodule

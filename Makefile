@@ -1,0 +1,38 @@
+# Cashewen-DSR: synthesis, layout, tests and sign-off from a clean checkout
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/dsr_chip.toml
+
+.PHONY: all test-model cases bench early signoff ci clean
+
+all: $(FLOW_DIR)/place.def doc/layout.png
+
+# reference model and its cases
+test-model:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) tests/cases/make_cases.py
+
+# testbench, design rules and the locked limits
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# constraints and exceptions before routing, on the placed design
+early: $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+# every check of the sign-off command on the latest layout
+signoff: all
+	signoff run $(SIGNOFF_CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/synth build/flow build/signoff
