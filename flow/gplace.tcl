@@ -287,4 +287,5 @@ for {incr index -1} {$index > $last} {incr index -1} {
 }
 puts "stripes: trunk ends at pclk_trunk_buf_$last"
 
+write_verilog $build/gplace.v
 save_stage gplace

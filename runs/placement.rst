@@ -156,3 +156,36 @@ global route above is a trial for congestion only. The output pads' pad pins
 exceed their Liberty slew and load limits under the 10 pF board load, as
 expected, and are left to the macro pin entries of the sign-off
 configuration. 
+
+Netlist after the row packer fix
+--------------------------------
+
+The row packer of the video input was rewritten without a variable
+part-select on the left, which Yosys's front end had read as a write of byte 0
+only, and the reset synchronizer's test bypass became a kept mux cell. The
+netlist from ``make synth`` (49,252 cells, 9,411 registers) was placed again
+through the same stages at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - worst setup slack, slow corner, ideal clocks
+     - -0.283 ns, the six ``vout_*`` outputs only
+   * - worst register-to-register slack
+     - +0.97 ns (``u_edge`` gain product into ``scaled[13]``)
+   * - hold before the tree
+     - -0.712 ns at the SRAM data inputs only
+   * - global route overflow
+     - 1 edge on Metal2 with free tracks
+   * - cell area, utilization
+     - 1.030 mm2, 51.3%
+
+The placed, stitched netlist was proved equal to the RTL with ``scan_en`` held
+at 0 (83 s), and the floorplan check passed all ten items. The register path
+now reads::
+
+    u_core.u_edge.scaled[13]$_DFF_P_/D (sg13g2_sdfrbpq_1)    9.33    8.36    0.97 (MET)
+
+The ``vout_*`` misses are those of the ideal forwarded clock explained above.

@@ -8,3 +8,4 @@ group trees balanced,cts,not read,not read,not read,not run,not run,not read,not
 functional repair,repair,1.186,0.000,0.051,not run,not run,1.121,52.6
 routed,route,-0.433,-1.597,0.070,3,16,not read,not read
 routed ECO,final,-0.252,-0.699,0.089,3,16,1.122,52.6
+packer fix and kept reset bypass,place,-0.283,-1.6,-0.712,1,not run,1.030,51.3
