@@ -41,7 +41,7 @@
     },
     {
       "port": "tclk",
-      "period_ns": null,
+      "period_ns": 40,
       "target_ns": 40
     }
   ],

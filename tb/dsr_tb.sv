@@ -46,6 +46,9 @@ module dsr_tb;
   logic       vin_valid = 1'b0;
   logic       vin_lsync = 1'b0;
   logic       vin_psync = 1'b0;
+  logic       test_mode = 1'b0;
+  logic       scan_en   = 1'b0;
+  logic       tclk      = 1'b0;
   wire        vout_clk;
   wire  [1:0] vout_pix;
   wire        vout_tag;
@@ -76,9 +79,9 @@ module dsr_tb;
     .irq        (irq),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
-    .scan_en    (1'b0),
-    .test_mode  (1'b0),
-    .tclk       (1'b0)
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .tclk       (tclk)
   );
 
   // PCLK, which a test can stop (held low) and restart
@@ -94,6 +97,17 @@ module dsr_tb;
         pclk = ~pclk;
     end
   end
+
+  // Scan shift clock, 25 MHz while tclk_run is set
+  localparam real TCLK_HALF_NS = 20.0;
+  bit tclk_run = 1'b0;
+
+  initial
+    forever begin
+      #(TCLK_HALF_NS);
+      if (tclk_run || tclk)
+        tclk = ~tclk;
+    end
 
   longint  edge_count = 0;
   realtime last_rise  = 0;
@@ -1030,6 +1044,8 @@ module dsr_tb;
     // first frame after cs_n rises
     spi_write(ADDR_EDGE_GAIN, 16'h0055);
     expect_read(ADDR_EDGE_GAIN, 16'h0055);
+
+    test_clock_modes();
   endtask
 
   task automatic pixel_outside_row();
@@ -1064,6 +1080,57 @@ module dsr_tb;
         spi_write_irq_probe();
       end
     join
+  endtask
+
+  // vout_clk in each mode, sampled in the middle of every half period of the
+  // clock that it must carry
+  task automatic check_vout_clk(string mode, bit from_tclk, int cycles);
+    string source = from_tclk ? "tclk" : "vin_clk";
+    for (int i = 0; i < 2 * cycles; i++) begin
+      bit level;
+      if (from_tclk) begin
+        @(tclk);
+        level = tclk;
+        #(TCLK_HALF_NS / 2.0);
+      end
+      else begin
+        @(pclk);
+        level = pclk;
+        #(period_ns / 4.0);
+      end
+      if (vout_clk !== level) begin
+        fail($sformatf("vout_clk is %b in %s mode, expected %b from %s", vout_clk, mode, level, source));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_clock_modes();
+    // shift, with PCLK stopped
+    pclk_run = 1'b0;
+    wait (pclk == 1'b0);
+    #(period_ns);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    tclk_run = 1'b1;
+    check_vout_clk("shift", 1'b1, 8);
+
+    // capture and func, with tclk still running
+    scan_en = 1'b0;
+    pclk_run = 1'b1;
+    check_vout_clk("capture", 1'b0, 8);
+    test_mode = 1'b0;
+    check_vout_clk("func", 1'b0, 8);
+    tclk_run = 1'b0;
+    wait (tclk == 1'b0);
+
+    // Test mode bypasses the reset synchronizers, so the chip is reset again
+    // before any further use.
+    chip_reset_assert();
+    wait_cycles(4);
+    chip_reset_release();
+    wait_cycles(4);
+    expect_read(ADDR_ID, 16'hD526);
   endtask
 
   task automatic test_resets();
@@ -1350,9 +1417,15 @@ module dsr_tb;
 
     case (test_name)
       "workload": test_workload();
-      "screens":  test_screens();
+      "screens":  begin
+        test_screens();
+        run_case_file("kernels");
+      end
       "lines":    run_case_file("lines");
-      "pages":    run_case_file("pages");
+      "pages":    begin
+        run_case_file("pages");
+        run_case_file("flushes");
+      end
       "errors":   run_case_file("errors");
       "spi":      test_spi();
       "resets":   test_resets();

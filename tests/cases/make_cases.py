@@ -84,7 +84,7 @@ class Case:
         self.setup.append((address, data & 0xFFFF))
         self.registers.write(address, data)
 
-    def kernels(self, kernels=KERNELS, class_map=CLASS_MAP, default_set=1):
+    def kernels(self, kernels=KERNELS, class_map=CLASS_MAP, default_set=1, screen_level=SCREEN_LEVEL):
         for kernel_set, taps in enumerate(kernels):
             for tap, value in enumerate(taps):
                 self.reg(model.COEF_BASE + 32 * kernel_set + tap, value)
@@ -93,7 +93,7 @@ class Case:
         self.reg(model.DEFAULT_SET, default_set)
         self.reg(model.EDGE_LEVEL, EDGE_LEVEL)
         self.reg(model.EDGE_GAIN, EDGE_GAIN)
-        self.reg(model.SCREEN_LEVEL, SCREEN_LEVEL)
+        self.reg(model.SCREEN_LEVEL, screen_level)
 
     def page_size(self, width, page_lines):
         self.reg(model.LINE_LENGTH, width)
@@ -322,8 +322,98 @@ def errors():
     case.build()
 
 
+def flushes():
+    case = Case("flushes")
+    case.notes.append("flush timers of a page cut with gaps between its rows, a row with no page open during")
+    case.notes.append("a flush slot that carries a row, and pages of one row with silence between them")
+    case.kernels()
+    case.page_size(100, 8)
+
+    # Cut page whose rows come every 150 cycles, next page every 200
+    for y in range(5):
+        case.row(150 * y, y == 0, [model.photo(x, y, 8) for x in range(100)])
+    for y in range(8):
+        case.row(750 + 200 * y, y == 0, [model.photo(x, y, 9) for x in range(100)])
+
+    # Page of 200 pixels whose flush slots 1 and 2 are started by the two rows
+    # of a narrower page, then a row with no page open during slot 2
+    case.write(2200, model.LINE_LENGTH, 200)
+    case.write(2600, model.PAGE_LINES, 2)
+    for y, start in enumerate((5000, 7500)):
+        case.row(start, y == 0, [model.photo(x, y, 10) for x in range(200)])
+    case.write(5001, model.LINE_LENGTH, 100)
+    for y, start in enumerate((10300, 10600)):
+        case.row(start, y == 0, [model.photo(x, y, 11) for x in range(100)])
+    case.row(10700, False, [model.photo(x, 2, 11) for x in range(100)])
+
+    # Pages of one row, 300 cycles apart. Each row starts the flush slot 2 of
+    # the page before in the cycle that its timer would, so the new page
+    # queues behind a page that is still waiting.
+    case.write(11600, model.PAGE_LINES, 1)
+    for page in range(5):
+        case.row(14000 + 300 * page, True, [model.photo(x, 0, 12 + page) for x in range(100)])
+    _, _, stream, _ = case.build()
+    for cycle, event in stream.events:
+        print("  flushes %s at %d" % (event, cycle))
+    starts = [(s.start, s.flush, s.carries_row, s.row) for s in stream.slots]
+    print("  flushes slots %s" % starts)
+
+
+def random_tile(kind, rng):
+    """16x16 pixels of one tile of the kernels page."""
+    y, x = np.mgrid[0:16, 0:16]
+    if kind == 0:
+        pixels = rng.integers(0, 256, (16, 16))
+    elif kind == 1:
+        pixels = np.where((x // 2) % 2 == 0, 230, 25)
+    elif kind == 2:
+        pixels = np.where((y // 2) % 2 == 0, 230, 25)
+    elif kind == 3:
+        pixels = np.where(((x + y) // 2) % 2 == 0, 230, 25)
+    elif kind == 4:
+        pixels = np.where(((x - y) // 3) % 2 == 0, 230, 25)
+    elif kind == 5:
+        pixels = np.where((x // 3 + y // 3) % 2 == 0, 220, 35)
+    else:
+        pixels = np.full((16, 16), int(rng.integers(60, 200)))
+    return np.clip(pixels + rng.integers(-20, 21, (16, 16)), 0, 255)
+
+
+def kernels():
+    width, height = 100, 64
+    rng = np.random.default_rng(20)
+    case = Case("kernels")
+    case.notes.append("random coefficients over their full range in every set, random tiles of screens and noise,")
+    case.notes.append("and a last tile of four pixels in rows back to back")
+    random_sets = []
+    while len(random_sets) < model.KERNEL_SETS:
+        taps = [int(rng.integers(-2048, 2048))] + [int(v) for v in rng.integers(-512, 512, 24)]
+        # Keep sets whose gain on a flat area lies between 0 and 2, so that
+        # most filtered pixels are not clamped
+        if 0 <= taps[0] + 2 * sum(taps[1:]) <= 2048:
+            random_sets.append(taps)
+    class_map = [0, 0, 0, 0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5, 1]
+    case.kernels(kernels=random_sets, class_map=class_map, default_set=4, screen_level=300)
+    case.page_size(width, height)
+
+    tiles = (width + 15) // 16
+    pixels = np.zeros((height, tiles * 16), dtype=np.int64)
+    for r in range(height // 16):
+        for t in range(tiles):
+            pixels[16 * r:16 * r + 16, 16 * t:16 * t + 16] = random_tile(int(rng.integers(0, 7)), rng)
+    for y in range(height):
+        case.row(y * width, y == 0, [int(v) for v in pixels[y, :width]])
+    _, _, _, results = case.build()
+    result = results[0]
+    report_classes("kernels", results)
+    print("  kernels sets by tile row %s" % result.analysis.sets.tolist())
+    inside = ((result.filtered > 0) & (result.filtered < 255)).mean()
+    print("  kernels filtered pixels inside 1..254: %.2f" % inside)
+
+
 if __name__ == "__main__":
     builders = {"small": small, "workload": workload, "screens": screens,
-                "lines": lines, "pages": pages, "errors": errors}
+                "lines": lines, "pages": pages, "errors": errors,
+                "flushes": flushes, "kernels": kernels}
     for name in sys.argv[1:] or builders:
         builders[name]()
