@@ -5,6 +5,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/checks.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG := signoff/dsr_chip.toml
 

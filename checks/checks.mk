@@ -1,0 +1,136 @@
+# Checks of the routed layout that sign-off does not make, on a snapshot of the flow's results
+
+CHECKS_DIR ?= build/checks
+CHECKS_SNAPSHOT := $(CHECKS_DIR)/snapshot
+CHECKS_THREADS ?= 3
+CHECKS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_SRAMS := 1024x64 512x64 512x16
+CHECKS_LEFS := $(addprefix $(CHECKS_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+               $(foreach macro,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(macro)_c2_bm_bist.lef)
+CHECKS_SRAM_MODELS := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      $(foreach macro,$(CHECKS_SRAMS),$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v)
+CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                    $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+.PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist
+
+checks: checks-snapshot check-utilization check-scan check-reset check-bist check-clocks check-ir
+
+# Snapshot
+# The flow may be rerun while the checks read its results, so they read
+# copies. The copy is only a recipe, never a rule on the flow's files, so that
+# a check never starts the flow. A copy keeps the time of its source, and only
+# a changed file is copied again.
+CHECKS_SOURCES := $(FLOW_DIR)/final.def:final.def $(FLOW_DIR)/final.v:final.v
+checks-snapshot:
+	@mkdir -p $(CHECKS_SNAPSHOT)
+	@for pair in $(CHECKS_SOURCES); do \
+	    source=$${pair%%:*}; copy=$(CHECKS_SNAPSHOT)/$${pair##*:}; \
+	    test -f $$source || { echo "checks: no $$source"; exit 1; }; \
+	    cmp -s $$source $$copy || { cp -p $$source $$copy && echo "checks: copied $$source"; }; \
+	done
+
+$(CHECKS_SNAPSHOT)/final.def $(CHECKS_SNAPSHOT)/final.v: ;
+
+# Simulation views
+# Physical cells leave the netlist, and the cells get zero-delay models
+# written from their Liberty functions.
+$(CHECKS_DIR)/sim/logic.v: $(CHECKS_SNAPSHOT)/final.v scripts/checks/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts/checks'); import netlist; \
+	    print('physical cells left out:', netlist.strip_physical('$<', '$@'))"
+
+$(CHECKS_DIR)/sim/cells.v: $(CHECKS_DIR)/sim/logic.v scripts/checks/cell_models.py
+	$(PYTHON) scripts/checks/cell_models.py $(CHECKS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    $(CHECKS_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib --cells $< -o $@
+
+CHECKS_MODELS = $(CHECKS_DIR)/sim/cells.v $(CHECKS_SRAM_MODELS)
+
+# 1. Scan shift and capture through every chain
+SCAN_NETLIST ?= $(CHECKS_DIR)/sim/logic.v
+SCAN_OUT ?= $(CHECKS_DIR)/scan
+check-scan: checks-snapshot $(SCAN_NETLIST) $(CHECKS_DIR)/sim/cells.v
+	@mkdir -p $(SCAN_OUT)
+	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_OUT) > $(SCAN_OUT)/chains.log
+	printf '%s\n' $(CHECKS_MODELS) $(SCAN_NETLIST) $(SCAN_OUT)/tb_scan.sv > $(SCAN_OUT)/files.f
+	-$(call checks_simulate,$(SCAN_OUT)/files.f,$(SCAN_OUT)/sim.log)
+	$(PYTHON) scripts/checks/scan_shift.py judge $(SCAN_OUT)/sim.log
+
+# 2. Control outputs after reset, from X, with the kit's cell models
+RESET_NETLIST ?= $(CHECKS_DIR)/sim/logic.v
+RESET_OUT ?= $(CHECKS_DIR)/reset
+check-reset: checks-snapshot $(RESET_NETLIST)
+	@mkdir -p $(RESET_OUT)
+	$(PYTHON) scripts/checks/reset_x.py prepare --out $(RESET_OUT)
+	printf '%s\n' $(CHECKS_KIT_CELLS) $(CHECKS_SRAM_MODELS) $(RESET_NETLIST) $(RESET_OUT)/tb_reset.sv > $(RESET_OUT)/files.f
+	-$(call checks_simulate_kit,$(RESET_OUT)/files.f,$(RESET_OUT)/sim.log)
+	$(PYTHON) scripts/checks/reset_x.py judge $(RESET_OUT)/sim.log
+
+# 3. Clock insertion, group balance and shift stagger at three corners
+CLOCKS_OUT := $(CHECKS_DIR)/clocks
+$(CLOCKS_OUT)/final.spef: $(CHECKS_SNAPSHOT)/final.def scripts/checks/extract.tcl
+	@mkdir -p $(@D)
+	CHECKS_DEF=$(CHECKS_SNAPSHOT)/final.def CHECKS_SPEF=$@ openroad -threads $(CHECKS_THREADS) -no_splash -exit scripts/checks/extract.tcl \
+	    > $(CLOCKS_OUT)/extract.log 2>&1 || { tail -20 $(CLOCKS_OUT)/extract.log; exit 1; }
+
+$(CLOCKS_OUT)/netlist.v: $(CHECKS_SNAPSHOT)/final.v scripts/checks/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) -c "import sys; sys.path.insert(0, 'scripts/checks'); import netlist; \
+	    netlist.strip_physical('$<', '$@', keep='sg13g2_antennanp')"
+
+CLOCKS_SESSIONS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(CLOCKS_OUT)/$(corner)_$(mode).log))
+$(CLOCKS_SESSIONS): $(CLOCKS_OUT)/%.log: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v FORCE
+	-CHECKS_ROOT=$(CURDIR) CHECKS_CORNER=$(firstword $(subst _, ,$*)) CHECKS_MODE=$(lastword $(subst _, ,$*)) \
+	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef \
+	    sta -no_splash -exit scripts/checks/clock_tree.tcl > $@ 2>&1
+
+check-clocks: checks-snapshot
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j $(CHECKS_THREADS) $(CLOCKS_SESSIONS)
+	$(PYTHON) scripts/checks/clock_tree.py $(CLOCKS_OUT)
+
+# 4. Core utilization of the routed DEF
+UTILIZATION_DEF ?= $(CHECKS_SNAPSHOT)/final.def
+check-utilization: checks-snapshot $(UTILIZATION_DEF)
+	$(PYTHON) scripts/checks/utilization.py $(UTILIZATION_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+# 5. Static IR drop of the shift load
+IR_DEF ?= $(CHECKS_SNAPSHOT)/final.def
+IR_OUT ?= $(CHECKS_DIR)/ir
+check-ir: checks-snapshot $(IR_DEF) $(CLOCKS_OUT)/final.spef $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
+	@mkdir -p $(IR_OUT)
+	$(PYTHON) scripts/checks/shift_activity.py --out $(IR_OUT)
+	printf '%s\n' $(CHECKS_MODELS) $(CHECKS_DIR)/sim/logic.v $(IR_OUT)/tb_activity.sv > $(IR_OUT)/files.f
+	$(call checks_simulate,$(IR_OUT)/files.f,$(IR_OUT)/sim.log) || { tail -20 $(IR_OUT)/sim.log; exit 1; }
+	-CHECKS_ROOT=$(CURDIR) CHECKS_DEF=$(IR_DEF) CHECKS_SPEF=$(CLOCKS_OUT)/final.spef CHECKS_VCD=$(IR_OUT)/shift.vcd \
+	    CHECKS_OUT=$(IR_OUT) openroad -threads $(CHECKS_THREADS) -no_splash -exit scripts/checks/ir_shift.tcl \
+	    > $(IR_OUT)/ir.log 2>&1
+	$(PYTHON) scripts/checks/ir_shift.py $(IR_OUT)/ir.log
+
+# 6. March BIST over the SPI
+BIST_OUT ?= $(CHECKS_DIR)/bist
+BIST_STUCK ?=
+BIST_SRAM_MODELS = $(if $(BIST_STUCK),$(filter-out %512x16_c2_bm_bist.v,$(CHECKS_SRAM_MODELS)) $(BIST_OUT)/stuck_macro.v,$(CHECKS_SRAM_MODELS))
+check-bist: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
+	@mkdir -p $(BIST_OUT)
+	$(PYTHON) scripts/checks/bist_run.py prepare --out $(BIST_OUT) $(if $(BIST_STUCK),--stuck $(BIST_STUCK) \
+	    --stuck-model $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v)
+	printf '%s\n' $(CHECKS_DIR)/sim/cells.v $(BIST_SRAM_MODELS) $(CHECKS_DIR)/sim/logic.v $(BIST_OUT)/tb_bist.sv > $(BIST_OUT)/files.f
+	-$(call checks_simulate,$(BIST_OUT)/files.f,$(BIST_OUT)/sim.log)
+	$(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log
+
+# Bad inputs
+# Each check runs once on an input made to fail it, and this target passes
+# only when every one of them fails.
+CHECKS_BAD := $(CHECKS_DIR)/bad
+checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v $(CHECKS_SNAPSHOT)/final.def
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON) tests/checks/make_bad_netlist.py no-lockup $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/no_lockup.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/no_lockup.v SCAN_OUT=$(CHECKS_BAD)/scan
+	$(PYTHON) tests/checks/make_bad_netlist.py unreset-output $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/unreset.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset RESET_NETLIST=$(CHECKS_BAD)/unreset.v RESET_OUT=$(CHECKS_BAD)/reset
+	$(PYTHON) tests/checks/make_bad_def.py half-rows $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/half_rows.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-utilization UTILIZATION_DEF=$(CHECKS_BAD)/half_rows.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bist BIST_OUT=$(CHECKS_BAD)/bist BIST_STUCK=cl1:5
+	$(PYTHON) tests/checks/make_bad_def.py west-pad-only $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/west_pad.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir IR_DEF=$(CHECKS_BAD)/west_pad.def IR_OUT=$(CHECKS_BAD)/ir

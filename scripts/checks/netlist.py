@@ -1,0 +1,180 @@
+"""Flat gate-level netlist reader and the scan chain tracer."""
+import re
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$\[\]]+)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|dlygate4sd\d)_\d+$")
+INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
+SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
+FLOPS = re.compile(r"^sg13g2_s?df")
+
+
+def name(text):
+    text = text.strip()
+    return text[1:] if text.startswith("\\") else text
+
+
+class Netlist:
+    def __init__(self, path):
+        text = open(path).read()
+        module = text.index("module ")
+        body = text[text.index(";", module) + 1:text.index("endmodule", module)]
+        self.cells = {}
+        self.pins = {}
+        self.loads = {}
+        self.driver = {}
+        for match in INSTANCE.finditer(body):
+            cell, inst = match.group(1), name(match.group(2))
+            if cell in ("input", "output", "inout", "wire", "assign"):
+                continue
+            self.cells[inst] = cell
+            pins = {}
+            for pin, net in PIN.findall(match.group(3)):
+                if net.strip():
+                    pins[pin] = name(net)
+            self.pins[inst] = pins
+            for pin, net in pins.items():
+                if self.is_output(cell, pin):
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads.setdefault(net, []).append((inst, pin))
+
+    @staticmethod
+    def is_output(cell, pin):
+        if cell.startswith("sg13g2_IOPad"):
+            return pin in ("p2c", "pad") and not (pin == "pad" and "In" in cell)
+        if cell.startswith("RM_IHPSG13"):
+            return pin.startswith("A_DOUT")
+        return pin in ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO")
+
+    def pad_net(self, pad, pin):
+        return self.pins[pad][pin]
+
+    def follow(self, net):
+        """Loads reached from a net through buffers and inverters, each with its inversion."""
+        found = []
+        front = [(net, False)]
+        seen = set()
+        while front:
+            current, inverted = front.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads.get(current, []):
+                cell = self.cells[inst]
+                if BUFFERS.match(cell):
+                    front.append((self.pins[inst]["X"], inverted))
+                elif INVERTERS.match(cell):
+                    front.append((self.pins[inst]["Y"], not inverted))
+                else:
+                    found.append((inst, pin, inverted))
+        return found
+
+    def clock_polarity(self, flop, clock_net):
+        """True when the flop's clock pin sees the clock net inverted."""
+        paths = set()
+        front = [(self.pins[flop]["CLK"], False)]
+        seen = set()
+        while front:
+            net, inverted = front.pop()
+            if net == clock_net:
+                paths.add(inverted)
+                continue
+            if net in seen or net not in self.driver:
+                continue
+            seen.add(net)
+            inst, _ = self.driver[net]
+            cell = self.cells[inst]
+            if INVERTERS.match(cell):
+                front.append((self.pins[inst]["A"], not inverted))
+            elif BUFFERS.match(cell):
+                front.append((self.pins[inst]["A"], inverted))
+            elif cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
+                front.append((self.pins[inst]["CLK"], inverted))
+            elif cell.startswith("sg13g2_mux2"):
+                front.append((self.pins[inst]["A0"], inverted))
+                front.append((self.pins[inst]["A1"], inverted))
+        if len(paths) != 1:
+            raise ValueError("clock of %s reaches the shift clock %s" % (flop, "both ways" if paths else "not at all"))
+        return paths.pop()
+
+    def enabled(self):
+        """Scan flops whose SCE pin hangs on the scan_en pad."""
+        return {inst for inst, pin, inverted in self.follow(self.pad_net("u_pad_scan_en", "p2c"))
+                if pin == "SCE" and not inverted}
+
+    def chains(self, count=8):
+        """Each chain from its scan_in pad to its scan_out pad, in shift order."""
+        tclk = self.pad_net("u_pad_tclk", "p2c")
+        result = []
+        for chain in range(count):
+            net = self.pad_net("u_pad_scan_in%d" % chain, "p2c")
+            end = self.pad_net("u_pad_scan_out%d" % chain, "c2p")
+            flops = []
+            inverted = False
+            while True:
+                loads = self.follow(net)
+                scan = [item for item in loads if item[1] == "SCD" and SCAN_FLOPS.match(self.cells[item[0]])]
+                if len(scan) > 1:
+                    raise ValueError("chain %d forks after %s" % (chain, flops[-1][0] if flops else "scan_in"))
+                if scan:
+                    inst, _, through = scan[0]
+                    step_inversion = through
+                else:
+                    retime = [item for item in loads if item[1] == "D" and FLOPS.match(self.cells[item[0]])
+                              and not SCAN_FLOPS.match(self.cells[item[0]])
+                              and any(load == ("u_pad_scan_out%d" % chain, "c2p") or
+                                      (load[0] == "u_pad_scan_out%d" % chain)
+                                      for load in [(i, p) for i, p, _ in self.follow(self.pins[item[0]]["Q"])])]
+                    if len(retime) != 1:
+                        raise ValueError("chain %d ends after %s without a retiming flop to scan_out%d"
+                                         % (chain, flops[-1][0] if flops else "scan_in", chain))
+                    inst, _, step_inversion = retime[0]
+                if any(inst == flop[0] for flop in flops):
+                    raise ValueError("chain %d loops at %s" % (chain, inst))
+                falling = self.clock_polarity(inst, tclk)
+                inverted ^= step_inversion
+                flops.append((inst, falling, inverted))
+                if not scan:
+                    out = [item for item in self.follow(self.pins[inst]["Q"]) if item[0] == "u_pad_scan_out%d" % chain]
+                    if self.pins["u_pad_scan_out%d" % chain].get("c2p") is None or not out:
+                        raise ValueError("chain %d: retiming flop does not reach its pad" % chain)
+                    inverted ^= out[0][2]
+                    flops[-1] = (inst, falling, inverted)
+                    break
+                net = self.pins[inst]["Q"]
+            result.append(flops)
+        return result
+
+
+PHYSICAL = re.compile(r"^(sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_Filler\d+|sg13g2_Corner|sg13g2_antennanp"
+                      r"|sg13g2_IOPad(IO)?(Vdd|Vss)|bondpad_\w+)$")
+
+
+def strip_physical(source, target, keep=None):
+    """Copies a netlist without fill, decap, antenna, corner, supply pad and bond pad cells."""
+    text = open(source).read()
+    kept = []
+    dropped = 0
+    position = 0
+    for match in INSTANCE.finditer(text):
+        if PHYSICAL.match(match.group(1)) and match.group(1) != keep:
+            kept.append(text[position:match.start()])
+            position = match.end()
+            if text.startswith("\n", position):
+                position += 1
+            dropped += 1
+    kept.append(text[position:])
+    with open(target, "w") as out:
+        out.write("".join(kept))
+    return dropped
+
+
+PORTS = ["irq", "rst_n", "scan_en", "spi_cs_n", "spi_miso", "spi_mosi", "spi_sclk", "tclk", "test_mode",
+         "vin_clk", "vin_lsync", "vin_psync", "vin_valid", "vout_clk", "vout_lsync", "vout_psync", "vout_tag",
+         "vout_valid", "scan_in", "scan_out", "vin_data", "vout_pix"]
+
+
+def escaped(inst):
+    """A hierarchical name part for an instance of the flat netlist."""
+    return inst if re.fullmatch(r"[A-Za-z_]\w*", inst) else "\\" + inst + " "

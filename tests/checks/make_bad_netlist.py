@@ -1,0 +1,58 @@
+#!/usr/bin/env python3
+"""Writes a broken copy of a routed netlist for the checks to fail on."""
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "checks"))
+import netlist
+
+
+def set_pin(text, inst, pin, net):
+    head = re.escape(netlist.escaped(inst).rstrip())
+    match = re.search(r"(\s%s\s*\()(.*?)(\);)" % head, text, re.S)
+    if not match:
+        sys.exit("no instance " + inst)
+    pins = re.sub(r"\.%s\s*\([^()]*?\)" % pin, lambda _: ".%s(%s)" % (pin, net), match.group(2), count=1)
+    return text[:match.start(2)] + pins + text[match.end(2):]
+
+
+def wire(net):
+    return netlist.escaped(net)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutation", choices=["no-lockup", "unreset-output"])
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    design = netlist.Netlist(args.netlist)
+    text = open(args.netlist).read()
+
+    if args.mutation == "no-lockup":
+        # The rising-edge flop in front of the falling-edge one goes, and the
+        # falling-edge flop takes its scan bit straight from the flop before.
+        for chain in design.chains():
+            for position, (flop, falling, _) in enumerate(chain):
+                if falling:
+                    lockup = chain[position - 1][0]
+                    text = set_pin(text, flop, "SCD", wire(design.pins[lockup]["SCD"]))
+                    head = re.escape(netlist.escaped(lockup).rstrip())
+                    text = re.sub(r"\n[ \t]*\w+[ \t]+%s[ \t]*\(.*?\);" % head, "", text, count=1, flags=re.S)
+                    print("removed %s before %s" % (lockup, flop))
+    else:
+        # vout_valid's flop loses its reset and holds its own value, so it
+        # stays unknown from power-up
+        flop = [inst for inst in design.cells if re.search(r"u_video_out\.vout_valid\$", inst)][0]
+        high = [inst for inst, cell in design.cells.items() if cell == "sg13g2_tiehi"][0]
+        text = set_pin(text, flop, "RESET_B", wire(design.pins[high]["L_HI"]))
+        text = set_pin(text, flop, "D", wire(design.pins[flop]["Q"]))
+        print("unreset %s" % flop)
+    with open(args.output, "w") as out:
+        out.write(text)
+
+
+if __name__ == "__main__":
+    main()
