@@ -115,6 +115,18 @@ foreach macro [$block getInsts] {
   puts "pins: [$macro getName] has $packed pin registers beside its pins"
 }
 
+# The tclk delay line is a chain of buffers in function, which the timing
+# driven placer's buffer removal took out (six of each tap's seven cells), so
+# its cells are held before placement.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match "*u_clock_ctrl.u_delay*" [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "delay line: $held cells held"
+
 # The band holds about a quarter of cell area over free area, so a target of
 # 0.5 keeps related logic together and leaves the rest of the band empty.
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
