@@ -29,9 +29,11 @@ bench:
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# every check of the sign-off command on the latest layout
+# every check of the sign-off command on the latest layout, then the
+# project's own checks; both run even when the first fails
 signoff: all
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 ci:
 	bash .ci/run
