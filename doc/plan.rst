@@ -198,7 +198,7 @@ Each side of the die adds the seal ring offset (70 um), the bond pads
 (70 um), the pads (180 um) and 40 um for the core ring and its wiring, about
 360 um, so the die is taller than the first estimate of 1.95 mm. The first
 placement measured 1.071 mm2 of standard cells after scan swap and placement
-repair, which gave this outline (trial, before RTL freeze):
+repair, which gave this outline, fixed at RTL freeze:
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,30 @@ Budgets
      - 20 ns each way against the shift clock
    * - PCLK insertion
      - 3.2 ns planned against 3.5 ns
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 33bf1f4, the last commit that changed it. Its
+line coverage is 97.0% and its branch coverage 94.9%, and the mutant check
+catches 26 of 30 mutants over all modules and 18 of 20 in control logic. From
+now on an RTL change needs a reason from a report, a review or a failing
+test, and it gets the review that the plan had.
+
+The outline is fixed with it. The placed and repaired design measures
+1.121 mm2 of standard cells and 2.652 mm2 of macros, which is 52.6% of the
+core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - core
+     - 4807.20
+     - 1493.10
+   * - die
+     - 5527.20
+     - 2218.86
+
