@@ -46,13 +46,39 @@ puts "cts: [llength $group_roots] mux roots, [llength $gated_roots] clock gate r
 # Every leaf drives eight pins at most, the Liberty fanout limit.
 set tree_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -clk_nets $gated_roots -sink_clustering_size 8 -apply_ndr none -buf_list $tree_cells
+
+# The SPI mux takes its test clock from the group 2 root. Left on that net it
+# becomes a leaf of the group tree, and the SPI registers then lay 1.6 ns
+# after the group's mean in capture, against a port skew limit of 0.5 ns. It
+# is taken off the root while the group trees are built and put back on the
+# root after, so only its own tree lies below it.
+set spi_taps {}
+foreach mux $muxes {
+  set root [output_net $mux]
+  foreach iterm [net_loads $root] {
+    if {[$iterm getInst] eq [spi_mux]} {
+      lappend spi_taps $iterm $root
+      $iterm disconnect
+    }
+  }
+}
 clock_tree_synthesis -clk_nets $group_roots -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -buf_list $tree_cells
+foreach {iterm root} $spi_taps {
+  $iterm connect $root
+}
+puts "cts: SPI mux back on [expr {[llength $spi_taps] / 2}] group root"
 set_propagated_clock [all_clocks]
 
 # vout_clk leaves from the leaf net of the output registers, so that the
 # forwarded clock and the video outputs share the east tree down to the
 # leaves.
-set vout_flop [$block findInst {u_core.u_video_out.vout_valid$_DFF_PP0_}]
+set vout_flop NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_core.u_video_out.vout_valid$_DFF_*} [$inst getName]]} {
+    set vout_flop $inst
+    break
+  }
+}
 if {$vout_flop eq "NULL"} {
   error "no vout_valid output register"
 }

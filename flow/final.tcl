@@ -1,7 +1,7 @@
 # ECO on the routed database: extracted timing at both corners, repair, incremental routing
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-load_stage route
+load_stage hold_capture
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -14,7 +14,7 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set reports $build/reports
 file mkdir $reports
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_timing_summary eco_before
 
 # Fillers come out so that new cells find room, and go back after.
@@ -33,7 +33,7 @@ check_antennas
 save_stage final
 write_verilog $build/final.v
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_timing_summary final
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 > $reports/final_hold.rpt

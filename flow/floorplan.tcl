@@ -170,6 +170,25 @@ foreach {side names} $pad_sides {
 place_bondpad -bond bondpad_70x70 $pad_names -offset [list 5.0 [expr {-$bondpad}]]
 remove_io_rows
 
+# The bond pads put every port on their TopMetal2 plate. Signals end at
+# Metal5, so each signal port moves to the same square of the pad's Metal5
+# plate, and only the supply ports stay on TopMetal2.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $metal5 {*}$box
+    }
+    $moved setPlacementStatus FIRM
+  }
+}
+
 # The north row (R0, pins south) is flush with the west and east core edges,
 # which leaves its channel between LB2 and TS0. The south row (MX, pins
 # north) leaves its channel after LB3, and CL0 and CL1 follow it. That row is

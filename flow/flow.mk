@@ -3,7 +3,8 @@
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
 FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.func.sdc
-FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route final
+TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
+FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route hold_shift hold_capture final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
 
@@ -20,7 +21,9 @@ flow_inputs.place := $(FLOW_DIR)/stitch.odb $(FLOW_SDC)
 flow_inputs.cts := $(FLOW_DIR)/place.odb $(FLOW_SDC)
 flow_inputs.repair := $(FLOW_DIR)/cts.odb $(FLOW_SDC)
 flow_inputs.route := $(FLOW_DIR)/repair.odb $(FLOW_SDC)
-flow_inputs.final := $(FLOW_DIR)/route.odb $(FLOW_SDC)
+flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(TEST_SDC)
+flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(TEST_SDC)
+flow_inputs.final := $(FLOW_DIR)/hold_capture.odb $(FLOW_SDC)
 
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(flow_inputs.$(1)) FORCE
@@ -40,6 +43,13 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 $(FLOW_DIR)/place.v $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
 
+# Sign-off reads a routed DEF with the kit's cell and SRAM views alone, which
+# lack the pads and bond pads, so it gets an OpenROAD database of the routed
+# DEF read with those views too.
+$(FLOW_DIR)/final.signoff.odb: $(FLOW_DIR)/final.def flow/export.tcl
+	EXPORT_DEF=$< EXPORT_ODB=$@ openroad -exit -no_splash flow/export.tcl > $(FLOW_DIR)/export.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/export.log; exit 1; }
+
 # CI runs the flow through global placement and holds it to its checks.
 .PHONY: ci-flow floorplan-check floorplan-check-ci
 ci-flow: $(FLOW_DIR)/gplace.odb
@@ -58,8 +68,11 @@ doc/layout.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	convert $(FLOW_DIR)/layout_full.png -resize 1400x -colors 64 $@
 
 # GDS: the routed DEF with the kit's cell, pad and SRAM layouts, the seal
-# ring in the top cell, then metal fill inside the ring. Activ and poly fill
-# are left out, which took the kit's script far too long on a die this size.
+# ring in the top cell, then metal fill inside the ring. The kit's seal ring
+# script draws its width argument upright, so it is given the die's height as
+# width and the die's width as height. The kit's own fill, which runs flat, had
+# not finished the metal layers after half an hour on this die, so the fill
+# is our own, in tiles on several threads.
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -69,15 +82,19 @@ GDS_LEFS := $(addprefix $(KIT_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
 GDS_CELLS := $(addprefix $(KIT_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
              $(foreach macro,$(GDS_SRAMS),$(KIT_SRAM)/gds/RM_IHPSG13_1P_$(macro)_c2_bm_bist.gds)
 KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_WIDTH := 5527.2
+DIE_HEIGHT := 2218.86
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py scripts/fill_gds.py
 	@mkdir -p $(FLOW_DIR)/gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=5527.2 -rd height=2218.86 \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
 	    -rd output=$(FLOW_DIR)/gds/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
 	$(PYTHON_EXE) scripts/merge_gds.py $< $(FLOW_DIR)/gds/sealed.gds --lyt $(KIT_PLATFORM)/sg13g2.lyt \
 	    --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	    --seal $(FLOW_DIR)/gds/sealring.gds --allow-empty 'RM_IHPSG13_1P_BITKIT_' >> $(FLOW_DIR)/gds.log 2>&1
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(FLOW_DIR)/gds/sealed.gds >> $(FLOW_DIR)/gds.log 2>&1
+	    --seal $(FLOW_DIR)/gds/sealring.gds --allow-empty 'RM_IHPSG13_1P_BITKIT_' >> $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/fill_gds.py $(FLOW_DIR)/gds/sealed.gds $@ --threads $(THREADS) >> $(FLOW_DIR)/gds.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
 
 .PHONY: gds
-gds: $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.signoff.odb

@@ -39,7 +39,7 @@ source $root/tools/hooks/wiring.tcl
 # The extraction drops the router's patches, so the database is saved first.
 save_stage route
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_routed
 report_timing_summary route
 report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 > $reports/route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew cap input_pins fanout} -digits 3 > $reports/route_hold.rpt

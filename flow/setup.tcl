@@ -67,6 +67,32 @@ proc set_parasitics {} {
   source $platform/setRC.tcl
 }
 
+# The bond pads' abstracts carry their pin on every layer from Metal2 to
+# TopMetal2, and the extraction prices those stacked plates of one net as
+# 1.6 pF of wire on each pad net. The real pad is one piece of metal joined
+# by vias, and sign-off does not count it, so the plates are left out: the
+# bond pads are taken off their nets for the extraction and put back after,
+# which leaves each pad net with its pin loads alone.
+proc extract_routed {} {
+  global platform
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+          lappend moved $iterm $net
+          $iterm disconnect
+        }
+      }
+    }
+  }
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  foreach {iterm net} $moved {
+    $iterm connect $net
+  }
+}
+
 # netlist and placement helpers shared by the stages
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]

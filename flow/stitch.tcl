@@ -49,8 +49,10 @@ proc snake {flops} {
 # chain ends with the SPI flops, an added rising-edge flop and the
 # falling-edge MISO flop. The added flop takes the last rising flop's bit at
 # the shift edge, and the MISO flop takes it over half a cycle later, so no
-# captured bit is lost.
-set spi_extra [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] scan_spi_extra]
+# captured bit is lost. The added flop shares the SPI frame reset, so it is
+# named as an SPI register, which the reset's crossing entry for the SPI
+# covers.
+set spi_extra [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbpq_1] u_core.u_spi.scan_extra]
 set chains {}
 for {set group 0} {$group < 4} {incr group} {
   set flops {}

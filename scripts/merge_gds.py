@@ -7,6 +7,21 @@ import sys
 import klayout.db as db
 
 
+def die_area(def_file):
+    with open(def_file) as lines:
+        for line in lines:
+            found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if found:
+                break
+            units = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if units:
+                scale = int(units.group(1))
+        else:
+            sys.exit(f"merge_gds.py: no DIEAREA in {def_file}")
+    left, bottom, right, top = (int(value) / scale for value in found.groups())
+    return db.DBox(left, bottom, right, top)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF with the layouts of its cells")
     parser.add_argument("def_file")
@@ -51,11 +66,15 @@ def main():
     if empty:
         sys.exit(f"merge_gds.py: cells without layout: {' '.join(sorted(empty)[:20])}")
 
-    # The seal ring's cell goes into the design's own top cell at the origin.
+    # The seal ring's cell goes into the design's own top cell at the origin,
+    # and must cover the die exactly.
     if arguments.seal:
         seal = db.Layout()
         seal.read(arguments.seal)
         seal_top = seal.top_cell()
+        die = die_area(arguments.def_file)
+        if seal_top.dbbox() != die:
+            sys.exit(f"merge_gds.py: seal ring {seal_top.dbbox()} does not match the die {die}")
         target = layout.create_cell(seal_top.name)
         target.copy_tree(seal_top)
         top.insert(db.CellInstArray(target.cell_index(), db.Trans()))

@@ -1,0 +1,4 @@
+# Shift-mode hold at the capturing pins
+set mode shift
+set previous route
+source [file dirname [info script]]/test_hold.tcl

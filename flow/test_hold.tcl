@@ -1,0 +1,52 @@
+# Hold repair in one test mode on the routed database, both corners, with incremental routing
+set corners {slow fast}
+source [file dirname [info script]]/setup.tcl
+load_stage $previous
+
+set ::clock_tree_built 1
+read_sdc $root/constraints/dsr_chip.common.sdc
+read_sdc $root/constraints/dsr_chip.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# This timer gives an input path no credit for the clock path that its
+# reference register shares with the capturing register, where sign-off takes
+# the derate on that shared path back (1.15 ns on the shift delay line). The
+# clock network is timed here without derate, and the hold margin of 0.1 ns
+# covers the unshared branches.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -clock -early 1.0 $kind
+  set_timing_derate -clock -late 1.0 $kind
+}
+set_parasitics
+set_layout_dont_use
+unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set reports $build/reports
+file mkdir $reports
+
+extract_routed
+report_timing_summary ${mode}_before
+report_checks -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -format end -slack_max 0 \
+  > $reports/${mode}_hold_before.rpt
+
+# The functional constraints never see these paths: the scan inputs into the
+# first flop of each chain, and the video and SPI inputs timed against the
+# test clocks. Hold repair puts its cells on the branch at the capturing pin
+# that misses.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+detailed_placement
+global_route -end_incremental
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+detailed_route -output_drc $reports/${mode}_hold_drc.rpt -verbose 1
+source $root/tools/hooks/wiring.tcl
+check_antennas
+
+save_stage hold_$mode
+
+extract_routed
+report_timing_summary $mode
+report_checks -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path_count 1 -format end -slack_max 0.1 \
+  > $reports/${mode}_hold.rpt
