@@ -9,3 +9,6 @@ functional repair,repair,1.186,0.000,0.051,not run,not run,1.121,52.6
 routed,route,-0.433,-1.597,0.070,3,16,not read,not read
 routed ECO,final,-0.252,-0.699,0.089,3,16,1.122,52.6
 packer fix and kept reset bypass,place,-0.283,-1.6,-0.712,1,not run,1.030,51.3
+pad nets without bond pad plates and TopMetal1 offset,route,-0.004,-0.006,0.030,2,0,not read,not read
+first sign-off layout,final,0.111,0.000,0.085,2,0,not read,not read
+test-mode hold stages and SPI mux on its group root,final,0.111,0.000,0.118,3,0,not read,not read

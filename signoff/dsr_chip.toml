@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/dsr_chip.v"
-def = "build/flow/place.def"
+odb = "build/flow/final.signoff.odb"
+gds = "build/flow/final.gds"
 
 # Modes, func first
 [[mode]]
