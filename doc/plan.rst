@@ -245,7 +245,10 @@ is taken from the east group's tree beside the output registers.
      - 3.2 ns
 
 The four group trees are balanced to each other within 0.3 ns in the
-functional mode.
+functional mode. On the first routed pass the insertion from the pad pin was
+2.99 ns at the slow corner, under the budget, and the groups were 0.352 ns
+apart, over it. The trunk ends at the east group's tap, about 4.1 mm from the
+west edge, since buffers east of it would clock nothing.
 
 Scan
 ----
