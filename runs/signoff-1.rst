@@ -70,8 +70,11 @@ the routed DEF with the pad and bond pad views.
 The run
 -------
 
-The run read the layout above. When this record was written, drc and lvs
-were still running, so the run had no verdict yet. The other checks:
+The run read the layout above. It stopped 70 minutes in, before drc and lvs
+ended, so it has no verdict. Of drc, one of the parts with the kit's extra
+rules had finished with no marker (``KLayout DRC run for maximum ruleSet
+completed in 1230.17 seconds``, 0 errors); lvs stopped in its extraction. The
+other checks:
 
 .. list-table::
    :header-rows: 1
