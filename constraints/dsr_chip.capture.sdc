@@ -1,7 +1,5 @@
 # Scan capture: every register on PCLK through the group muxes
 
-source /opt/signoff/sdc.tcl
-
 # Mode pins
 # Capture is test_mode 1 with scan_en 0.
 set_case_analysis 1 [get_ports test_mode]
@@ -21,25 +19,28 @@ set_clock_uncertainty -hold 0.05 [get_clocks vout_clk]
 
 # Video in
 set video_in [get_ports {vin_data[*] vin_valid vin_lsync vin_psync}]
-set_input_delay {*}[at_mean_arrival pclk] -max 4.5 $video_in
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $video_in
+set_input_delay -clock pclk -max 4.5 $video_in
+set_input_delay -clock pclk -min 0.0 $video_in
 
 # Video out
 set video_out [get_ports {vout_pix[*] vout_tag vout_valid vout_lsync vout_psync}]
-set_output_delay {*}[at_mean_arrival vout_clk] -max 5.0 $video_out
-set_output_delay {*}[at_mean_arrival vout_clk] -min 0.0 $video_out
+set_output_delay -clock vout_clk -max 5.0 $video_out
+set_output_delay -clock vout_clk -min 0.0 $video_out
 
 # SPI and scan pins on PCLK
-# The tester drives them with the video input timing. spi_miso leaves its
-# falling-edge flop and is strobed 2 ns before the next falling edge.
+# The SPI inputs carry the hold delay that the functional SPI clock needs, and
+# in capture they reach flops that sit 2.6 ns down the PCLK tree. The tester
+# therefore drives these inputs at most 2 ns after the PCLK edge at its pad.
+# spi_miso leaves its falling-edge flop through the 16 mA pad, which takes
+# 4.5 ns into the board load, and is strobed at the next falling edge.
 set test_in [get_ports {spi_cs_n spi_mosi scan_in[*]}]
-set_input_delay {*}[at_mean_arrival pclk] -max 4.5 $test_in
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $test_in
-set_output_delay {*}[at_mean_arrival pclk] -clock_fall -max 2.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival pclk] -clock_fall -min 0.0 [get_ports spi_miso]
+set_input_delay -clock pclk -max 2.0 $test_in
+set_input_delay -clock pclk -min 0.0 $test_in
+set_output_delay -clock pclk -clock_fall -max 0.0 [get_ports spi_miso]
+set_output_delay -clock pclk -clock_fall -min 0.0 [get_ports spi_miso]
 # scan_out holds still in capture, since its retiming flops run on tclk.
-set_output_delay {*}[at_mean_arrival pclk] -max 5.0 [get_ports scan_out[*]]
-set_output_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports scan_out[*]]
+set_output_delay -clock pclk -max 5.0 [get_ports scan_out[*]]
+set_output_delay -clock pclk -min 0.0 [get_ports scan_out[*]]
 
 # Reset and interrupt
 # In test mode rst_n bypasses its synchronizers and reaches every register directly, so it is bounded, not timed.

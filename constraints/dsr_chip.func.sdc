@@ -1,7 +1,5 @@
 # Functional mode: video on PCLK, register access on SCLK
 
-source /opt/signoff/sdc.tcl
-
 # Mode pins
 # test_mode, scan_en, tclk and scan_in are tied low on the board in functional use.
 set_case_analysis 0 [get_ports {test_mode scan_en tclk scan_in[*]}]
@@ -23,27 +21,29 @@ set_clock_uncertainty -setup 3.0 [get_clocks sclk]
 set_clock_uncertainty -hold 0.05 [get_clocks sclk]
 
 # Video in
+# Port budgets count from the clock edge at its pad. The input registers see
+# PCLK after its insertion delay, so the flow pads the input paths for hold.
 set video_in [get_ports {vin_data[*] vin_valid vin_lsync vin_psync}]
-set_input_delay {*}[at_mean_arrival pclk] -max 4.5 $video_in
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $video_in
+set_input_delay -clock pclk -max 4.5 $video_in
+set_input_delay -clock pclk -min 0.0 $video_in
 
 # Video out
 set video_out [get_ports {vout_pix[*] vout_tag vout_valid vout_lsync vout_psync}]
-set_output_delay {*}[at_mean_arrival vout_clk] -max 5.0 $video_out
-set_output_delay {*}[at_mean_arrival vout_clk] -min 0.0 $video_out
+set_output_delay -clock vout_clk -max 5.0 $video_out
+set_output_delay -clock vout_clk -min 0.0 $video_out
 
 # SPI
 # spi_miso is launched on the falling edge and sampled by the host on the next rising edge.
 set spi_in [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival sclk] -max 40.0 $spi_in
-set_input_delay {*}[at_mean_arrival sclk] -min 0.0 $spi_in
-set_output_delay {*}[at_mean_arrival sclk] -max 40.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival sclk] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock sclk -max 40.0 $spi_in
+set_input_delay -clock sclk -min 0.0 $spi_in
+set_output_delay -clock sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 
 # Scan outputs
 # scan_out holds still in functional use, since its retiming flops run on tclk.
-set_output_delay {*}[at_mean_arrival pclk] -max 5.0 [get_ports scan_out[*]]
-set_output_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports scan_out[*]]
+set_output_delay -clock pclk -max 5.0 [get_ports scan_out[*]]
+set_output_delay -clock pclk -min 0.0 [get_ports scan_out[*]]
 
 # Register crossing
 # SCLK and PCLK are unrelated. Each held word and toggle stays still for two

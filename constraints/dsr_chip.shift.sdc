@@ -1,7 +1,5 @@
 # Scan shift: tclk through the delay line, one tap for each group
 
-source /opt/signoff/sdc.tcl
-
 # Mode pins
 # Shift is test_mode 1 with scan_en 1.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
@@ -36,29 +34,29 @@ set_clock_uncertainty -hold 0.05 [get_clocks tclk*]
 # Chains 2k and 2k+1 lie in group k.
 foreach group {0 1 2 3} {
     set chain_in [get_ports [list "scan_in\[[expr {2 * $group}]\]" "scan_in\[[expr {2 * $group + 1}]\]"]]
-    set_input_delay {*}[at_mean_arrival tclk_g$group] -max 20.0 $chain_in
-    set_input_delay {*}[at_mean_arrival tclk_g$group] -min 0.0 $chain_in
+    set_input_delay -clock tclk_g$group -max 20.0 $chain_in
+    set_input_delay -clock tclk_g$group -min 0.0 $chain_in
 }
 
 # Scan outputs, retimed on the undelayed tclk
-set_output_delay {*}[at_mean_arrival tclk] -max 20.0 [get_ports scan_out[*]]
-set_output_delay {*}[at_mean_arrival tclk] -min 0.0 [get_ports scan_out[*]]
+set_output_delay -clock tclk -max 20.0 [get_ports scan_out[*]]
+set_output_delay -clock tclk -min 0.0 [get_ports scan_out[*]]
 
 # Other pins
 # The tester drives and strobes every other pin with the scan timing. The video
 # inputs are read in the west group and the SPI in group 2, and spi_miso leaves
 # its falling-edge flop half a period late, so it is strobed 10 ns before the edge.
 set video_in [get_ports {vin_data[*] vin_valid vin_lsync vin_psync}]
-set_input_delay {*}[at_mean_arrival tclk_g3] -max 20.0 $video_in
-set_input_delay {*}[at_mean_arrival tclk_g3] -min 0.0 $video_in
+set_input_delay -clock tclk_g3 -max 20.0 $video_in
+set_input_delay -clock tclk_g3 -min 0.0 $video_in
 set video_out [get_ports {vout_pix[*] vout_tag vout_valid vout_lsync vout_psync}]
-set_output_delay {*}[at_mean_arrival tclk_vout] -max 20.0 $video_out
-set_output_delay {*}[at_mean_arrival tclk_vout] -min 0.0 $video_out
+set_output_delay -clock tclk_vout -max 20.0 $video_out
+set_output_delay -clock tclk_vout -min 0.0 $video_out
 set spi_in [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}[at_mean_arrival tclk_g2] -max 20.0 $spi_in
-set_input_delay {*}[at_mean_arrival tclk_g2] -min 0.0 $spi_in
-set_output_delay {*}[at_mean_arrival tclk_g2] -max 10.0 [get_ports spi_miso]
-set_output_delay {*}[at_mean_arrival tclk_g2] -min 0.0 [get_ports spi_miso]
+set_input_delay -clock tclk_g2 -max 20.0 $spi_in
+set_input_delay -clock tclk_g2 -min 0.0 $spi_in
+set_output_delay -clock tclk_g2 -max 10.0 [get_ports spi_miso]
+set_output_delay -clock tclk_g2 -min 0.0 [get_ports spi_miso]
 
 # irq is a level that the host reads on no clock of ours, so it gets a bound of its own.
 set_max_delay 10.0 -ignore_clock_latency -to [get_ports irq]

@@ -24,6 +24,11 @@ sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.capture.sdc"]
 name = "bist"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.bist.sdc"]
 
+# DRC as at a release: a die of over 10,000 cells leaves out the kit's extra
+# rules, which alone take over an hour on this one.
+[decks]
+extra_rules = false
+
 # SRAM macros
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -119,21 +124,22 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 5.0]
 
-# In capture the SPI flops run on PCLK. The tester drives their inputs with the
-# video input timing and strobes spi_miso, which leaves a falling-edge flop,
-# 2 ns before the next falling edge.
+# In capture the SPI flops run on PCLK, 2.6 ns down its tree, behind inputs
+# that carry the hold delay of the functional SPI clock. The tester drives
+# them at most 2 ns after the PCLK edge, and strobes spi_miso, which leaves a
+# falling-edge flop through the 16 mA pad, at the next falling edge.
 [[timing.port]]
 name = "spi_*"
 modes = ["capture"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 0.0]
 
 # In capture scan_in reaches the first flop of each chain on PCLK and gets the
-# video input timing. scan_out holds still and is strobed like the video outputs.
+# SPI input timing. scan_out holds still and is strobed like the video outputs.
 [[timing.port]]
 name = "scan_*"
 modes = ["capture"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 2.0]
 output_ns = [0.0, 5.0]
 
 # In shift the tester drives and strobes every pin with the scan timing. The
