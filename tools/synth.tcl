@@ -66,8 +66,8 @@ set kept [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_*" *]
 set_dont_touch $kept
 puts "kept kit cells: [llength $kept]"
 
-read_sdc -read_dir /opt/signoff constraints/dsr_chip.common.sdc
-read_sdc -read_dir /opt/signoff constraints/dsr_chip.func.sdc
+read_sdc constraints/dsr_chip.common.sdc
+read_sdc constraints/dsr_chip.func.sdc
 
 # Paths left to the layout
 # The bound on rst_n reads here as a path inside one PCLK cycle, and the

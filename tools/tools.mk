@@ -16,7 +16,7 @@ SYNTH_PARAMETERS := $(if $(KERNEL_SETS),KERNEL_SETS=$(KERNEL_SETS))
 SYNTH_DIR ?= build/synth
 RTL ?= $(wildcard rtl/*.sv)
 SYNTH_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.func.sdc
-SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SYNTH_SDC) /opt/signoff/sdc.tcl
+SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SYNTH_SDC)
 
 # The stamp changes only with the contents of the inputs, so the netlist is
 # rebuilt after a real change and never for a new checkout or a touched file.
