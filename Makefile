@@ -31,7 +31,7 @@ early: $(FLOW_DIR)/place.def
 
 # every check of the sign-off command on the latest layout, then the
 # project's own checks; both run even when the first fails
-signoff: all
+signoff: all $(FLOW_DIR)/final.signoff.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 

@@ -67,6 +67,34 @@ foreach {iterm root} $spi_taps {
   $iterm connect $root
 }
 puts "cts: SPI mux back on [expr {[llength $spi_taps] / 2}] group root"
+
+# MISO flop clock
+# The falling-edge MISO flop has 7 ns from its clock edge to the host's
+# strobe, and its 16 mA pad takes 4.5 ns of that into the board load. Its
+# clock inverter leaves the SPI tree, where it sat five buffers down, for the
+# SPI mux itself, and the tree buffers that fed it alone go.
+set miso [$block findInst {u_core.u_spi.spi_miso$_DFF_NP0_}]
+set miso_inverter [[net_driver [[$miso findITerm CLK] getNet]] getInst]
+if {![string match sg13g2_inv* [[$miso_inverter getMaster] getName]] || [llength [net_loads [output_net $miso_inverter]]] != 1} {
+  error "cts: the MISO flop's clock does not come from an inverter of its own"
+}
+set inverter_in [$miso_inverter findITerm A]
+set old_net [$inverter_in getNet]
+$inverter_in disconnect
+$inverter_in connect [output_net [spi_mux]]
+set removed 0
+while {[llength [net_loads $old_net]] == 0} {
+  set driver [[net_driver $old_net] getInst]
+  if {![string match clkbuf_* [$driver getName]]} {
+    break
+  }
+  set next [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  set old_net $next
+  incr removed
+}
+puts "cts: MISO clock inverter on the SPI mux, $removed tree buffers removed"
 set_propagated_clock [all_clocks]
 
 # vout_clk leaves from the leaf net of the output registers, so that the
@@ -127,8 +155,18 @@ proc group_mean {mux scene} {
 # Group balance
 # The west groups tap the trunk earlier than the east group, so each gets
 # buf_8 stages between its mux and its tree (the mux itself is kept) until its mean arrival is
-# within 0.1 ns of the latest group's at the slow corner.
-estimate_parasitics -placement
+# within 0.1 ns of the latest group's at the slow corner. The arrivals come
+# from global routes: the placement estimate prices the trunk, which runs on
+# wide Metal5, at the clock wires' mean resistance, and so put the east group
+# 0.4 ns later than the routed layout does.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+proc estimate_clock_routes {} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+estimate_clock_routes
 set means {}
 foreach mux $muxes {
   lappend means [group_mean $mux slow]
@@ -143,7 +181,7 @@ foreach mux $muxes mean $means group {0 1 2 3} {
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x [expr {$y + 3.78}]] \
       -buffer_name group${group}_delay -net_name group${group}_delay
     incr stages
-    estimate_parasitics -placement
+    estimate_clock_routes
     set mean [group_mean $mux slow]
   }
   puts [format "cts: group %d %d delay stages, mean %.3f ns" $group $stages $mean]
@@ -155,7 +193,7 @@ foreach inst [$block getInsts] {
 }
 
 detailed_placement
-estimate_parasitics -placement
+estimate_clock_routes
 foreach scene {slow fast} {
   puts "cts: $scene group means [lmap mux $muxes {format %.3f [group_mean $mux $scene]}] ns"
 }

@@ -40,8 +40,12 @@ endef
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # placed netlist and DEF for equivalence and sign-off
+# The stage writes them beside its database. The recipe makes make read their
+# dates again, so that the GDS and the checks follow a new layout.
 $(FLOW_DIR)/place.v $(FLOW_DIR)/place.def: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
 
 # Sign-off reads a routed DEF with the kit's cell and SRAM views alone, which
 # lack the pads and bond pads, so it gets an OpenROAD database of the routed

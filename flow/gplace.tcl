@@ -127,9 +127,15 @@ foreach inst [$block getInsts] {
 }
 puts "delay line: $held cells held"
 
+# The chip reset net is kept from the placer's buffering, which strung its
+# 3,900 loads on a chain of 48 buffers. The place stage builds its tree.
+set reset_net [output_net [$block findInst u_core.u_reset_sync.u_bypass.u_cell]]
+$reset_net setDoNotTouch 1
+
 # The band holds about a quarter of cell area over free area, so a target of
 # 0.5 keeps related logic together and leaves the rest of the band empty.
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+$reset_net setDoNotTouch 0
 foreach flop $pinned {
   $flop setPlacementStatus PLACED
 }
@@ -269,6 +275,34 @@ for {set group 0} {$group < 4} {incr group} {
   $mux setPlacementStatus PLACED
   place_in_row $mux [um [[$best getBBox] xMin]] [expr {[lindex [inst_center $best] 1] + 3.78}]
   puts "stripes: group $group mux at [$best getName]"
+}
+
+# Delay line
+# Each seven-cell segment of the tclk delay line lies in a row beside the mux
+# that takes its tap, one row under the trunk buffer. Wherever the placer put
+# them, the segments stretched over a millimetre each, and the weak delay
+# cells driving those wires made each step 3.4 ns at the typical corner. The
+# last cell of a segment drives the long wire to the next segment, so it is
+# sized up to a buf_8 and keeps the step near 2.5 ns.
+set db [ord::get_db]
+foreach k {1 2 3} {
+  set mux [lindex $muxes $k]
+  lassign [inst_center $mux] mux_x mux_y
+  set x [expr {[um [[$mux getBBox] xMin]] + 12.0}]
+  for {set stage 0} {$stage < 7} {incr stage} {
+    set cell [$block findInst "u_core.u_clock_ctrl.u_delay$k.g_stage\\\[$stage\\\].u_cell"]
+    if {$cell eq "NULL"} {
+      error "no cell $stage in delay line segment $k"
+    }
+    if {$stage == 6} {
+      $cell setDoNotTouch 0
+      $cell swapMaster [$db findMaster sg13g2_buf_8]
+      $cell setDoNotTouch 1
+    }
+    place_in_row $cell $x [expr {$mux_y - 7.56}]
+    set x [expr {$x + [um [[$cell getMaster] getWidth]] + 0.48}]
+  }
+  puts [format "delay line: segment %d beside group %d mux at %.0f um" $k $k $mux_x]
 }
 
 # Trunk buffers east of the last tap in use would clock nothing, so they go.

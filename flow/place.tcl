@@ -8,6 +8,86 @@ set_parasitics
 set_layout_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Reset tree
+# The chip reset leaves its bypass mux for 3,900 registers across the die.
+# Left to the placer and the repairs, that net became a chain of some fifty
+# buffers, which buffer every reset net that switching neighbours could flip,
+# and its last registers missed recovery. The tree is built here instead: the
+# loads are grouped by place, eight to a buffer, level by level up to a
+# buf_16 beside the mux. Its nets get twice the spacing against coupling,
+# those above the leaves run on Metal4 and Metal5, and the repairs leave the
+# tree alone.
+proc split_by_place {pins size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set xs [lmap item $pins {lindex $item 1}]
+  set ys [lmap item $pins {lindex $item 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $pins]
+  set groups [expr {([llength $pins] + $size - 1) / $size}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_by_place [lrange $sorted 0 $half-1] $size] [split_by_place [lrange $sorted $half end] $size]]
+}
+
+proc load_pins {net} {
+  set pins {}
+  foreach iterm [net_loads $net] {
+    lassign [inst_center [$iterm getInst]] x y
+    lappend pins [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+  }
+  return $pins
+}
+
+set reset_mux [$block findInst u_core.u_reset_sync.u_bypass.u_cell]
+set reset_net [output_net $reset_mux]
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set level 0
+while {[llength [net_loads $reset_net]] > 8} {
+  set groups [split_by_place [load_pins $reset_net] 8]
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell [lindex $tree_cells [expr {min($level, 2)}]] -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list $x $y] -buffer_name reset_tree_${level}_ -net_name reset_tree_${level}_
+  }
+  puts "place: reset tree level $level, [llength $groups] buffers"
+  incr level
+}
+lassign [inst_center $reset_mux] x y
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap item [load_pins $reset_net] {lindex $item 0}] \
+  -location [list $x $y] -buffer_name reset_tree_${level}_ -net_name reset_tree_${level}_
+
+create_ndr -name reset_tree -spacing {Metal2:Metal5 *2}
+set upper {}
+foreach net [$block getNets] {
+  if {[regexp {^reset_tree_(\d+)_} [$net getName] -> net_level]} {
+    assign_ndr -ndr reset_tree -net [$net getName]
+    $net setDoNotTouch 1
+    if {$net_level > 0} {
+      lappend upper [$net getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match reset_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $upper]
+puts "place: reset tree of $level levels under a root buffer, [llength $upper] nets on Metal4 and Metal5"
+
+# test_mode is held by case analysis in every mode, so the repair leaves its
+# pad net alone, and the pad's input cell drove the long wires to the clock
+# muxes and the SPI itself, 1.24 ns of slew against its limit of 1.2 ns. A
+# buf_8 just inside the core takes its loads.
+set test_mode [pad_net u_pad_test_mode p2c]
+set test_mode_pins [lmap iterm [net_loads $test_mode] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+lassign [inst_center [$block findInst u_pad_test_mode]] x y
+set core [$block getCoreArea]
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $test_mode_pins -location [list $x [expr {[um [$core yMin]] + 5.0}]] \
+  -buffer_name test_mode_buf -net_name test_mode_buf
+
 # scan_en tree and the slew, load and fanout limits
 estimate_parasitics -placement
 repair_design

@@ -5,7 +5,7 @@ load_stage cts
 
 set block [ord::get_db_block]
 
-# Port delays now count from the registers' mean clock arrival.
+# The trees are built, so every clock is propagated from here on.
 set ::clock_tree_built 1
 load_constraints
 set_propagated_clock [all_clocks]

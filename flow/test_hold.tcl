@@ -8,15 +8,6 @@ read_sdc $root/constraints/dsr_chip.common.sdc
 read_sdc $root/constraints/dsr_chip.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# This timer gives an input path no credit for the clock path that its
-# reference register shares with the capturing register, where sign-off takes
-# the derate on that shared path back (1.15 ns on the shift delay line). The
-# clock network is timed here without derate, and the hold margin of 0.1 ns
-# covers the unshared branches.
-foreach kind {-cell_delay -net_delay} {
-  set_timing_derate -clock -early 1.0 $kind
-  set_timing_derate -clock -late 1.0 $kind
-}
 set_parasitics
 set_layout_dont_use
 unset_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -35,7 +26,7 @@ report_checks -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path
 # that misses.
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.1 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
