@@ -245,10 +245,30 @@ is taken from the east group's tree beside the output registers.
      - 3.2 ns
 
 The four group trees are balanced to each other within 0.3 ns in the
-functional mode. On the first routed pass the insertion from the pad pin was
-2.99 ns at the slow corner, under the budget, and the groups were 0.352 ns
-apart, over it. The trunk ends at the east group's tap, about 4.1 mm from the
-west edge, since buffers east of it would clock nothing.
+functional mode. The west groups tap the trunk earlier, so their muxes drive
+a few ``sg13g2_buf_8`` stages ahead of their trees. These stages are counted
+on global routes: the placement estimate prices the wide Metal5 trunk at the
+mean clock wire resistance, and balancing on it left the east group 0.4 ns
+early in the routed layout (0.352 ns of group skew on the first routed pass).
+The trunk ends at the east group's tap, about 4.1 mm from the west edge,
+since buffers east of it would clock nothing.
+
+The falling-edge MISO flop has 7 ns from its clock edge to the host's strobe
+in the functional mode, and its 16 mA pad takes 4.5 ns of that into the
+10 pF board load. Its clock inverter is therefore driven straight from the
+SPI mux rather than from a leaf of the SPI tree.
+
+Reset
+-----
+
+The chip reset leaves the bypass mux behind its synchronizer for about 3,900
+registers across the die. The flow builds that tree itself after placement:
+the loads are grouped by place, eight to a buffer, in three levels under one
+``sg13g2_buf_16`` beside the mux. Its nets get double spacing, and the levels
+above the leaves run on Metal4 and Metal5. The repairs leave the tree alone,
+because they would buffer every reset net that switching neighbours could
+flip, and left to them the net became a chain of some fifty buffers whose
+last registers missed recovery by 0.1 ns at the slow corner.
 
 Scan
 ----
@@ -259,11 +279,18 @@ split into four west-to-east stripes with equal flop counts, each with two of
 the eight chains, balanced to within one flop. Each group's mux selects PCLK
 or a tap of a ``tclk`` delay line. The east group shifts first, and each group
 to the west 2.5 ns later at the typical corner, so the functional paths,
-which mostly run west to east, gain hold margin in shift. The SPI flops have a
-fifth mux of the same kind. Their falling-edge MISO flop is the last flop of
-its chain, after one extra rising-edge scan flop, so that the bit captured in
-the flop before it is not lost. The eight scan outputs are retimed in flops on
-the undelayed ``tclk`` beside the south pads.
+which mostly run west to east, gain hold margin in shift.
+
+The delay line has seven cells a tap. Each segment lies in a row beside the
+mux that takes its tap, and its last cell is sized up to a ``sg13g2_buf_8``
+to drive the long wire to the next segment. Segments left to the placer
+stretched over a millimetre, and their weak delay cells on those wires made
+each step 3.4 ns at the typical corner.
+
+The SPI flops have a fifth mux of the same kind. Their falling-edge MISO flop
+is the last flop of its chain, after one extra rising-edge scan flop, so that
+the bit captured in the flop before it is not lost. The eight scan outputs
+are retimed in flops on the undelayed ``tclk`` beside the south pads.
 
 In shift mode every functional path between groups would carry a hold check
 of up to three stagger steps. D is never sampled while ``scan_en`` is 1, so
@@ -282,6 +309,20 @@ current, so the 2% limit at 1.25 times a load is 1.6% at that load, which is
 the functional limit that sign-off checks. The scan-shift load is measured by
 the project's own script on a shift simulation of the final netlist.
 
+Fill and seal ring
+------------------
+
+The GDS takes the kit's seal ring and a fill of our own, drawn in tiles on
+several threads, because the kit's flat fill had not finished the metal
+layers after half an hour on this die. Metal1 to Metal5 get squares of 4, 2
+and 1 um, 0.45 um from drawn metal and none over the SRAMs. The first fill,
+of 3.5 and 1 um squares 0.6 um from drawn metal, left Metal2 at 29% of the
+die against the kit's 35% and Metal1 at 20% in the windows over the band
+against 25%. Activ gets the kit's 3.4 um squares at a 5 um pitch outside every
+cell, so they land between the core and the pad ring, where the die had too
+little Activ (32.7% against 35%). GatPoly, TopMetal1 and TopMetal2 reach their
+densities from the cells and the grid without fill.
+
 Budgets
 -------
 
@@ -297,13 +338,17 @@ Budgets
    * - diffusion loop
      - one cycle, about 9 ns of logic
    * - ``vin_*``
-     - input delay 4.5 ns against ``vin_clk``, minimum 0
+     - input delay 4.5 ns against ``vin_clk`` at its pad, minimum 0, with the
+       hold delay on the input paths
    * - ``vout_*``
      - output delay 5.0 ns against ``vout_clk``, minimum 0, 10 pF board load
    * - ``spi_*``
      - 40 ns each way against ``sclk``
    * - ``scan_in*``, ``scan_out*``
      - 20 ns each way against the shift clock
+   * - ``spi_*``, ``scan_in*`` in capture
+     - input delay 2 ns against PCLK, ``spi_miso`` strobed at the next falling
+       edge, since the SPI inputs carry the hold delay of the SPI clock
    * - PCLK insertion
      - 3.2 ns planned against 3.5 ns
 
