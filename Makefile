@@ -30,9 +30,11 @@ early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
 # every check of the sign-off command on the latest layout, then the
-# project's own checks; both run even when the first fails
+# project's own checks; both run even when the first fails. A run that
+# decides something is recorded with SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 signoff: all $(FLOW_DIR)/final.signoff.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 ci:
