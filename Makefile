@@ -12,7 +12,7 @@ SIGNOFF_CONFIG := signoff/dsr_chip.toml
 
 .PHONY: all test-model cases bench early signoff ci clean
 
-all: $(FLOW_DIR)/final.gds doc/layout.png
+all: $(FLOW_DIR)/final.gds doc/layout.png $(HANDOFF_VIEWS)
 
 # reference model and its cases
 test-model:

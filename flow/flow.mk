@@ -102,3 +102,27 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py scripts/fill_g
 
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.signoff.odb
+
+# Hand-off views: abstract, netlist, each mode's constraints as read on the
+# routed chip, and parasitics and a timing model for each sign-off corner
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+HANDOFF_MODES := func shift capture bist
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEWS := $(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v \
+                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dsr_chip.$(mode).sdc) \
+                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dsr_chip_$(corner).lib $(HANDOFF_DIR)/dsr_chip_$(corner).spef)
+
+$(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=abstract $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/dsr_chip.%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC) $(TEST_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=mode HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*_sdc.log; exit 1; }
+
+$(HANDOFF_DIR)/dsr_chip_%.lib $(HANDOFF_DIR)/dsr_chip_%.spef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/final.gds $(HANDOFF_VIEWS)
