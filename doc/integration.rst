@@ -58,3 +58,33 @@ quarter of the die first and each quarter to the west 2.5 ns later; with
 ``scan_en`` low one PCLK pulse captures. Each chain holds about 1,180 flops
 and ends in a retiming flop on ``tclk`` beside the south pads, so
 ``scan_out`` changes on the rising edge of ``tclk``.
+
+The tester drives and strobes the pins of each test mode as follows, each time
+counted from the clock edge at its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Inputs
+     - Outputs
+   * - shift
+     - ``scan_in`` 0 to 20 ns after the group's ``tclk`` edge, other inputs
+       0 to 20 ns
+     - ``scan_out`` strobed 20 ns before the next ``tclk`` edge
+   * - capture
+     - video inputs 0 to 4.5 ns after the PCLK edge, ``spi_cs_n``,
+       ``spi_mosi`` and ``scan_in`` 0 to 2 ns
+     - video outputs as in functional use, ``spi_miso`` at the next falling
+       PCLK edge
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed chip into
+``build/flow/handoff``: the GDS with seal ring and fill beside it, a LEF
+abstract, the routed netlist, each mode's constraints as the timer reads them
+on the routed chip, and SPEF and a Liberty timing model for the slow and fast
+corners. The timing model leaves out the board driver, the load and the
+derates, which its user adds, and it leaves out the exceptions that name
+``-through`` or ``-to`` points, so it may be tighter than the chip.

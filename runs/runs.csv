@@ -12,3 +12,7 @@ packer fix and kept reset bypass,place,-0.283,-1.6,-0.712,1,not run,1.030,51.3
 pad nets without bond pad plates and TopMetal1 offset,route,-0.004,-0.006,0.030,2,0,not read,not read
 first sign-off layout,final,0.111,0.000,0.085,2,0,not read,not read
 test-mode hold stages and SPI mux on its group root,final,0.111,0.000,0.118,3,0,not read,not read
+port budgets from the pad pin,final,-0.099,-0.099,0.116,not read,0,not read,not read
+reset tree by place and delay line beside the muxes,final,-0.111,-0.111,0.093,not read,0,not read,not read
+reset tree under a root buffer and balance on global routes,final,0.473,0.000,0.091,7,0,1.125,52.6
+test_mode buffer,final,0.507,0.000,0.092,8,0,1.124,52.6
