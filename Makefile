@@ -35,7 +35,7 @@ early: $(FLOW_DIR)/place.def
 SIGNOFF_FLAGS ?=
 signoff: all $(FLOW_DIR)/final.signoff.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
 
 ci:
 	bash .ci/run

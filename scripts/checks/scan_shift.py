@@ -116,8 +116,11 @@ def prepare(args):
     design_netlist = netlist.Netlist(args.netlist)
     chains = design_netlist.chains()
     # Every register of the RTL sits under the core instance. The flops that
-    # the layout flow adds for scan (lock-up and retiming) sit at the top.
-    design = {inst for inst in design_netlist.cells if inst.startswith(args.core + ".")}
+    # the layout flow adds for scan sit at the top (retiming), or under the
+    # SPI with a name of their own (the flop ahead of the MISO flop, which
+    # shares the SPI frame reset), and capture nothing of the design.
+    added = re.compile(args.added)
+    design = {inst for inst in design_netlist.cells if inst.startswith(args.core + ".") and not added.search(inst)}
     scan_flops = {inst for inst, cell in design_netlist.cells.items() if netlist.SCAN_FLOPS.match(cell)}
     stitched = {flop for chain in chains for flop, _, _ in chain}
     missing = sorted(scan_flops - stitched)
@@ -180,6 +183,7 @@ def main():
     step = sub.add_parser("prepare")
     step.add_argument("--netlist", required=True)
     step.add_argument("--core", default="u_core", help="instance that holds every register of the RTL")
+    step.add_argument("--added", default=r"\.scan_extra$", help="names of flops that the flow adds under the core")
     step.add_argument("--out", required=True)
     step = sub.add_parser("judge")
     step.add_argument("log")
