@@ -251,7 +251,9 @@ on global routes: the placement estimate prices the wide Metal5 trunk at the
 mean clock wire resistance, and balancing on it left the east group 0.4 ns
 early in the routed layout (0.352 ns of group skew on the first routed pass).
 The trunk ends at the east group's tap, about 4.1 mm from the west edge,
-since buffers east of it would clock nothing.
+since buffers east of it would clock nothing. On the layout of commit
+f8ed7e3 the own clock check measures 3.07 ns of insertion from the pad pin
+and 0.27 ns between the group means at the slow corner.
 
 The falling-edge MISO flop has 7 ns from its clock edge to the host's strobe
 in the functional mode, and its 16 mA pad takes 4.5 ns of that into the
@@ -285,7 +287,8 @@ The delay line has seven cells a tap. Each segment lies in a row beside the
 mux that takes its tap, and its last cell is sized up to a ``sg13g2_buf_8``
 to drive the long wire to the next segment. Segments left to the placer
 stretched over a millimetre, and their weak delay cells on those wires made
-each step 3.4 ns at the typical corner.
+each step 3.4 ns at the typical corner. On the layout of commit f8ed7e3 the
+steps are 2.54, 2.49 and 2.69 ns at the typical corner.
 
 The SPI flops have a fifth mux of the same kind. Their falling-edge MISO flop
 is the last flop of its chain, after one extra rising-edge scan flop, so that
