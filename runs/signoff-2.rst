@@ -154,7 +154,8 @@ The whole run
 f8ed7e3 rebuilt the netlist, the layout and the GDS (the flow's own timing
 equal to the runs above: setup +0.507 ns, hold +0.092 ns) and ran every check
 in 2 h 2 min, most of it in the decks (DRC 7,312 s, LVS 5,213 s) and the
-power check (2,666 s). The last lines::
+power check (2,666 s). Every check's line, with its notes, is in
+``runs/signoff-2-summary.txt``. The last lines::
 
     FAIL  drc          3 of 4 items passed, 7312 s
             fail pending/*: nothing fails under the pending row dsr_chip:drc: remove the row
