@@ -221,10 +221,20 @@ The 736 captured bits that are unknown in the four-state simulation unload
 as unknown and are compared as such, so they test the chain but not the
 capture of those flops. Which flops they are was not analysed here.
 
+Third whole run
+---------------
+
+The clone was brought to commit 337d6c0, whose open-items file is empty, and
+``make signoff THREADS=8`` ran again on the same layout: every stage and the
+GDS were up to date, so only the hand-off views were built before the
+sign-off command, which took 136 minutes (its check lines are in
+``runs/signoff-3-summary.txt``)::
+
+    SIGNOFF PASS dsr_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Not checked
 -----------
 
 * The kit's extra DRC rules, which a release of this size leaves out too.
 * Antennas on the nets into the output pads, whose LEF gives no gate area,
   so the router's check and sign-off's both skip them.
-* The chip has no whole run yet with the corrected open-items file.
