@@ -78,3 +78,8 @@ max = 28
 figure = "latency_spread_clocks"
 value = "bench_max_latency_clocks - bench_min_latency_clocks"
 max = 0
+
+# Outline fixed at RTL freeze: die 5527.20 x 2218.86 um, core 4807.20 x 1493.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 12264100
