@@ -1,7 +1,7 @@
 # Tool commands, their options and the synthesis rule
 
 PYTHON ?= python3
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
@@ -51,7 +51,7 @@ EQUIV_LIBS := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
               $(foreach macro,1024x64 512x64 512x16,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
 EQUIV_NETLIST ?= $(firstword $(wildcard build/flow/place.v) $(SYNTH_DIR)/dsr_chip.v)
-EQUIV_DIR := $(SYNTH_DIR)/equiv
+EQUIV_DIR ?= $(SYNTH_DIR)/equiv
 EQUIV_BUDGET ?= 3600
 
 .PHONY: equiv
@@ -63,3 +63,17 @@ equiv: $(SYNTH_DIR)/dsr_chip.v
 	$(PYTHON) tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --stages $(SYNTH_DIR)/stages \
 	    --out $(EQUIV_DIR) --budget $(EQUIV_BUDGET) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS))
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml
+
+# The routed netlist of the final layout against the RTL, for sign-off. An
+# undecided or timed-out proof exits non-zero and fails the target.
+.PHONY: equiv-final
+equiv-final:
+	@test -s $(FLOW_DIR)/final.v || { echo "equiv-final: no $(FLOW_DIR)/final.v"; exit 1; }
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(SYNTH_DIR)/equiv_final
+	@grep -h -i -E "^(result|verdict|status)|equivalent|not equivalent|undecided" $(SYNTH_DIR)/equiv_final/eqcheck.log | tail -5
+
+# Seen to fail: the same proof on a copy with one gate changed
+.PHONY: equiv-final-bad
+equiv-final-bad:
+	$(PYTHON) tests/checks/make_bad_equiv.py $(FLOW_DIR)/final.v $(SYNTH_DIR)/equiv_bad.v
+	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_DIR)/equiv_bad.v EQUIV_DIR=$(SYNTH_DIR)/equiv_bad
