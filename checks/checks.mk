@@ -13,16 +13,16 @@ CHECKS_SRAM_MODELS := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behav
 CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
-.PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist
+.PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna
 
-checks: checks-snapshot check-utilization check-scan check-reset check-bist check-clocks check-ir
+checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-clocks check-ir
 
 # Snapshot
 # The flow may be rerun while the checks read its results, so they read
 # copies. The copy is only a recipe, never a rule on the flow's files, so that
 # a check never starts the flow. A copy keeps the time of its source, and only
 # a changed file is copied again.
-CHECKS_SOURCES := $(FLOW_DIR)/final.def:final.def $(FLOW_DIR)/final.v:final.v
+CHECKS_SOURCES := $(FLOW_DIR)/final.def:final.def $(FLOW_DIR)/final.v:final.v $(FLOW_DIR)/final.gds:final.gds
 checks-snapshot:
 	@mkdir -p $(CHECKS_SNAPSHOT)
 	@for pair in $(CHECKS_SOURCES); do \
@@ -31,7 +31,7 @@ checks-snapshot:
 	    cmp -s $$source $$copy || { cp -p $$source $$copy && echo "checks: copied $$source"; }; \
 	done
 
-$(CHECKS_SNAPSHOT)/final.def $(CHECKS_SNAPSHOT)/final.v: ;
+$(CHECKS_SNAPSHOT)/final.def $(CHECKS_SNAPSHOT)/final.v $(CHECKS_SNAPSHOT)/final.gds: ;
 
 # Simulation views
 # Physical cells leave the netlist, and the cells get zero-delay models
@@ -52,10 +52,11 @@ SCAN_NETLIST ?= $(CHECKS_DIR)/sim/logic.v
 SCAN_OUT ?= $(CHECKS_DIR)/scan
 check-scan: checks-snapshot $(SCAN_NETLIST) $(CHECKS_DIR)/sim/cells.v
 	@mkdir -p $(SCAN_OUT)
-	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_OUT) > $(SCAN_OUT)/chains.log
+	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(SCAN_NETLIST) --out $(SCAN_OUT) $(if $(SCAN_BIST_FIRST),--bist-first) \
+	    > $(SCAN_OUT)/chains.log
 	printf '%s\n' $(CHECKS_MODELS) $(SCAN_NETLIST) $(SCAN_OUT)/tb_scan.sv > $(SCAN_OUT)/files.f
 	-$(call checks_simulate,$(SCAN_OUT)/files.f,$(SCAN_OUT)/sim.log)
-	$(PYTHON) scripts/checks/scan_shift.py judge $(SCAN_OUT)/sim.log
+	$(PYTHON) scripts/checks/scan_shift.py judge $(SCAN_OUT)/sim.log --netlist $(SCAN_NETLIST)
 
 # 2. Control outputs after reset, from X, with the kit's cell models
 RESET_NETLIST ?= $(CHECKS_DIR)/sim/logic.v
@@ -127,6 +128,8 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	@mkdir -p $(CHECKS_BAD)
 	$(PYTHON) tests/checks/make_bad_netlist.py no-lockup $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/no_lockup.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/no_lockup.v SCAN_OUT=$(CHECKS_BAD)/scan
+	$(PYTHON) tests/checks/make_bad_netlist.py floating-data $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/floating_data.v
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/floating_data.v SCAN_OUT=$(CHECKS_BAD)/scan_floating
 	$(PYTHON) tests/checks/make_bad_netlist.py unreset-output $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/unreset.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset RESET_NETLIST=$(CHECKS_BAD)/unreset.v RESET_OUT=$(CHECKS_BAD)/reset
 	$(PYTHON) tests/checks/make_bad_def.py half-rows $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/half_rows.def
@@ -134,3 +137,40 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bist BIST_OUT=$(CHECKS_BAD)/bist BIST_STUCK=cl1:5
 	$(PYTHON) tests/checks/make_bad_def.py west-pad-only $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/west_pad.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir IR_DEF=$(CHECKS_BAD)/west_pad.def IR_OUT=$(CHECKS_BAD)/ir
+	$(PYTHON_EXE) tests/checks/make_bad_antenna.py $(CHECKS_PLATFORM)/gds/sg13g2_stdcell.gds $(CHECKS_PLATFORM)/gds/sg13g2_io.gds \
+	    $(CHECKS_BAD)/long_wire.gds $(CHECKS_BAD)/long_wire.def
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-antenna ANTENNA_GDS=$(CHECKS_BAD)/long_wire.gds \
+	    ANTENNA_DEF=$(CHECKS_BAD)/long_wire.def ANTENNA_OUT=$(CHECKS_BAD)/antenna ANTENNA_CORE_BOX=90,250,2000,2000
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
+
+# 7. Antennas with the strict form of the kit's antenna deck, written at run
+# time. A net counts as protected on a layer only where a diffusion is joined
+# to it at that layer or below; the ratio of each output pad's input net is
+# printed, since the pads' abstract gives the router no gate area for it. The
+# deck runs as one part for each layer ratio and one for the other rules,
+# side by side, and the report adds the layers up. The decks get absolute
+# paths, since KLayout writes a relative report path beside the layout.
+ANTENNA_GDS ?= $(CHECKS_SNAPSHOT)/final.gds
+ANTENNA_DEF ?= $(CHECKS_SNAPSHOT)/final.def
+ANTENNA_OUT ?= $(CHECKS_DIR)/antenna
+ANTENNA_JOBS ?= 5
+ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+# the core box, outside which the ratio files keep the gates of zero ratio
+ANTENNA_CORE_BOX ?= 360,362.88,5167.2,1855.98
+ANTENNA_PARTS := tm2_ratio tv2_ratio tm1_ratio tv1_ratio m5_ratio v4_ratio rules m4_ratio v3_ratio \
+                 m3_ratio v2_ratio m2_ratio v1_ratio m1_ratio
+ANTENNA_RUNS = $(foreach part,$(ANTENNA_PARTS),$(ANTENNA_OUT)/$(part).log)
+
+$(ANTENNA_OUT)/%.log: FORCE
+	rm -f $(ANTENNA_OUT)/$*.lyrdb $(ANTENNA_OUT)/$*.csv
+	-klayout -b -r $(ANTENNA_OUT)/decks/$*.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=dsr_chip -rd threads=1 \
+	    -rd report=$(abspath $(ANTENNA_OUT))/$*.lyrdb -rd ratios=$(abspath $(ANTENNA_OUT))/$*.csv \
+	    -rd log=$(abspath $(ANTENNA_OUT))/$*.deck.log > $@ 2>&1
+
+check-antenna: checks-snapshot $(ANTENNA_GDS) $(ANTENNA_DEF)
+	@mkdir -p $(ANTENNA_OUT)
+	$(PYTHON) scripts/checks/antenna_deck.py $(ANTENNA_KIT)/antenna.drc $(ANTENNA_OUT)/decks --core-box $(ANTENNA_CORE_BOX)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(ANTENNA_JOBS) $(ANTENNA_RUNS) \
+	    ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_OUT=$(ANTENNA_OUT)
+	$(PYTHON) scripts/checks/antenna_report.py $(ANTENNA_OUT) --rules-json $(ANTENNA_KIT)/sg13g2_tech_default.json \
+	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef | tee $(ANTENNA_OUT)/summary.txt; exit $${PIPESTATUS[0]}

@@ -15,26 +15,9 @@ TIMEOUT_CYCLES = 12000
 MACROS = ["lb0", "lb1", "lb2", "lb3", "lb4", "lb5", "ts0", "ts1", "ts2", "cl0", "cl1", "er0", "er1"]
 
 
-def testbench(path, stuck):
-    lines = ["`timescale 1ns/1ps", "module tb;"]
-    lines.append("  reg vin_clk = 0, tclk = 0, test_mode = 0, scan_en = 0, rst_n = 1;")
-    lines.append("  reg spi_cs_n = 1, spi_sclk = 0, spi_mosi = 0, vin_valid = 0, vin_lsync = 0, vin_psync = 0;")
-    lines.append("  reg [7:0] vin_data = 0, scan_in = 0;")
-    lines.append("  wire [7:0] scan_out;")
-    lines.append("  wire [1:0] vout_pix;")
-    lines.append("  wire irq, spi_miso, vout_clk, vout_lsync, vout_psync, vout_tag, vout_valid;")
-    lines.append("  dsr_chip dut (%s);" % ", ".join(".%s(%s)" % (port, port) for port in netlist.PORTS))
-    if stuck:
-        inst, bit = stuck
-        lines.append("  defparam dut.%s.STUCK_BIT = %d;" % (netlist.escaped("u_core.u_%s.u_macro" % inst), bit))
-    lines.append("  reg [15:0] word;")
-    lines.append("  integer pclk_cycles, landed, finished;")
-    lines.append("")
-    lines.append("  // PCLK at 100 MHz; SCLK edges stay 2.5 ns away from PCLK edges")
-    lines.append("  always #5 vin_clk = ~vin_clk;")
-    lines.append("  initial pclk_cycles = 0;")
-    lines.append("  always @(posedge vin_clk) pclk_cycles = pclk_cycles + 1;")
-    lines.append("")
+def spi_tasks():
+    """SPI frame, write and read tasks; the module declares pclk_cycles and landed."""
+    lines = []
     lines.append("  // one SPI frame in mode 0 at 10 MHz, most significant bit first")
     lines.append("  task frame(input [39:0] bits, input integer length, output [15:0] data, output integer issue);")
     lines.append("    integer index;")
@@ -67,6 +50,30 @@ def testbench(path, stuck):
     lines.append("    frame({1'b0, 5'b0, address, 24'b0}, 40, value, issue);")
     lines.append("  endtask")
     lines.append("")
+    return lines
+
+
+def testbench(path, stuck):
+    lines = ["`timescale 1ns/1ps", "module tb;"]
+    lines.append("  reg vin_clk = 0, tclk = 0, test_mode = 0, scan_en = 0, rst_n = 1;")
+    lines.append("  reg spi_cs_n = 1, spi_sclk = 0, spi_mosi = 0, vin_valid = 0, vin_lsync = 0, vin_psync = 0;")
+    lines.append("  reg [7:0] vin_data = 0, scan_in = 0;")
+    lines.append("  wire [7:0] scan_out;")
+    lines.append("  wire [1:0] vout_pix;")
+    lines.append("  wire irq, spi_miso, vout_clk, vout_lsync, vout_psync, vout_tag, vout_valid;")
+    lines.append("  dsr_chip dut (%s);" % ", ".join(".%s(%s)" % (port, port) for port in netlist.PORTS))
+    if stuck:
+        inst, bit = stuck
+        lines.append("  defparam dut.%s.STUCK_BIT = %d;" % (netlist.escaped("u_core.u_%s.u_macro" % inst), bit))
+    lines.append("  reg [15:0] word;")
+    lines.append("  integer pclk_cycles, landed, finished;")
+    lines.append("")
+    lines.append("  // PCLK at 100 MHz; SCLK edges stay 2.5 ns away from PCLK edges")
+    lines.append("  always #5 vin_clk = ~vin_clk;")
+    lines.append("  initial pclk_cycles = 0;")
+    lines.append("  always @(posedge vin_clk) pclk_cycles = pclk_cycles + 1;")
+    lines.append("")
+    lines.extend(spi_tasks())
     lines.append("  initial begin")
     lines.append("    finished = -1;")
     lines.append("    // rst_n falls after time 0, so that every asynchronous clear sees an edge")

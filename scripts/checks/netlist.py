@@ -146,6 +146,26 @@ class Netlist:
             result.append(flops)
         return result
 
+    def bus(self, inst, pin):
+        """The nets on a pin, most significant bit first, with a concatenation split into its bits."""
+        net = self.pins[inst].get(pin)
+        if net is None:
+            return []
+        if net.startswith("{"):
+            return [name(part) for part in net.strip("{} \n").split(",")]
+        return [net]
+
+    def bit_drivers(self):
+        """The driving instance and pin of every net, a bit of a macro's output bus included."""
+        found = {}
+        for inst, pins in self.pins.items():
+            cell = self.cells[inst]
+            for pin in pins:
+                if self.is_output(cell, pin):
+                    for net in self.bus(inst, pin):
+                        found[net] = (inst, pin)
+        return found
+
 
 PHYSICAL = re.compile(r"^(sg13g2_fill_\d+|sg13g2_decap_\d+|sg13g2_Filler\d+|sg13g2_Corner|sg13g2_antennanp"
                       r"|sg13g2_IOPad(IO)?(Vdd|Vss)|bondpad_\w+)$")

@@ -24,7 +24,7 @@ def wire(net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutation", choices=["no-lockup", "unreset-output"])
+    parser.add_argument("mutation", choices=["no-lockup", "unreset-output", "floating-data"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -42,6 +42,14 @@ def main():
                     head = re.escape(netlist.escaped(lockup).rstrip())
                     text = re.sub(r"\n[ \t]*\w+[ \t]+%s[ \t]*\(.*?\);" % head, "", text, count=1, flags=re.S)
                     print("removed %s before %s" % (lockup, flop))
+    elif args.mutation == "floating-data":
+        # vout_valid's flop takes D from a net that nothing drives, so it
+        # captures an X that no cell of the netlist makes
+        flop = [inst for inst in design.cells if re.search(r"u_video_out\.vout_valid\$", inst)][0]
+        text = set_pin(text, flop, "D", "floating_data")
+        header = text.index(";", text.index("module ")) + 1
+        text = text[:header] + "\n  wire floating_data;" + text[header:]
+        print("floating D on %s" % flop)
     else:
         # vout_valid's flop loses its reset and holds its own value, so it
         # stays unknown from power-up
