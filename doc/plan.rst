@@ -29,50 +29,79 @@ first row out one slot too early (review row R18).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 14
+   :widths: 22 46 14 14
 
    * - Module
      - Function
-     - Cells (estimate)
+     - Cells, estimated
+     - Cells, measured
    * - ``dsr_video_in``
      - input register, row and page counters, line slots and flush slots,
        status events
      - 600
+     - 3,992
    * - ``dsr_line_port`` (x6)
      - one port beside each line SRAM: reads a word per 8 pixels and unpacks
        it for the window, and writes the packed input row when its SRAM holds
        the oldest row
      - 2,500
+     - 1,680
    * - ``dsr_window``
      - 7x7 register array and border replication
      - 1,500
+     - 1,970
    * - ``dsr_analyzer``, ``dsr_tile_accum``, ``dsr_classifier``
      - mean-removed products in sign-magnitude, row partial sums, saturating
        tile sums, tile class and kernel set per tile
      - 6,000
+     - 12,529
    * - ``dsr_coef_table``, ``dsr_filter``
      - ``KERNEL_SETS`` x 25 coefficients behind clock gates, set select,
        pair pre-adds, 25 multipliers, adder tree, rounding and clip
      - 18,000 at 8 sets
+     - 18,510 at 6 sets
    * - ``dsr_edge``
      - box-sum gradient, edge tag and threshold offset
      - 900
+     - 2,723
    * - ``dsr_rescreen``
      - error diffusion with the error row in two SRAMs
      - 1,500
+     - 2,586
    * - ``dsr_video_out``
      - output registers and forwarded clock
      - 100
+     - 12
    * - ``dsr_spi``, ``dsr_regs``
      - SPI slave on SCLK, register file on PCLK, request and probe
        handshakes
      - 1,200
+     - 1,032
    * - ``dsr_mbist``
      - March C- on all 13 macros at once, compare beside each macro
      - 2,500
+     - 204
+   * - SRAM wrappers (x13)
+     - pin registers, read data register and BIST compare of each macro
+     - none
+     - 2,948
    * - ``dsr_clock_ctrl``, ``dsr_reset_sync``
      - test clock muxes and shift clock delay line, reset synchronizer
      - 100
+     - 30
+   * - total
+     -
+     - 34,900
+     - 48,216
+
+The measured cells are logic cells (every standard cell but the buffers and
+ties of synthesis) in a synthesis of the frozen RTL that keeps each module
+whole, so every cell is counted in the module whose RTL it comes from. The
+synthesis run record (section Cells by structure at the frozen RTL) breaks
+them down by function and structure. The flat netlist that the layout takes
+has 47,009 logic cells, 2.5% fewer, because synthesis shares logic across
+module borders there. The estimates were made before the RTL and are kept
+beside the measurement, which replaces them as the size of each module.
 
 The SRAMs, clock gates, clock muxes and synchronizers are kit cells behind
 the wrappers ``dsr_sram_1024x64``, ``dsr_sram_512x64``, ``dsr_sram_512x16``,
@@ -354,6 +383,13 @@ Budgets
        edge, since the SPI inputs carry the hold delay of the SPI clock
    * - PCLK insertion
      - 3.2 ns planned against 3.5 ns
+
+The size was estimated at about 32,000 standard cells. Synthesis of the
+frozen RTL at six kernel sets, the setting nearest the estimate, measures
+49,175 standard cells, of which 47,009 are logic cells and 2,166 are the
+buffers and ties of synthesis. That is 47% over the estimate, and the plan
+takes the measurement as the size, with nothing added or removed to move
+it. The Units section gives the count by module.
 
 RTL freeze
 ----------
