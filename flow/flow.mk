@@ -107,7 +107,7 @@ gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.signoff.odb
 # routed chip, and parasitics and a timing model for each sign-off corner
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_MODES := func shift capture bist
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v \
                  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dsr_chip.$(mode).sdc) \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dsr_chip_$(corner).lib $(HANDOFF_DIR)/dsr_chip_$(corner).spef)
