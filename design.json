@@ -70,7 +70,8 @@
       "+test=spi",
       "+test=resets",
       "+test=bist",
-      "+test=coef"
+      "+test=coef",
+      "+test=queue"
     ]
   },
   "spec": "doc/specification.rst",

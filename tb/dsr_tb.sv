@@ -32,6 +32,11 @@ module dsr_tb;
   localparam int  BIST_CYCLES = 10500;
   localparam int  BIST_STOP   = 8;
 
+  // March C- is 10 operations on each of the 1,024 words of the largest
+  // macro, and entry and exit add 16 cycles. BIST_DONE is set exactly this
+  // many edges after the landing edge of the BIST_START write.
+  localparam int  BIST_LENGTH = 10256;
+
   // SPI clock: 10 MHz, gated, with its edges 2.3 ns away from every PCLK edge
   localparam real SCLK_HALF_NS  = 50.0;
   localparam real SCLK_PHASE_NS = 12.3;
@@ -49,6 +54,7 @@ module dsr_tb;
   logic       test_mode = 1'b0;
   logic       scan_en   = 1'b0;
   logic       tclk      = 1'b0;
+  logic [7:0] scan_in   = 8'h00;
   wire        vout_clk;
   wire  [1:0] vout_pix;
   wire        vout_tag;
@@ -77,7 +83,7 @@ module dsr_tb;
     .spi_miso   (spi_miso),
     .rst_n      (rst_n),
     .irq        (irq),
-    .scan_in    (8'h00),
+    .scan_in    (scan_in),
     .scan_out   (scan_out),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
@@ -1105,6 +1111,69 @@ module dsr_tb;
     end
   endtask
 
+  // A toggling scan_in reaches scan_out within the longest chain, but only
+  // once the layout has stitched the chains. The RTL ties scan_out low.
+  localparam int SHIFT_FLUSH = 1400;
+
+  task automatic shift_finds_chains(output bit found);
+    found = 1'b0;
+    for (int i = 0; i < SHIFT_FLUSH; i++) begin
+      @(negedge tclk);
+      if (scan_out !== 8'h00)
+        found = 1'b1;
+      scan_in = ~scan_in;
+    end
+    scan_in = 8'h00;
+  endtask
+
+  // SPI frame clocked by tclk, with the bits driven after each falling edge
+  // and MISO sampled half a period later
+  task automatic shift_frame(input bit [39:0] out_bits, output bit [39:0] in_bits);
+    spi_cs_n = 1'b0;
+    spi_mosi = out_bits[0];
+    #(TCLK_HALF_NS);
+    tclk_run = 1'b1;
+    for (int b = 0; b < 40; b++) begin
+      in_bits[b] = spi_miso;
+      @(posedge tclk);
+      @(negedge tclk);
+      spi_mosi = (b < 39) ? out_bits[b + 1] : 1'b0;
+      #(TCLK_HALF_NS / 2.0);
+    end
+    tclk_run = 1'b0;
+    spi_cs_n = 1'b1;
+    #(TCLK_HALF_NS);
+  endtask
+
+  // Before the chains are stitched, shift mode clocks every register from
+  // the tclk taps: the PCLK registers from tap 0 and the SPI from tap 2, two
+  // delay segments down. A read of ID must then work on tclk alone.
+  task automatic shift_read_id();
+    bit        chains;
+    bit [39:0] seen;
+    bit [15:0] data;
+    shift_finds_chains(chains);
+    if (chains) begin
+      $display("scan chains found, so the SPI shifts along its chain in shift mode");
+      return;
+    end
+    tclk_run = 1'b0;
+    wait (tclk == 1'b0);
+    #(TCLK_HALF_NS);
+    rst_n = 1'b0;
+    shadow_reset();
+    #(4 * TCLK_HALF_NS);
+    rst_n = 1'b1;
+    #(4 * TCLK_HALF_NS);
+    shift_frame(spi_command(1'b0, ADDR_ID, 16'h0000), seen);
+    for (int i = 0; i < 16; i++)
+      data[15 - i] = seen[24 + i];
+    check_value("ID read on tclk in shift mode", data, 16'hD526);
+    if (seen[0] || seen[2] || seen[23:3] != '0)
+      fail($sformatf("shift mode read: MISO not 0 in the command, address or turnaround bits (%b)", seen[23:0]));
+    tclk_run = 1'b1;
+  endtask
+
   task automatic test_clock_modes();
     // shift, with PCLK stopped
     pclk_run = 1'b0;
@@ -1114,6 +1183,7 @@ module dsr_tb;
     scan_en = 1'b1;
     tclk_run = 1'b1;
     check_vout_clk("shift", 1'b1, 8);
+    shift_read_id();
 
     // capture and func, with tclk still running
     scan_en = 1'b0;
@@ -1291,8 +1361,8 @@ module dsr_tb;
     end
     done_edge = edge_count - 1;
     $display("BIST took %0d cycles", done_edge - start_edge);
-    if (done_edge - start_edge > BIST_CYCLES || done_edge - start_edge < 10240)
-      fail($sformatf("BIST took %0d cycles", done_edge - start_edge));
+    if (done_edge - start_edge != BIST_LENGTH)
+      fail($sformatf("BIST took %0d cycles, expected %0d", done_edge - start_edge, BIST_LENGTH));
     expect_read(ADDR_STATUS, STATUS_BIST_DONE, 16'h000F);
     expect_read(ADDR_BIST_RESULT, 16'h0000);
 
@@ -1379,6 +1449,56 @@ module dsr_tb;
     expect_read(10'h000, 16'h0000);
   endtask
 
+  // Flush slots of pages that queue. A and B have one row each and are cut
+  // by the next vin_psync, D has two rows and ends by PAGE_LINES, and the
+  // rows A0, B0, D0 and D1 start one row length W apart. In units of W, A's
+  // flush slots ride on B0, D0 and D1 (A row 0 out at 3), B's wait for the
+  // output and run at 4 to 6 (B row 0 at 6), and D's follow at 7 to 9 with
+  // its own period P = W (D rows 0 and 1 at 8 and 9). The reset kernels
+  // pass the center pixel, so levels come out divided by 85.
+  localparam int QUEUE_WIDTH = 100;
+  localparam int QUEUE_START = 4;
+
+  function automatic int queue_level(int x, int page, int row);
+    return (x / (3 + page) + 2 * row + page + (x * (page + 1)) % 3) % 4;
+  endfunction
+
+  function automatic void queue_input_row(int slot, int page, int row, bit psync);
+    for (int x = 0; x < QUEUE_WIDTH; x++) begin
+      int index = QUEUE_START + slot * QUEUE_WIDTH + x;
+      drive_data[index] = 8'(85 * queue_level(x, page, row));
+      drive_ctrl[index] = {x == 0 && psync, x == 0, 1'b1};
+    end
+  endfunction
+
+  function automatic void queue_output_row(int slot, int page, int row);
+    for (int x = 0; x < QUEUE_WIDTH; x++)
+      expect_code[QUEUE_START + slot * QUEUE_WIDTH + LATENCY + x] =
+        {1'b1, x == 0, x == 0 && row == 0, 3'b000, 2'(queue_level(x, page, row))};
+  endfunction
+
+  task automatic test_queue();
+    spi_write(ADDR_LINE_LENGTH, 16'(QUEUE_WIDTH));
+    spi_write(ADDR_PAGE_LINES, 16'd2);
+
+    case_name = "queued flushes";
+    stream_allocate(QUEUE_START + 11 * QUEUE_WIDTH);
+    queue_input_row(0, 0, 0, 1'b1);
+    queue_input_row(1, 1, 0, 1'b1);
+    queue_input_row(2, 2, 0, 1'b1);
+    queue_input_row(3, 2, 1, 1'b0);
+    queue_output_row(3, 0, 0);
+    queue_output_row(6, 1, 0);
+    queue_output_row(8, 2, 0);
+    queue_output_row(9, 2, 1);
+
+    stream_start(edge_count + 2, 1'b1);
+    stream_wait();
+    if (seen_start.size() != 4)
+      fail($sformatf("%0d output rows from the queued flushes, expected 4", seen_start.size()));
+    expect_read(ADDR_STATUS, STATUS_FLUSH_DONE);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -1431,6 +1551,7 @@ module dsr_tb;
       "resets":   test_resets();
       "bist":     test_bist();
       "coef":     test_coef();
+      "queue":    test_queue();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
