@@ -3,9 +3,11 @@ Integration notes
 
 Cashewen-DSR is delivered as a complete die: the pad ring, the seal ring and
 fill are part of its GDS, so it is bonded rather than placed in a larger
-design. These notes tell a board and system integrator how to bring it up.
-The pins, modes, SPI protocol and register map are in the interface
-specification.
+design. These notes tell a board and system integrator and the test floor how
+to bring it up and test it, and what each hand-off view holds. The pins,
+modes, SPI protocol and register map are in the interface specification, and
+the bond pad of every signal with its coordinates, supply domain and clock is
+in the pinout.
 
 Supplies and pads
 -----------------
@@ -14,8 +16,11 @@ The ring has 64 pads of 80 um on 180 um deep cells with 70 um bond pads. Six
 core VDD and six core VSS pads feed the core (two of each on the north and
 south sides, one on the west and east), and one IOVDD and one IOVSS on each
 side feed the pad ring. The core runs at 1.2 V nominal (1.08 V to 1.32 V),
-the pad ring at 3.3 V. Every output is a 16 mA pad, and the outputs are timed
-into a 10 pF board load.
+the pad ring at 3.3 V, and every signal swings to IOVDD. Every output is a
+16 mA pad, and the outputs are timed into a 10 pF board load.
+
+The pinout is written from the routed layout by ``make pinout``, so it
+follows the layout when it changes.
 
 Bring-up
 --------
@@ -26,8 +31,8 @@ Bring-up
    after the release, once a ``vin_psync`` arrives.
 3. Raise ``spi_cs_n`` once before the first SPI frame, because the SPI ignores
    a frame that was already running when the reset ended.
-4. Read ``ID`` (``0x15B``): ``0xD526`` for the six kernel sets of this
-   design. The command byte of every frame returns ``READY`` and
+4. Read ``ID`` (``0x15B``). It returns ``0xD526`` for the six kernel sets of
+   this design. The command byte of every frame returns ``READY`` and
    ``OVERRUN``.
 5. Write the coefficient table, the class map, ``DEFAULT_SET``, the edge and
    screen levels, ``LINE_LENGTH`` and ``PAGE_LINES`` between pages.
@@ -36,55 +41,197 @@ Bring-up
    the next page's first three rows, or on their own after one line period
    when no page follows.
 
-A write is answered within a few PCLK cycles. With PCLK stopped the probe
-of the command byte does not return, the write is dropped and ``OVERRUN`` is
-set in the next command byte, so software can tell a lost write from a late
-one.
+A write lands three PCLK edges after the SCLK edge that issues it. PCLK
+must run while a frame is sent. A frame that starts with PCLK stopped is
+dropped and shows ``OVERRUN`` in the next command byte. If PCLK stops later in
+the frame, the write is still issued and lands only when PCLK runs again, and
+the next command byte shows ``READY`` at 0 (interface specification, Requests
+that meet). Software that stops PCLK should therefore read ``READY`` before it
+relies on a write.
 
-Memory test
------------
+Test floor
+----------
 
-Writing 1 to ``CONTROL.BIST_START`` runs March C- on all 13 SRAMs in about
-10,300 PCLK cycles, with the video pipeline held in reset. ``BIST_DONE`` is
-set at the end and ``BIST_RESULT`` holds one bit a failing macro. Video
-resumes at the next ``vin_psync``.
-
-Scan
-----
-
-Scan is entered with ``test_mode`` high. With ``scan_en`` high the eight
-chains shift on ``tclk`` (25 MHz) from ``scan_in`` to ``scan_out``, the east
-quarter of the die first and each quarter to the west 2.5 ns later; with
-``scan_en`` low one PCLK pulse captures. Each chain holds about 1,180 flops
-and ends in a retiming flop on ``tclk`` beside the south pads, so
-``scan_out`` changes on the rising edge of ``tclk``.
-
-The tester drives and strobes the pins of each test mode as follows, each time
-counted from the clock edge at its pad.
+The chip has three test set-ups besides functional use. Each input is driven
+within its window after the clock edge at its pad, and each output is strobed
+as the pinout gives it for the mode.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 14 14 14 14 28
 
-   * - Mode
-     - Inputs
-     - Outputs
-   * - shift
-     - ``scan_in`` 0 to 20 ns after the group's ``tclk`` edge, other inputs
-       0 to 20 ns
-     - ``scan_out`` strobed 20 ns before the next ``tclk`` edge
-   * - capture
-     - video inputs 0 to 4.5 ns after the PCLK edge, ``spi_cs_n``,
-       ``spi_mosi`` and ``scan_in`` 0 to 2 ns
-     - video outputs as in functional use, ``spi_miso`` at the next falling
-       PCLK edge
+   * - Set-up
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``tclk``
+     - PCLK (``vin_clk``)
+   * - scan shift
+     - 1
+     - 1
+     - 1
+     - 25 MHz
+     - stopped low
+   * - scan capture
+     - 1
+     - 0
+     - 1
+     - low
+     - one pulse, timed as 100 MHz
+   * - memory BIST
+     - 0
+     - 0
+     - 1 after reset
+     - low
+     - 100 MHz, with SCLK at 10 MHz
+
+Scan shift. The eight chains shift on ``tclk`` from ``scan_in`` to
+``scan_out``. The east quarter of the die is clocked first and each quarter
+to the west 2.5 ns later, and chains 2k and 2k + 1 lie in quarter k. Each
+``scan_in``, and every other input, is driven 0 to 20 ns after the ``tclk``
+edge of the quarter that reads it, which the pinout names. Each chain ends in a
+retiming flop on ``tclk`` beside the south pads, so ``scan_out`` changes on
+the rising edge of ``tclk`` and is strobed 20 ns before the next one. The
+chains are 1,176 to 1,178 shift cycles long, so a load and unload takes 1,178
+cycles.
+
+Scan capture. With ``scan_en`` low and ``tclk`` low, one PCLK pulse captures.
+The video inputs are driven 0 to 4.5 ns after the PCLK edge and ``spi_cs_n``,
+``spi_mosi`` and ``scan_in`` 0 to 2 ns after it. The video outputs are
+strobed as in functional use and ``spi_miso`` at the next falling PCLK edge.
+``rst_n`` reaches every flop directly in test mode, so it stays high through
+shift and capture.
+
+A pattern captures 9,411 bits. The 736 read data registers of the 13 SRAM
+wrappers capture unknown values, because nothing reads the macros while the
+chains load, and the tester masks their unload bits in every pattern. The
+mask file with chain, unload cycle and flop is written by ``make check-scan``.
+Running the BIST first, then stopping PCLK low, raising ``scan_en`` and then
+``test_mode``, makes the first pattern fully known.
+
+Memory BIST. In the functional mode, the tester resets the chip, raises
+``spi_cs_n`` once, reads ``ID``, writes ``0x0008`` to ``IRQ_MASK`` and
+``0x0002`` to ``CONTROL``, and waits for ``irq``. It then reads ``STATUS``,
+which must be ``0x0008``, and ``BIST_RESULT``, which must be ``0x0000``. A
+set bit of ``BIST_RESULT`` names the failing macro. ``irq`` rises 10,257 PCLK
+cycles after the edge at which the start lands, and the specification allows
+at most 10,500. The BIST holds the video pipeline in reset while it runs.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed chip into
-``build/flow/handoff``: the GDS with seal ring and fill beside it, a LEF
-abstract, the routed netlist, each mode's constraints as the timer reads them
-on the routed chip, and SPEF and a Liberty timing model for the slow and fast
-corners. The timing model leaves out the board driver, the load and the
-derates, which its user adds, and it leaves out the exceptions that name
-``-through`` or ``-to`` points, so it may be tighter than the chip.
+``make handoff`` writes the views of the routed chip. The GDS is
+``build/flow/final.gds`` and the others are in ``build/flow/handoff``. Each
+corner's timing views come from a session of their own, and each mode's
+constraints are written as the timer reads them on the routed chip. The
+timing model leaves out the board driver, the load and the derates, which
+its user adds, and the exceptions that name ``-through`` or ``-to`` points,
+so it may be tighter than the chip. The netlist leaves out the bond pads and
+the corner and filler cells of the pad ring, which hold no logic, have no
+timing view and are not in the extraction. The extraction uses one set of
+rules for every corner, so the three SPEF files hold the same wires, and the
+corner lies in the Liberty that reads them.
+
+``make check-views`` reads every view as its user would, with the open
+tools, and fails on an error, a failed check or any warning in their logs.
+It reads the views where ``make handoff`` left them and rebuilds nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 18 40
+
+   * - View
+     - Corner
+     - Mode
+     - Read by
+     - Load check and result
+   * - ``final.gds``, sealed and filled
+     - all
+     - all
+     - mask preparation, bonding diagram
+     - KLayout reads it. One top cell, ``dsr_chip``, of 5527.2 by 2218.86 um.
+   * - ``dsr_chip.lef``
+     - all
+     - all
+     - package and board layout
+     - OpenROAD ``read_lef`` with the kit's technology LEF. One macro of the
+       die size, 44 signal pins with the ports of the netlist and 4 supply
+       pins, each with a shape.
+   * - ``dsr_chip.v``
+     - all
+     - all
+     - static timing, gate simulation
+     - OpenSTA ``read_verilog`` and ``link_design`` with the kit's Liberty
+       of each corner, with no warning.
+   * - ``dsr_chip.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,
+       ``.bist.sdc``
+     - all
+     - one each
+     - static timing
+     - OpenSTA ``read_sdc`` on the netlist at each of the three corners with
+       no warning. 3, 6, 2 and 3 clocks.
+   * - ``dsr_chip_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - one each
+     - all
+     - static timing
+     - OpenSTA ``read_spef`` on the netlist, with every mode. No net without
+       parasitics. Two drivers without a load, ``rebuffer62`` and the
+       inverted output of ``u_core.u_spi.u_armed``, carry no wire.
+   * - ``dsr_chip_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one each
+     - func
+     - system timing of the die
+     - OpenROAD ``read_liberty``. Cell ``dsr_chip`` with the 22 ports of the
+       netlist.
+
+The check also prints the worst slack of each corner and mode as the views
+give it. On the released layout every corner and mode meets hold, and setup
+too but for one path at the slow corner: ``spi_miso`` misses its 40 ns budget
+by 0.282 ns in func and bist, where sign-off gives it +0.486 ns. The SPEF
+counts the bond pad's metal on each port net, about 0.38 pF, which sign-off's
+extraction leaves out (its SPEF has no net for the ports). With the board's
+driver modelled as ``sg13g2_buf_4``, ``spi_sclk`` then reaches its pad with
+an edge of 1 ns, and SCLK arrives at the MISO flop about 0.77 ns later. A host
+that drives SCLK with a faster edge, or samples MISO 0.3 ns later in the
+bit, is not affected. Capture meets setup by 0.539 ns at the slow corner.
+
+Weaknesses
+----------
+
+These are the known limits of the design and of its verification.
+
+* Sign-off's extraction leaves the bond pads' metal out of the port nets, so
+  ``spi_miso`` meets its budget there and misses it by 0.282 ns at the slow
+  corner through the hand-off views, as described above.
+* The 16 mA output pads carry no gate area in their LEF, so the router's and
+  sign-off's antenna checks skip the nets into them. The strict antenna
+  check of the final GDS (``make check-antenna``) covers them: each pad's
+  input is joined to a diffusion inside the pad on Metal2, and the worst
+  ratio of any gate of an output pad is 0.2. Elsewhere the worst gate of the
+  chip reaches 199.93 of the limit of 200 (fourth sign-off run record).
+* An 8-pixel (75 lpi) full-contrast screen gives box gradients as large as a
+  text edge, so coarse screens are tagged.
+* The tile sum's saturation and the error clamp of the diffusion cannot be
+  reached by any input, so neither has been seen to work.
+* Flush slots of pages of one or two rows that queue behind each other are
+  not covered by the reference model. The testbench's ``queue`` run checks
+  one such sequence from the specification's flush rules.
+* A write whose PCLK stops after the probe of its frame has returned lands
+  when PCLK runs again, as described under Bring-up.
+* Three mutants of the testbench's draw survive. One is proved by
+  k-induction to reach no port, and two are argued to reach none in
+  ``tb/README.rst`` without a formal proof.
+* The testbench checks scan only through ``vout_clk`` and the SPI on the
+  shift clock. Shift and capture are checked by simulation of the final
+  netlist, and that simulation is zero-delay.
+* 736 captured scan bits, the read data registers of the 13 SRAMs, are
+  unknown unless the BIST runs before the scan test, and are masked
+  otherwise (``doc/reports/scan.rst``).
+* The cycle at which a BIST stops the video is checked only to lie within
+  eight cycles of the start.
+* Clamping of ``LINE_LENGTH`` outside 64 to 7,168, ``PAGE_LINES`` of 0,
+  ``CLASS_MAP`` or ``DEFAULT_SET`` written during a page, a ``STATUS`` clear
+  at the edge of its event, a page register written at the edge that samples
+  ``vin_psync`` and ``READY`` after a write have no case in the testbench.
+* The standard cell count is 47% over the estimate of 32,000 at six kernel
+  sets. ``runs/synthesis.rst`` explains it by structure.

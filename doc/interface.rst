@@ -197,11 +197,12 @@ cleared, and a new probe is sent if the last one has returned.
 
 A write lands at PCLK rising edge ``E3``, and a read takes the register's
 value at ``E3``, where ``E1`` is the first PCLK rising edge after the SCLK
-rising edge that issued the request and ``E2`` and ``E3`` the next two. Thus
-a write never lands late: with PCLK stopped or its domain in reset, the probe
-does not return and the write is dropped with ``OVERRUN``. The one exception
-is a PCLK that stops in the three PCLK cycles between the issuing SCLK edge
-and ``E3``, after which the write lands when PCLK runs again.
+rising edge that issued the request and ``E2`` and ``E3`` the next two. With
+PCLK stopped or its domain in reset from the start of the frame, the probe
+does not return and the write is dropped with ``OVERRUN``. A PCLK that stops
+later, once the probe of bit 0 has returned (about 30 ns after that SCLK
+edge) and before ``E3``, leaves the write pending, and it lands when PCLK runs
+again, as the table under Requests that meet gives.
 
 After ``rst_n`` rises, the SPI takes no frame until ``spi_cs_n`` has been
 high, so a frame cut by the reset is never half taken.
@@ -209,8 +210,11 @@ high, so a frame cut by the reset is never half taken.
 Register map
 ------------
 
-Registers are 16 bits wide. Unused bits read 0 and ignore writes. Addresses
-not listed read 0 and ignore writes.
+Registers are 16 bits wide. Unused bits read 0 and ignore writes, and so do
+the addresses that the table does not list: ``0x157``, ``0x15C`` to
+``0x3FF``, the taps ``k`` from 25 to 31 of every set and the sets from
+``KERNEL_SETS`` to 9 (``0x0C0`` to ``0x13F`` in this design). Reset values
+are those of the chip reset. The soft reset changes no register.
 
 .. list-table::
    :header-rows: 1
@@ -225,82 +229,93 @@ not listed read 0 and ignore writes.
      - ``COEF[s][k]``
      - rw
      - 1024 for k = 0, else 0
-     - Kernel set ``s`` (0 to ``KERNEL_SETS - 1``), tap ``k`` (0 to 24).
-       ``k = 0`` is the 12-bit signed center tap, ``k`` from 1 to 24 the
-       10-bit signed pair taps. Written from the low bits of the data, read
-       sign-extended. Sets at or above ``KERNEL_SETS`` and ``k`` from 25 to
-       31 read 0.
+     - Kernel set ``s`` (0 to ``KERNEL_SETS - 1``, so 0 to 5 here), tap
+       ``k`` (0 to 24). ``k = 0`` is the 12-bit signed center tap, taken
+       from data bits 11:0. ``k`` from 1 to 24 are the 10-bit signed pair
+       taps, taken from bits 9:0. A read returns the tap sign-extended to 16
+       bits. A write that lands while ``PAGE_ACTIVE`` is 1 sets
+       ``COEF_IN_PAGE``.
    * - ``0x140`` + c
      - ``CLASS_MAP[c]``
      - rw
      - 0
-     - bits 3:0, the kernel set of tile class ``c`` (0 to 15)
+     - Bits 3:0, the kernel set of tile class ``c`` (0 to 15). A set of
+       ``KERNEL_SETS`` or more selects a kernel of zeros.
    * - ``0x150``
      - ``CONTROL``
      - rw
      - 0
-     - bit 0 ``SOFT_RESET``: holds the video pipeline in reset. Bit 1
-       ``BIST_START``: writing 1 starts the BIST (ignored while it runs),
-       reads 0.
+     - Bit 0 ``SOFT_RESET`` holds the video pipeline in reset while it is 1.
+       Bit 1 ``BIST_START``: writing 1 starts the BIST if it is not running,
+       and the bit reads 0. Every write to ``CONTROL`` also writes
+       ``SOFT_RESET`` from bit 0, so ``0x0002`` starts the BIST and clears
+       ``SOFT_RESET``, and ``0x0003`` starts it and keeps the video in reset
+       after it ends.
    * - ``0x151``
      - ``DEFAULT_SET``
      - rw
      - 0
-     - bits 3:0, the set of tile row 0 of each page
+     - Bits 3:0, the set of tile row 0 of each page. A set of
+       ``KERNEL_SETS`` or more selects a kernel of zeros.
    * - ``0x152``
      - ``EDGE_LEVEL``
      - rw
      - 16383
-     - bits 13:0, the gradient at and above which a pixel is tagged
+     - Bits 13:0, the gradient at and above which a pixel is tagged. The
+       reset value is above the largest gradient (10,710), so no pixel is
+       tagged.
    * - ``0x153``
      - ``EDGE_GAIN``
      - rw
      - 0
-     - bits 7:0, threshold offset per gradient step, in 1/256
+     - Bits 7:0, threshold offset per gradient step, in 1/256
    * - ``0x154``
      - ``LINE_LENGTH``
      - rw
      - 7168
-     - bits 12:0, pixels in a row, 64 to 7168 (other values are clamped to
-       that range), copied at ``vin_psync``. The classes of a tile row reach
-       the next tile row in time only when rows start at least 34 cycles
-       apart, which the lower bound keeps.
+     - Bits 12:0, pixels in a row, 64 to 7168. The register reads back as
+       written, and a page that opens takes the value clamped to 64 to 7168.
+       The classes of a tile row reach the next tile row in time only when
+       rows start at least 34 cycles apart, which the lower bound keeps.
    * - ``0x155``
      - ``PAGE_LINES``
      - rw
      - 9921
-     - bits 13:0, rows in a page, 1 to 16383 (0 counts as 1), copied at
-       ``vin_psync``
+     - Bits 13:0, rows in a page, 1 to 16383. It reads back as written, and
+       a page that opens takes 0 as 1.
    * - ``0x156``
      - ``SCREEN_LEVEL``
      - rw
      - 64
-     - bits 14:0, the smallest tile sum that counts as a screen
+     - Bits 14:0, the smallest tile sum that counts as a screen
    * - ``0x158``
      - ``STATUS``
      - r, w1c
      - 0
-     - see below
+     - Bits 9:0, see below. Writing 1 to one of bits 9:2 clears it, and bits
+       1:0 ignore writes.
    * - ``0x159``
      - ``IRQ_MASK``
      - rw
      - 0
-     - bits 9:0, one for each ``STATUS`` bit
+     - Bits 9:0, one for each ``STATUS`` bit
    * - ``0x15A``
      - ``BIST_RESULT``
      - r
      - 0
-     - bit ``i`` set if macro ``i`` failed in the last BIST: 0 to 5
-       ``LB0`` to ``LB5``, 6 to 8 ``TS0`` to ``TS2``, 9 and 10 ``CL0`` and
-       ``CL1``, 11 and 12 ``ER0`` and ``ER1``. Cleared when a BIST starts.
+     - Bits 12:0. Bit ``i`` is set if macro ``i`` failed in the last BIST:
+       0 to 5 ``LB0`` to ``LB5``, 6 to 8 ``TS0`` to ``TS2``, 9 and 10
+       ``CL0`` and ``CL1``, 11 and 12 ``ER0`` and ``ER1``. It is cleared
+       when a BIST starts and loaded one edge before ``BIST_DONE`` is set.
    * - ``0x15B``
      - ``ID``
      - r
-     - ``0xD52`` and ``KERNEL_SETS``
-     - bits 15:4 ``0xD52``, bits 3:0 ``KERNEL_SETS``
+     - ``0xD526``
+     - Bits 15:4 ``0xD52``, bits 3:0 ``KERNEL_SETS`` (6)
 
 ``STATUS`` bits 0 and 1 follow the chip's state, and bits 2 to 9 are sticky:
-set by the event and cleared by writing 1 to them.
+set by the event and cleared by writing 1 to them. An event at the edge where
+a clearing write lands wins, so the bit stays set.
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +326,8 @@ set by the event and cleared by writing 1 to them.
      - Set when
    * - 0
      - ``PAGE_ACTIVE``
-     - a page is open or its flush slots have not all ended (live)
+     - a page is open or its flush slots have not all ended (live, 0 during
+       the soft reset)
    * - 1
      - ``BIST_BUSY``
      - the BIST is running (live)
@@ -336,16 +352,25 @@ set by the event and cleared by writing 1 to them.
    * - 8
      - ``FLUSH_CONFLICT``
      - a row is ignored because the output is busy with a flush slot that
-       carries a row
+       carries a row or because two pages already wait for their flush
+       slots, or a new page is cut to the width of the flush slots before it
+       (functional specification, Flush lines)
    * - 9
      - ``COEF_IN_PAGE``
-     - a ``COEF`` write lands while ``PAGE_ACTIVE`` is 1
+     - a write to a ``COEF`` tap of a used set lands while ``PAGE_ACTIVE``
+       is 1
 
 ``irq`` is high while any ``STATUS`` bit and its ``IRQ_MASK`` bit are both 1.
-It follows ``STATUS`` one cycle later.
+It is registered, so it follows ``STATUS`` and ``IRQ_MASK`` one cycle later.
+A write that clears the only pending bit at ``E3`` takes ``irq`` low from
+cycle ``E3 + 2``.
 
 Requests that meet
 ------------------
+
+A write lands at PCLK rising edge ``E3`` (Register crossing). The cycles
+below count from that edge, with "cycle ``n``" as in the functional
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -356,29 +381,57 @@ Requests that meet
    * - A ``STATUS`` write that clears a bit, and the event that sets it, at
        the same PCLK edge
      - The bit is set.
-   * - A ``COEF`` write and the filter's use of that coefficient
-     - Each coefficient is replaced whole at the landing edge. Pixels of a
-       page that is open may use the old or the new value, and which pixel
-       changes first is free. ``COEF_IN_PAGE`` is set. Coefficients should
-       change only between pages.
-   * - A ``CLASS_MAP`` or ``DEFAULT_SET`` write during a page
+   * - A ``COEF`` write during a page
+     - Each coefficient is replaced whole at ``E3``. Pixels of the open page
+       may use the old or the new value, and which pixel changes first is
+       free. ``COEF_IN_PAGE`` is set. Coefficients should change only
+       between pages.
+   * - A ``CLASS_MAP``, ``DEFAULT_SET`` or ``SCREEN_LEVEL`` write during a
+       page
      - It takes effect at the next tile classification or tile row that
        reads it, and the order is free.
-   * - A ``LINE_LENGTH`` or ``PAGE_LINES`` write landing at the edge that
-       samples ``vin_psync``
-     - The new page takes the old value.
+   * - An ``EDGE_LEVEL`` or ``EDGE_GAIN`` write during a page
+     - It takes effect within the row, and which pixel changes first is
+       free.
+   * - A ``LINE_LENGTH`` or ``PAGE_LINES`` write during a page
+     - The open page keeps the values that it took at its ``vin_psync``. A
+       page whose ``vin_psync`` is sampled at ``E3`` or earlier takes the old
+       value, and one sampled at ``E3 + 1`` or later the new one.
    * - A ``SOFT_RESET`` write landing at the edge that samples a row start
      - The row is not taken.
+   * - ``BIST_START`` during video
+     - The start pulse is in cycle ``E3 + 1``, ``BIST_BUSY`` reads 1 from
+       cycle ``E3 + 2``, and the soft reset follows as if a ``SOFT_RESET``
+       write had landed at ``E3 + 2``. The video pipeline is cleared at edge
+       ``E3 + 3``, so the video outputs are low from cycle ``E3 + 4``, every
+       row and output row in progress is lost, and a row whose first pixel
+       is sampled at ``E3 + 2`` or later is not taken. ``BIST_RESULT`` is
+       cleared at edge ``E3 + 1`` and loaded at edge ``E3 + 10255``, and
+       ``BIST_BUSY`` reads 0 from cycle ``E3 + 10256``. ``BIST_DONE`` is set
+       and the soft reset ends at edge ``E3 + 10256``, unless ``SOFT_RESET``
+       holds it. The video input then takes a row whose first pixel is
+       sampled at edge ``E3 + 10257`` or later, from a ``vin_psync``.
    * - BIST and functional memory access
-     - They never meet: the BIST holds the soft reset, so every functional
-       enable is low, for two cycles before ``A_BIST_EN`` rises until two
-       cycles after it falls.
+     - They never meet. The BIST holds the soft reset, so every functional
+       enable is low for at least two cycles before ``A_BIST_EN`` rises
+       until at least two cycles after it falls.
    * - ``BIST_START`` while the BIST runs
-     - Ignored.
+     - Ignored. The same write still sets or clears ``SOFT_RESET`` from its
+       bit 0.
    * - A second SPI request while one is in flight
      - Dropped, ``OVERRUN`` set.
-   * - An SPI request with PCLK stopped or its domain in reset
-     - Dropped, ``OVERRUN`` set (the probe does not return).
+   * - An SPI request with PCLK stopped or its domain in reset from the
+       start of the frame
+     - Dropped, ``OVERRUN`` set, because the probe sent at bit 0 does not
+       return.
+   * - A write frame whose PCLK stops after the probe of the frame has
+       returned, which takes three PCLK rising edges after the SCLK rising
+       edge of bit 0
+     - The write is issued at bit 31 with no ``OVERRUN`` and lands at the
+       third PCLK rising edge after PCLK runs again. Until then ``READY``
+       reads 0 and every further request is dropped with ``OVERRUN``. A read
+       in the same case returns 0 with ``OVERRUN`` and stays in flight until
+       PCLK runs.
    * - ``rst_n`` low during a frame
      - The frame has no effect, and the SPI waits for ``spi_cs_n`` high.
    * - ``rst_n`` or the soft reset during a row

@@ -1,0 +1,152 @@
+# Load checks of the hand-off views, the abstract or one corner and mode a session
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set handoff $::env(CHECK_HANDOFF)
+set view $::env(CHECK_VIEW)
+set sram_cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+proc fail {message} {
+  puts "check-views: FAIL $message"
+  exit 1
+}
+
+proc need {path} {
+  if {![file isfile $path]} {
+    fail "no view $path"
+  }
+  return $path
+}
+
+# ports of the netlist, the reference for the other views
+proc netlist_ports {netlist} {
+  set ports {}
+  set file [open $netlist]
+  set text [read $file]
+  close $file
+  if {![regexp {module dsr_chip\s*\(([^;]*)\);} $text -> header]} {
+    fail "no module dsr_chip in $netlist"
+  }
+  foreach name [split $header ","] {
+    lappend ports [string trim $name " \n\\"]
+  }
+  return [lsort $ports]
+}
+
+switch $view {
+  abstract {
+    # The abstract against the routed die and the netlist's ports, and each
+    # timing model's cell against the same ports
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef [need $handoff/dsr_chip.lef]
+    set master [[ord::get_db] findMaster dsr_chip]
+    if {$master eq "NULL"} {
+      fail "the abstract has no macro dsr_chip"
+    }
+    set microns [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set width [expr {double([$master getWidth]) / $microns}]
+    set height [expr {double([$master getHeight]) / $microns}]
+    if {abs($width - $::env(CHECK_DIE_WIDTH)) > 0.01 || abs($height - $::env(CHECK_DIE_HEIGHT)) > 0.01} {
+      fail "abstract of $width x $height um, die $::env(CHECK_DIE_WIDTH) x $::env(CHECK_DIE_HEIGHT) um"
+    }
+    set ports [netlist_ports [need $handoff/dsr_chip.v]]
+    set pins {}
+    set supplies 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        incr supplies
+      } else {
+        lappend pins [regsub -all {\[\d+\]$} [$mterm getName] ""]
+      }
+      if {[llength [$mterm getMPins]] == 0} {
+        fail "abstract pin [$mterm getName] has no shape"
+      }
+    }
+    set buses [lsort -unique $pins]
+    if {$buses ne $ports} {
+      fail "abstract pins {$buses} differ from the netlist ports {$ports}"
+    }
+    puts [format "check-views: abstract dsr_chip %.2f x %.2f um, %d signal pins, %d supply pins" \
+      $width $height [llength $pins] $supplies]
+
+    foreach corner $::env(CHECK_CORNERS) {
+      read_liberty [need $handoff/dsr_chip_$corner.lib]
+      set cell [get_lib_cells -quiet dsr_chip_$corner/dsr_chip]
+      if {$cell eq ""} {
+        fail "timing model dsr_chip_$corner has no cell dsr_chip"
+      }
+      set model_pins [lsort -unique [lmap pin [get_lib_pins dsr_chip_$corner/dsr_chip/*] {
+        regsub -all {\[\d+\]$} [get_name $pin] ""
+      }]]
+      if {$model_pins ne $ports} {
+        fail "timing model dsr_chip_$corner pins {$model_pins} differ from the netlist ports {$ports}"
+      }
+      puts "check-views: timing model dsr_chip_$corner, [llength $model_pins] ports as in the netlist"
+    }
+  }
+  corner {
+    # The netlist with the corner's Liberty and SPEF and the mode's
+    # constraints. Each mode has a session of its own, so that no mode keeps
+    # the clocks of another.
+    set corner $::env(CHECK_CORNER)
+    set mode $::env(CHECK_MODE)
+    set suffix [dict get {
+      slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
+      typical {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
+      fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C}
+    } $corner]
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
+    read_liberty $platform/lib/sg13g2_io_[dict get $suffix io].lib
+    foreach cell $sram_cells {
+      read_liberty $sram_kit/lib/${cell}_[dict get $suffix sram].lib
+    }
+    read_verilog [need $handoff/dsr_chip.v]
+    link_design dsr_chip
+    read_spef [need $handoff/dsr_chip_$corner.spef]
+    read_sdc [need $handoff/dsr_chip.$mode.sdc]
+
+    # A driver whose net reaches nothing else carries no wire and needs no
+    # parasitics.
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set unannotated 0
+    set partial 0
+    set dangling {}
+    set kind ""
+    foreach line [split $report "\n"] {
+      if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+        set kind [expr {$partly eq "" ? "none" : "partly"}]
+      } elseif {[regexp {^ (\S+)$} $line -> name] && $kind ne ""} {
+        set pin [get_pins -quiet $name]
+        set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
+        set ends 0
+        if {$net ne ""} {
+          set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet [get_name $net]]]}]
+        }
+        if {$ends < 2} {
+          lappend dangling $name
+        } elseif {$kind eq "none"} {
+          incr unannotated
+        } else {
+          incr partial
+        }
+      }
+    }
+    set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    set setup [worst_slack -max]
+    set hold [worst_slack -min]
+    puts [format "check-views: %s %s, %d clocks (%s), %d unannotated and %d partly annotated nets, setup %.3f ns, hold %.3f ns" \
+      $corner $mode [llength $clocks] [join $clocks " "] $unannotated $partial $setup $hold]
+    if {[llength $dangling] > 0} {
+      puts "check-views: $corner $mode, drivers with no load and no parasitics: [join $dangling " "]"
+    }
+    if {[llength $clocks] == 0} {
+      fail "$corner $mode: no clock"
+    }
+    if {$unannotated > 0 || $partial > 0} {
+      puts $report
+      fail "$corner $mode: nets without parasitics"
+    }
+  }
+  default {
+    fail "unknown view $view"
+  }
+}

@@ -1,0 +1,626 @@
+#!/usr/bin/env python3
+"""Timing report of a sign-off run: slack by mode and corner, worst paths, ports and clocks."""
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+from runs import ChecksRun, ROOT, ReportError, SignoffRun, count, heading, need, number, para, prose, read_text, \
+    run_main, same_layout, sources, table, to_float, write
+
+sys.path.insert(0, os.path.join(ROOT, "scripts", "checks"))
+import clock_tree  # noqa: E402
+
+CHECK_CORNER = {"slow": "slow", "typical": "typ", "fast": "fast"}
+INTERFACES = [
+    ("video in", r"^vin_(data\[\d+\]|valid|lsync|psync)$"),
+    ("video out", r"^vout_(pix\[\d+\]|tag|valid|lsync|psync)$"),
+    ("SPI in", r"^spi_(cs_n|mosi)$"),
+    ("SPI out", r"^spi_miso$"),
+    ("scan in", r"^scan_in\[\d+\]$"),
+    ("scan out", r"^scan_out\[\d+\]$"),
+    ("reset", r"^rst_n$"),
+    ("interrupt", r"^irq$"),
+]
+TSV_KINDS = {"call", "cell", "cell_arc", "clock", "derived", "diode", "end", "loaded", "macro_pin", "origin", "pad",
+             "port", "register", "sdc", "sink", "slack", "width", "worst"}
+SETUP_CHECKS = {"setup", "recovery", "output setup"}
+HOLD_CHECKS = {"hold", "removal", "output hold"}
+
+PIN_LINE = re.compile(r"^\s*(?:(\d+)\s+(-?\d+\.\d+)\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)"
+                      r"\s+\(([^)]+)\)\s*$")
+TEXT_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(?:([v^])\s+)?(clock \S+ \((?:rise|fall) edge\)"
+                       r"|clock network delay \((?:propagated|ideal)\)|clock source latency|input external delay"
+                       r"|output external delay|clock uncertainty|clock reconvergence pessimism"
+                       r"|library (?:setup|hold|recovery|removal) time|max_delay|min_delay)\s*$")
+TOTAL_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(data arrival time|data required time|slack \((?:MET|VIOLATED)\))\s*$")
+
+
+# Path reports
+
+class Path:
+    def __init__(self, start, end, group, kind):
+        self.start, self.end, self.group, self.kind = start, end, group, kind
+        self.arrival = []
+        self.required = []
+        self.slack = None
+
+
+def parse_line(line, where):
+    match = PIN_LINE.match(line)
+    if match:
+        fanout, cap, slew, delay, time, _, pin, cell = match.groups()
+        return {"pin": pin, "cell": cell, "output": fanout is not None, "delay": float(delay), "time": float(time)}
+    match = TEXT_LINE.match(line)
+    if match:
+        return {"text": match.group(4), "delay": float(match.group(1)), "time": float(match.group(2))}
+    raise ReportError("%s: unparsed line %r" % (where, line))
+
+
+def read_paths(path):
+    lines = read_text(path).split("\n")
+    paths = []
+    index = 0
+
+    def where():
+        return "%s:%d" % (path, index + 1)
+
+    while index < len(lines):
+        line = lines[index]
+        if not line.strip():
+            index += 1
+            continue
+        if not line.startswith("Startpoint: "):
+            raise ReportError("%s: unparsed line %r" % (where(), line))
+        start = line.split()[1]
+        index += 1
+        while lines[index].startswith(" ") and lines[index].strip().startswith("("):
+            index += 1
+        if not lines[index].startswith("Endpoint: "):
+            raise ReportError("%s: no endpoint after the startpoint" % where())
+        end = lines[index].split()[1]
+        index += 1
+        while lines[index].startswith(" ") and lines[index].strip().startswith("("):
+            index += 1
+        group = re.match(r"^Path Group: (.+)$", lines[index])
+        kind = re.match(r"^Path Type: (max|min)$", lines[index + 1])
+        if not group or not kind:
+            raise ReportError("%s: no path group and type" % where())
+        current = Path(start, end, group.group(1), kind.group(1))
+        index += 2
+        while not lines[index].strip():
+            index += 1
+        if not lines[index].startswith("Fanout") or not lines[index + 1].startswith("---"):
+            raise ReportError("%s: no column header" % where())
+        index += 2
+        section = current.arrival
+        while True:
+            if index >= len(lines):
+                raise ReportError("%s: path from %s ends without its slack" % (path, start))
+            line = lines[index]
+            total = TOTAL_LINE.match(line)
+            if not line.strip() or line.startswith("---"):
+                pass
+            elif total and total.group(2) == "data arrival time":
+                if section is current.arrival:
+                    current.arrival_time = float(total.group(1))
+                    section = current.required
+            elif total and total.group(2) == "data required time":
+                section = None
+            elif total:
+                current.slack = float(total.group(1))
+                break
+            elif section is None:
+                raise ReportError("%s: unparsed line %r" % (where(), line))
+            else:
+                parsed = parse_line(line, where())
+                before = section[-1]["time"] if section else 0.0
+                if abs(before + parsed["delay"] - parsed["time"]) > 0.0015:
+                    raise ReportError("%s: the time %.4f does not follow from the line before (%.4f + %.4f)"
+                                      % (where(), parsed["time"], before, parsed["delay"]))
+                section.append(parsed)
+            index += 1
+        if not current.arrival or not current.required:
+            raise ReportError("%s: path from %s lacks its arrival or required part" % (path, start))
+        paths.append(current)
+        index += 1
+    if not paths:
+        raise ReportError("%s holds no path" % path)
+    return paths
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else pin
+
+
+def analyse(path, where):
+    """Clock latencies, data path make-up and the limiting part of one path."""
+    lines = path.arrival
+    edge = 0.0
+    if "text" in lines[0] and lines[0]["text"].startswith("clock "):
+        edge = lines[0]["time"]
+    launch = None
+    external = 0.0
+    first = None
+    for position, line in enumerate(lines):
+        if line.get("text") == "input external delay":
+            external = line["delay"]
+            launch = line["time"] - line["delay"] - edge
+            first = position
+            break
+        if "pin" in line and not line["output"] and instance(line["pin"]) == path.start:
+            launch = line["time"] - edge
+            first = position + 1
+            break
+    if launch is None:
+        raise ReportError("%s: no clock pin or input delay of %s in its path" % (where, path.start))
+    data = [line for line in lines[first:] if "pin" in line]
+    delay = path.arrival_time - edge - launch - external
+
+    cells = logic = wire = pad = 0.0
+    pads = 0
+    for line in data:
+        if line["cell"].startswith("sg13g2_IOPad"):
+            pad += line["delay"]
+            pads += line["output"]
+        elif line["cell"] in ("in", "out"):
+            pad += line["delay"]
+        elif not line["output"]:
+            wire += line["delay"]
+        else:
+            cells += 1
+            logic += line["delay"]
+
+    required = path.required
+    capture_edge = required[0]["time"] if "text" in required[0] and required[0]["text"].startswith("clock ") else 0.0
+    capture = 0.0
+    hold_time = 0.0
+    for line in required:
+        if "pin" in line:
+            capture = line["time"] - capture_edge
+        elif line["text"].startswith("clock network delay"):
+            capture = line["delay"]
+        elif line["text"].startswith("library"):
+            hold_time = abs(line["delay"])
+    skew = capture - launch
+
+    if path.kind == "max":
+        parts = {"logic depth": logic, "wire": wire, "pad": pad if pads else 0.0, "clock": max(0.0, -skew)}
+        limit = max(parts, key=parts.get)
+    elif pads:
+        limit = "pad"
+    elif skew > hold_time:
+        limit = "clock"
+    else:
+        limit = "logic depth"
+    return {"cells": int(cells), "wire": 100.0 * wire / delay if delay > 0 else 0.0, "skew": skew, "pads": pads,
+            "limit": limit, "delay": delay, "library": hold_time if any(
+                "text" in line and line["text"].startswith("library") for line in required) else None}
+
+
+# Sign-off timing tables
+
+def read_tsv(path):
+    rows = {}
+    done = False
+    for number_, line in enumerate(read_text(path).split("\n"), 1):
+        if not line:
+            continue
+        fields = line.split("\t")
+        if fields[0] not in TSV_KINDS:
+            raise ReportError("%s:%d: unparsed line of kind %r" % (path, number_, fields[0]))
+        if fields[0] == "end":
+            done = True
+        rows.setdefault(fields[0], []).append(fields)
+    if not done:
+        raise ReportError("%s has no end line, so the timing run did not finish" % path)
+    slacks = []
+    for fields in rows.get("slack", []):
+        try:
+            side, check, value, end, start = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
+        except (IndexError, ValueError):
+            raise ReportError("%s: unparsed slack line %r" % (path, "\t".join(fields)))
+        if side not in ("max", "min") or check not in (SETUP_CHECKS if side == "max" else HOLD_CHECKS):
+            raise ReportError("%s: unknown check %s %s" % (path, side, check))
+        slacks.append((side, check, value, end, start))
+    if not slacks:
+        raise ReportError("%s has no slack lines" % path)
+    worst = {}
+    for fields in rows.get("worst", []):
+        try:
+            worst[fields[1]] = float(fields[2])
+        except (IndexError, ValueError):
+            raise ReportError("%s: unparsed worst line %r" % (path, "\t".join(fields)))
+    if set(worst) != {"max", "min"}:
+        raise ReportError("%s lacks a worst line for max or min" % path)
+    return {"slacks": slacks, "worst": worst, "sdc": rows.get("sdc", []), "ports": rows.get("port", [])}
+
+
+def side_summary(slacks, side, path):
+    values = {}
+    for row_side, check, value, end, _ in slacks:
+        if row_side == side:
+            key = (end, check)
+            values[key] = min(value, values.get(key, value))
+    if not values:
+        raise ReportError("%s has no %s slack lines" % (path, side))
+    ends = {end for end, _ in values}
+    negative = [value for value in values.values() if value < 0]
+    return {"wns": min(values.values()), "tns": sum(negative), "failing": len({end for (end, _), value in values.items()
+                                                                                if value < 0}), "timed": len(ends)}
+
+
+def port_budgets(tsv, path):
+    """Each port's effective input or output delay, clock and bound, from the SDC lines of the analysis."""
+    budgets = {}
+    held = set()
+    for fields in tsv["sdc"]:
+        command = fields[1]
+        if command == "set_case_analysis":
+            held.update(target[6:] for target in fields[3].split() if target.startswith("ports:"))
+        elif command in ("set_input_delay", "set_output_delay"):
+            try:
+                value = float(fields[2])
+            except (IndexError, ValueError):
+                raise ReportError("%s: unparsed SDC line %r" % (path, "\t".join(fields)))
+            options = fields[3:-1]
+            clock = options[options.index("-clock") + 1].replace("clocks:", "") if "-clock" in options else None
+            if clock is None or not fields[-1].startswith("ports:"):
+                raise ReportError("%s: unparsed SDC line %r" % (path, "\t".join(fields)))
+            if "-clock_fall" in options:
+                clock += " (falling)"
+            sides = [side for side in ("max", "min") if "-" + side in options] or ["max", "min"]
+            entry = budgets.setdefault(fields[-1][6:], {"clock": clock, "direction": command[4:-6]})
+            for side in sides:
+                entry[side] = value
+        elif command == "set_max_delay" and any(field.startswith("ports:") for field in fields):
+            target = [field for field in fields if field.startswith("ports:")][0][6:]
+            budgets.setdefault(target, {"clock": None, "direction": "bound"})["bound"] = to_float(fields[-1], path)
+    return budgets, held
+
+
+def toml_budget(entries, port, mode, direction):
+    key = "input_ns" if direction == "input" else "output_ns"
+    found = {tuple(entry[key]) for entry in entries
+             if key in entry and fnmatch.fnmatchcase(port, entry["name"]) and mode in entry.get("modes", [mode])}
+    if len(found) > 1:
+        raise ReportError("the sign-off configuration gives %s %d budgets in mode %s" % (port, len(found), mode))
+    return found.pop() if found else None
+
+
+def port_slack(slacks, ports, side, direction):
+    values = [value for row_side, _, value, end, start in slacks if row_side == side
+              and ((direction == "output" and end in ports) or (direction != "output" and start in ports)
+                   or (direction == "bound" and end in ports))]
+    return min(values) if values else None
+
+
+# Clock check logs
+
+def read_clock_log(path):
+    text = read_text(path)
+    groups = {int(group): to_float(mean, path) for group, mean in
+              re.findall(r"^CLOCKS \w+ \w+ group (\d) registers \d+ mean (\S+) min \S+ max \S+", text, re.M)}
+    latest = re.search(r"^CLOCKS \w+ \w+ latest (\S+) at (\S+)", text, re.M)
+    pad = re.search(r"^CLOCKS \w+ \w+ pad_in (\S+) pad_out (\S+)", text, re.M)
+    ports = re.search(r"^CLOCKS \w+ \w+ port_registers (\d+) min (\S+) max (\S+)", text, re.M)
+    if not re.search(r"^CLOCKS \w+ \w+ done", text, re.M) or sorted(groups) != [0, 1, 2, 3] or not latest or not pad:
+        raise ReportError("%s is incomplete: no done line, four groups, latest arrival or pad pin" % path)
+    for line in text.split("\n"):
+        if line and not line.startswith("CLOCKS "):
+            raise ReportError("%s: unparsed line %r" % (path, line))
+    return {"groups": groups, "latest": to_float(latest.group(1), path), "pad_in": to_float(pad.group(1), path),
+            "ports": (int(ports.group(1)), to_float(ports.group(2), path), to_float(ports.group(3), path))
+            if ports else None}
+
+
+# Document
+
+def code(name):
+    return "``%s``" % name
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--signoff", required=True, help="sign-off run folder")
+    parser.add_argument("--checks", required=True, help="own checks folder")
+    parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "dsr_chip.toml"))
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    signoff = SignoffRun(args.signoff)
+    checks = ChecksRun(args.checks)
+    with open(need(args.config), "rb") as handle:
+        config = tomllib.load(handle)
+    with open(need(os.path.join(os.path.dirname(args.config), os.path.basename(config["include"]))), "rb") as handle:
+        limits = tomllib.load(handle)
+    modes = [mode["name"] for mode in config["mode"]]
+    corners = [(corner["name"], corner["role"]) for corner in config["corner"]]
+    port_entries = config.get("timing", {}).get("port", []) + limits.get("timing", {}).get("port", [])
+    run = signoff.name
+
+    # sign-off timing
+    analyses = {}
+    for mode in modes:
+        for corner, _ in corners:
+            folder = signoff.path("timing", mode, corner)
+            tsv_path = os.path.join(folder, "sta.tsv")
+            tsv = read_tsv(tsv_path)
+            analysis = {"tsv": tsv, "setup": side_summary(tsv["slacks"], "max", tsv_path),
+                       "hold": side_summary(tsv["slacks"], "min", tsv_path), "paths": {}}
+            for side, kind, name in (("setup", "max", "setup.rpt"), ("hold", "min", "hold.rpt")):
+                if abs(analysis[side]["wns"] - tsv["worst"][kind]) > 1e-6:
+                    raise ReportError("%s: worst %s %.6f disagrees with its slack lines (%.6f)"
+                                      % (tsv_path, kind, tsv["worst"][kind], analysis[side]["wns"]))
+                figure = signoff.figure("%s_slack_%s_%s_ns" % (side, mode, corner))
+                if abs(figure - analysis[side]["wns"]) > 1e-6:
+                    raise ReportError("%s: %s slack %.6f, but report.json says %.6f"
+                                      % (tsv_path, side, analysis[side]["wns"], figure))
+                report_path = os.path.join(folder, name)
+                paths = sorted(read_paths(report_path), key=lambda path: path.slack)
+                if any(path.kind != kind for path in paths):
+                    raise ReportError("%s holds a path that is not of type %s" % (report_path, kind))
+                if abs(paths[0].slack - analysis[side]["wns"]) > 6e-5:
+                    raise ReportError("%s: its worst path (%.4f ns) is not the worst slack of the analysis (%.6f)"
+                                      % (report_path, paths[0].slack, analysis[side]["wns"]))
+                worst = []
+                for path in paths:
+                    if path.end not in [other.end for other in worst]:
+                        worst.append(path)
+                analysis["paths"][side] = [(path, analyse(path, report_path)) for path in worst[:3]]
+                if len(analysis["paths"][side]) < 3:
+                    raise ReportError("%s holds fewer than three endpoints" % report_path)
+            analyses[(mode, corner)] = analysis
+
+    # clock check
+    clock_logs = {}
+    for _, role in corners:
+        for mode in ("func", "shift"):
+            name = "%s_%s.log" % (CHECK_CORNER[role], mode)
+            clock_logs[(role, mode)] = read_clock_log(checks.path("clocks", name))
+            if mode == "func" and clock_logs[(role, mode)]["ports"] is None:
+                raise ReportError("%s has no port register line" % checks.path("clocks", name))
+
+    first_sdc = analyses[(modes[0], corners[0][0])]["tsv"]["sdc"]
+    derates = {fields[2]: to_float(fields[3], "derate") for fields in first_sdc
+               if fields[1] == "set_timing_derate" and len(fields) == 4}
+    if set(derates) != {"-early", "-late"}:
+        raise ReportError("the first timing analysis has no early and late derate")
+
+    out = []
+    out.append(heading("Timing by mode", "="))
+    out.append(para("""
+The chip is timed in the modes %s at the %s corners. Each analysis reads the
+routed parasitics of its corner, propagates the clocks from their pads and
+applies the derates of the constraints (early %s, late %s) and their
+uncertainties. This report gives the slack of each analysis, the worst paths
+and what limits them, the port timing of each interface against its budget,
+and the clock tree.
+""" % (", ".join(modes[:-1]) + " and " + modes[-1],
+       ", ".join(role for _, role in corners[:-1]) + " and " + corners[-1][1],
+       number(derates["-early"], 2), number(derates["-late"], 2))))
+    out.append(sources("timing_report.py", signoff, checks))
+    out.append(para("%s The own checks give the clock tree only, and the title of every table names its run."
+                    % same_layout(signoff, checks)))
+
+    # slack summary
+    out.append(heading("Slack by mode and corner", "-"))
+    out.append(prose("""
+Setup covers the setup, recovery, output and maximum delay checks, and hold
+the hold, removal and output hold checks. TNS is the sum of the negative
+slacks over the endpoints, and an endpoint is timed when the analysis reports a
+slack for it. The worst slacks agree with the figures of the run's
+``report.json``.
+"""))
+    rows = []
+    for mode in modes:
+        for corner, role in corners:
+            analysis = analyses[(mode, corner)]
+            setup, hold = analysis["setup"], analysis["hold"]
+            rows.append([mode, role, number(setup["wns"]), number(setup["tns"]),
+                         "%s of %s" % (count(setup["failing"]), count(setup["timed"])),
+                         number(hold["wns"]), number(hold["tns"]),
+                         "%s of %s" % (count(hold["failing"]), count(hold["timed"]))])
+    out.append(table(["Mode", "Corner", "Setup WNS (ns)", "Setup TNS (ns)", "Failing setup endpoints",
+                      "Hold WNS (ns)", "Hold TNS (ns)", "Failing hold endpoints"], rows,
+                     title="Slack by mode and corner (%s)" % run))
+
+    # worst paths
+    out.append(heading("Worst paths", "-"))
+    out.append(prose("""
+The three worst endpoints of each side come from the path reports of the mode
+and corner.
+The cells are the stages of the data path, the launching flop included and the
+pads left out. The report lists output pins only, so a stage's delay holds the
+net into it, and only the nets into the endpoint and into a pad are given
+apart; their share of the data path delay is the net column. Skew is the
+capture clock's latency less the launch clock's, both counted from the clock's
+pad. The library time is the endpoint's setup, hold, recovery or removal time,
+and pad cells are the I/O cells on the data path.
+
+A setup path is limited by the largest of its cell delay (logic depth), its
+separate net delay (wire), the delay of its pads and port (pad) and a capture
+clock earlier than the launch clock (clock). A hold path is limited by pad
+when it crosses a pad, by clock when the skew exceeds the library time, and
+otherwise by its logic depth, a short path against the library time.
+"""))
+    signatures = {}
+    for mode in modes:
+        out.append(heading("Mode %s" % mode, "~"))
+        rows = []
+        for corner, role in corners:
+            for side in ("setup", "hold"):
+                for path, facts in analyses[(mode, corner)]["paths"][side]:
+                    rows.append([role, side, code(path.start), code(path.end), number(path.slack, 4),
+                                 str(facts["cells"]), "%.1f" % facts["wire"], number(facts["skew"]),
+                                 "none" if facts["library"] is None else number(facts["library"]), str(facts["pads"]),
+                                 facts["limit"]])
+        signature = tuple(tuple(row[1:]) for row in rows) + tuple(
+            (analyses[(mode, corner)]["setup"]["wns"], analyses[(mode, corner)]["hold"]["wns"])
+            for corner, _ in corners)
+        same = [other for other, mark in signatures.items() if mark == signature]
+        signatures[mode] = signature
+        if same:
+            out.append(para("Mode %s gives the same worst paths and slacks as mode %s at every corner."
+                            % (mode, same[0])))
+        out.append(table(["Corner", "Check", "Start", "End", "Slack (ns)", "Cells", "Net (%)", "Skew (ns)",
+                          "Library time (ns)", "Pad cells", "Limited by"], rows,
+                         title="Worst paths in mode %s (%s)" % (mode, run),
+                         widths=[7, 6, 22, 22, 7, 5, 5, 6, 6, 5, 9]))
+
+    # ports
+    out.append(heading("Ports against their budgets", "-"))
+    out.append(prose("""
+Each budget is the external delay that the sign-off configuration gives the
+interface in the mode, counted from the clock edge at its pad, as maximum and
+minimum in ns. The constraints of every analysis were checked to apply exactly
+this budget, and a difference would be shown beside it. The slack of an output
+is that of its port. For an input it is the worst slack of the endpoints whose
+worst path starts at the port. Reset and interrupt have a bound of the constraints instead of a
+budget, and no hold check. No timed path means that the analysis reports no
+slack at the port, as for ``scan_out`` outside shift, whose retiming flops run
+on ``tclk``, which those modes hold low by case analysis.
+"""))
+    for mode in modes:
+        rows = []
+        first_tsv = analyses[(mode, corners[0][0])]["tsv"]
+        budgets, held = port_budgets(first_tsv, signoff.path("timing", mode, corners[0][0], "sta.tsv"))
+        for corner, _ in corners[1:]:
+            if port_budgets(analyses[(mode, corner)]["tsv"], corner) != (budgets, held):
+                raise ReportError("mode %s: the port constraints at %s differ from those at %s"
+                                  % (mode, corner, corners[0][0]))
+        names = [fields[1] for fields in first_tsv["ports"]]
+        for label, pattern in INTERFACES:
+            ports = [name for name in names if re.match(pattern, name)]
+            if not ports:
+                raise ReportError("no port of the %s interface in the sign-off analyses" % label)
+            if all(port in held for port in ports):
+                rows.append([label, "held by case analysis", "none"] + ["not timed"] * 6)
+                continue
+            timed = [port for port in ports if port in budgets]
+            if len(timed) != len(ports):
+                raise ReportError("mode %s: %s is neither timed nor held" % (mode, sorted(set(ports) - set(timed))[0]))
+            kinds = {(budgets[port]["direction"], budgets[port].get("max"), budgets[port].get("min"),
+                      budgets[port].get("bound")) for port in ports}
+            if len(kinds) != 1:
+                raise ReportError("mode %s: the %s ports have different constraints %s" % (mode, label, sorted(kinds)))
+            direction, high, low, bound = kinds.pop()
+            clock = ", ".join(sorted({budgets[port]["clock"] for port in ports if budgets[port]["clock"]}))
+            if direction == "bound":
+                budget = "bound %s" % number(bound, 1)
+            else:
+                budget = "%s, %s" % (number(high, 1), number(low, 1))
+                declared = toml_budget(port_entries, ports[0], mode, direction)
+                if declared is None:
+                    budget += " (in the constraints only)"
+                elif (declared[1], declared[0]) != (high, low):
+                    budget += " (configured %s, %s)" % (number(declared[1], 1), number(declared[0], 1))
+            cells = []
+            for side in ("max", "min"):
+                for corner, _ in corners:
+                    slacks = analyses[(mode, corner)]["tsv"]["slacks"]
+                    value = port_slack(slacks, set(ports), side, direction)
+                    if value is None and direction == "bound" and side == "min":
+                        cells.append("no check")
+                    elif value is None and direction == "input":
+                        cells.append("not in the run")
+                    elif value is None:
+                        cells.append("no timed path")
+                    else:
+                        cells.append(number(value))
+            rows.append([label, budget, clock or "none"] + cells)
+        roles = [role for _, role in corners]
+        out.append(table(["Interface", "Budget (ns)", "Clock"] + ["Setup %s (ns)" % role for role in roles]
+                         + ["Hold %s (ns)" % role for role in roles], rows,
+                         title="Ports in mode %s (%s)" % (mode, run)))
+
+    # clocks
+    out.append(heading("Clock tree", "-"))
+    out.append(prose("""
+The own clock check times the routed netlist with its own extraction at each
+corner, in the functional mode for PCLK and in shift for the group clocks. The
+insertion is the latest PCLK arrival at a register less the arrival at the
+pad's pin. It leaves out the board driver, and the bond pad's wire, which the
+extraction does not hold. Group skew is the spread of the four groups' mean
+arrivals, and the port registers are those on the video port paths, with the
+spread of their clock arrivals. A shift step is the difference of the mean
+arrivals of two neighbouring groups, east to west.
+"""))
+    out.append(para("""
+The clock check judges the insertion against %s ns at the slow corner, the
+group skew against %s ns, and the shift steps against %s ns at the %s corners,
+each within %d%%.
+""" % (number(clock_tree.LATENCY_LIMIT, 1), number(clock_tree.GROUP_SKEW_LIMIT, 1),
+       ", ".join(number(clock_tree.STAGGER_PLAN[CHECK_CORNER[role]], 1) for _, role in corners[:-1]) + " and "
+       + number(clock_tree.STAGGER_PLAN[CHECK_CORNER[corners[-1][1]]], 1),
+       ", ".join(role for _, role in corners[:-1]) + " and " + corners[-1][1],
+       round(100 * clock_tree.STAGGER_TOLERANCE))))
+    rows = []
+    for _, role in corners:
+        func, shift = clock_logs[(role, "func")], clock_logs[(role, "shift")]
+        means = [func["groups"][group] for group in range(4)]
+        registers, low, high = func["ports"]
+        steps = [shift["groups"][group + 1] - shift["groups"][group] for group in range(3)]
+        rows.append([role, number(func["latest"] - func["pad_in"]), ", ".join(number(mean) for mean in means),
+                     number(max(means) - min(means)), "%d, %s" % (registers, number(high - low)),
+                     ", ".join(number(step, 2) for step in steps)])
+    out.append(table(["Corner", "PCLK insertion (ns)", "Group means 0 to 3 (ns)", "Group skew (ns)",
+                      "Port registers, spread (ns)", "Shift steps (ns)"], rows,
+                     title="Clock check (%s)" % checks.name))
+
+    out.append(para("""
+Sign-off's clock check gives the mean arrival of each clock at its registers,
+and the port skew, the spread of a clock's arrivals at the registers of the
+ports that it times, against a limit for each clock. Each port skew is the
+worst over the modes, given with its mode, and for the shift clocks the worst
+of them, given with its clock.
+"""))
+    skews = {}
+    for item in signoff.check("clocks")["items"]:
+        parts = item["name"].split("/")
+        if parts[0] != "port_skew":
+            continue
+        match = re.match(r"^(\S+) ns \(at most (\S+)\)", item["text"])
+        if len(parts) != 4 or not match:
+            raise ReportError("report.json: unparsed clock item %s: %s" % (item["name"], item["text"]))
+        skews[tuple(parts[1:])] = (to_float(match.group(1), "report.json"), to_float(match.group(2), "report.json"))
+
+    def skew_cell(values):
+        if not values:
+            raise ReportError("report.json lacks a port skew item")
+        value, limit, clock = max(values)
+        return "%s (%s, limit %s)" % (number(value), clock, number(limit, 1))
+
+    rows = []
+    for corner, role in corners:
+        pclk = signoff.figure("clock_arrival_pclk_func_%s_ns" % corner)
+        groups = [signoff.figure("clock_arrival_tclk_g%d_shift_%s_ns" % (group, corner)) for group in range(4)]
+        rows.append([role, number(pclk),
+                     skew_cell([value + (mode,) for (mode, at, clock), value in skews.items()
+                                if at == corner and clock == "pclk"]),
+                     skew_cell([value + (mode,) for (mode, at, clock), value in skews.items()
+                                if at == corner and clock == "sclk"]),
+                     skew_cell([value + (clock,) for (mode, at, clock), value in skews.items()
+                                if mode == "shift" and at == corner]),
+                     ", ".join(number(groups[group + 1] - groups[group], 2) for group in range(3))])
+    out.append(table(["Corner", "PCLK mean arrival (ns)", "PCLK port skew (ns)", "SCLK port skew (ns)",
+                      "Shift clock port skew (ns)", "Shift steps (ns)"], rows,
+                     title="Sign-off clock figures (%s)" % run))
+
+    out.append(heading("Not in the run's outputs", "-"))
+    out.append(prose("""
+* The net delay inside each stage of a path, since the path reports list
+  output pins only. The net column counts only the nets given apart.
+* The slack of an input port on a path that is not the worst path to its
+  endpoint.
+* The bond pad's wire in the PCLK insertion, which the clock check's
+  extraction leaves out.
+"""))
+    write(args.out, "\n".join(out))
+    print("timing_report: wrote %s from the %s" % (args.out, run))
+
+
+if __name__ == "__main__":
+    run_main("timing_report", main)
