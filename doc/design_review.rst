@@ -56,7 +56,8 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
      - A fifth test clock mux for the SPI flops, the ``spi_cs_n`` reset
        bypassed in test mode, the falling-edge MISO flop last in its chain.
      - constrained check in shift and capture, SPI flops in the scan shift
-       simulation
+       simulation, ``+test=spi`` reading ``ID`` on the delayed test clock in
+       shift mode
    * - R6
      - With PCLK stopped, 200 coefficient writes flip the request toggle 200
        times and land nothing, and a write made during reset lands after it.
@@ -81,7 +82,8 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
        start at the earlier of the next row and a timer, and the page
        registers are copied at ``vin_psync``.
      - ``+test=pages``: short page, back-to-back pages, a page followed by
-       silence
+       silence; ``+test=queue``: two one-row pages queued behind a page that
+       ends at ``PAGE_LINES``
    * - R9
      - A west chain's last flop shifts 11.8 ns after the east group at the
        slow corner and misses the 20 ns scan output budget.
@@ -155,7 +157,9 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
      - The line SRAMs are a rotating buffer: a stored row goes into the SRAM
        of the oldest row, and the window selects each row by the write
        pointer. A slot that carries no row writes nothing.
-     - ``+test=pages`` with a slower following page
+     - ``+test=pages`` with a slower following page, ``+test=queue``, and
+       the proof that the flush mark of row slots reaches no port
+       (``make proof-slot-flush``)
    * - C1
      - A page that starts while a timer-started flush line is running either
        cuts that flush line short or starts its first row at the wrong
