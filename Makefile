@@ -4,9 +4,13 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/structure.mk
 include flow/flow.mk
 include tools/checks.mk
 include checks/checks.mk
+include scripts/reports/interface.mk
+include scripts/reports/reports.mk
+include tb/proofs/proofs.mk
 
 SIGNOFF_CONFIG := signoff/dsr_chip.toml
 
@@ -29,13 +33,20 @@ bench:
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# every check of the sign-off command on the latest layout, then the
-# project's own checks; both run even when the first fails. A run that
-# decides something is recorded with SIGNOFF_FLAGS=--record.
+# Every check of the sign-off command on the latest layout, and beside it the
+# project's own checks and the equivalence of the routed netlist, whose output
+# goes to build/checks.log. The antenna check, which takes longest, runs
+# beside the others. All of them run to the end, and the target fails when
+# any of them does. A run that decides something is recorded with
+# SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 signoff: all $(FLOW_DIR)/final.signoff.odb
+	@mkdir -p build
+	$(MAKE) --no-print-directory -k -j 2 checks equiv-final > build/checks.log 2>&1 & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory -k checks || status=1; exit $$status
+	wait $$checks || status=1; \
+	grep -h -E "^(PASS|FAIL) |Verdict: |\*\*\* " build/checks.log; \
+	exit $$status
 
 ci:
 	bash .ci/run

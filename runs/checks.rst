@@ -112,9 +112,157 @@ functions, with flops that update after every clock edge of the time step has
 arrived, so the stagger between groups plays no part. It shows that ``D`` is
 never sampled while ``scan_en`` is high and that no captured bit is lost,
 which is what the hold false path to the scan flops' ``D`` pins relies on. It
-does not time the shift paths. Of the 9,411 captured bits, 736 were unknown,
-mostly the read data registers of SRAMs that were never written, and these
-are compared as unknown.
+does not time the shift paths. Of the 9,411 captured bits, 736 are unknown,
+and these are compared as unknown.
+
+Unknown captured bits
+^^^^^^^^^^^^^^^^^^^^^
+
+The testbench dumps the chip's nets from 5 ns before the capture edge to just
+after it and prints the captured value of every chain. For each unknown bit,
+the judge step looks at the pins of its flop, the data pin that ``SCE``
+selects before the edge and the reset and clock on both sides of it. From
+each unknown pin it walks back through the cells whose output is unknown,
+along their unknown inputs only, and stops at a cell that can hold or bring
+in an X of its own: a macro's read data, a flop, a clock gate or other latch,
+or an input pad. A walk that ends anywhere else, such as a net without a
+driver or a cell with an unknown output and known inputs, leaves the bit
+without a source, and the check fails. A flop whose clock is unknown at the
+edge also counts as unknown, because the zero-delay model still lets it take
+``D``. The check passes only when every unknown bit comes from SRAM read
+data, and it prints each class with its count and examples. On the routed
+netlist (``final.v`` md5 ``a69d4b99``) it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source class
+     - Bits
+     - Example flops
+   * - SRAM read data
+     - 736
+     - ``u_core.u_lb0.rdata[0]``, ``u_core.u_cl0.rdata[15]``, ``u_core.u_ts2.rdata[63]``
+   * - any other
+     - 0
+     -
+
+Every unknown bit is a read data register (``rdata``) of an SRAM wrapper,
+whose ``D`` is the macro's ``A_DOUT`` pin, through one buffer in one case.
+Each 64-bit macro gives 64 bits and ``CL0`` and ``CL1`` give 16 each, all
+bits of all 13 macros and no other register. Every register of the chip lies
+in a chain and is loaded before the capture, so registers without reset,
+synchronizers and the enables of the clock gates are all known at the capture
+edge.
+
+The cause is that the macros have not been read since power-up, rather than
+that they were never written. The macro's output holds the data of its last
+read. The wrappers gate the macros' enables with ``shift_mode``, so nothing
+is read while the chains load, and the read that the capture edge may start
+changes ``A_DOUT`` only after the edge at which ``rdata`` samples it. The
+captured bit is therefore the data of the last read before the scan test.
+Copies of the kit's macro model with the array preset, and with the array and
+the output preset, show the difference. A second capture and unload was added
+to a copy of the testbench for these runs, and neither the copies nor that
+testbench are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro models
+     - Unknown bits, first pattern
+     - Unknown bits, second pattern
+   * - the kit's
+     - 736
+     - 736
+   * - array preset
+     - 736
+     - 672
+   * - array and output preset
+     - 0
+     - 0
+   * - the kit's, with the BIST run first
+     - 0
+     - 0
+
+With only the array preset, the first pattern does not change. In the
+second, the 64 bits of ``LB2`` become known, because the scan load left a
+read request on its pins, which the first capture edge carried out on a
+preset word. The twelve other macros were not read there and kept their
+unknown output.
+
+Masking on the tester
+^^^^^^^^^^^^^^^^^^^^^
+
+The tester masks the unload bits of the 736 read data registers in every
+pattern, which is 736 of the 9,411 captured bits (7.8%). The check writes the
+mask to ``unknown.txt`` beside its simulation log, one line a bit with the
+chain, the unload cycle and the flop. The unload cycle counts the shift edges
+after the capture, so cycle 1 is the bit that reaches ``scan_out`` after the
+first edge. It depends only on the stitching and holds for every pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Masked bits
+     - Unload cycles
+     - Macros
+   * - 0
+     - 121
+     - 6 to 1,159
+     - ``ER1``, ``ER0``
+   * - 1
+     - 121
+     - 2 to 1,176
+     - ``TS2``, ``TS1``
+   * - 2
+     - 34
+     - 1 to 1,176
+     - ``CL1``, ``CL0``, ``ER0``
+   * - 3
+     - 66
+     - 35 to 1,152
+     - ``TS0``, ``TS1``
+   * - 4
+     - 36
+     - 181 to 1,094
+     - ``LB3``, ``CL0``
+   * - 5
+     - 36
+     - 222 to 1,160
+     - ``LB2``, ``TS0``
+   * - 6
+     - 161
+     - 48 to 1,171
+     - ``LB4``, ``LB5``, ``LB3``
+   * - 7
+     - 161
+     - 8 to 1,175
+     - ``LB0``, ``LB1``, ``LB2``
+
+The bits can also be made known. The tester runs the BIST in the functional
+mode, stops PCLK low, raises ``scan_en`` and then ``test_mode``, and starts
+the scan test. The March C- leaves every word written and every macro's
+output holding its last read, so the first pattern captures no unknown bit.
+``make check-scan SCAN_BIST_FIRST=1`` runs this sequence and gives 0 unknown
+bits of 9,411, with ``BIST_DONE`` 10,206 PCLK cycles after the end of the
+frame that starts the BIST. The second pattern stays known as well, as the
+table shows. A capture edge can read or write a macro, however, as the loaded
+pin registers decide, so after the first pattern the read data bits are known
+only to a pattern generator that models the macros' contents and output. With
+the macros as black boxes, the 736 bits stay masked in every later pattern.
+
+The classification was seen to fail. With ``D`` of ``vout_valid``'s flop
+moved to a net that nothing drives (``make_bad_netlist.py floating-data``, in
+``make checks-bad``), the check finds 737 unknown bits and fails on the one
+without a source (``net floating_data has no driver``). In a one-off copy of
+the netlist whose clock gate ``u_core.u_coef_table.g_set[0].g_pair[14].u_pair_gate``
+had its ``GATE`` on an undriven net, the ten flops behind it captured known
+values in the simulation but had an unknown clock at the capture edge. They
+were counted as unknown bits from a clock gate latch, and the check failed.
+
+Not checked: the macros' output in silicon between the BIST and the scan
+test, which only the kit's model shows here, and patterns past the second.
 
 Outputs after reset
 ~~~~~~~~~~~~~~~~~~~
