@@ -2,6 +2,9 @@ Fourth whole sign-off: the release bars
 =======================================
 
 This run was made for release 1.0, from a clean clone of commit 5dcd8f8
+(a commit of the working history that is not kept in the published one; its
+RTL, constraints, layout scripts and sign-off configuration are those of
+commit 26ad9a3, and only the own antenna check and documents differ)
 placed beside the locked limits, so that the sign-off command compared them,
 with ``build/`` an empty folder outside the clone::
 
@@ -149,7 +152,7 @@ summed over the layers that the files held (ratios under 1 were left out
 then), the worst gate reached 199.93 against the limit of 200, on a net that
 rises to Metal4 before it reaches its driver (191.55 of it on Metal4).
 
-Commit 0c8f58f gives the decks absolute paths and keeps every ratio that is
+Commit 0c8f58f (folded into commit b01b969 of the published history) gives the decks absolute paths and keeps every ratio that is
 not 0, so the sums are exact. Its check ran alone on the GDS of this run,
 copied by the check's snapshot (``make check-antenna
 FLOW_DIR=<the run's flow folder>`` in a clone of 0c8f58f). It passed in 71

@@ -87,7 +87,7 @@ the current netlist are printed by ``make synth`` into
 Cells by structure at the frozen RTL
 ====================================
 
-The frozen RTL (commit 33bf1f4, unchanged in commit 87d77fd) was counted in
+The frozen RTL (commit 33bf1f4, unchanged in commit 26ad9a3) was counted in
 two runs at six kernel sets, both with the libraries, constraints and
 options of ``make synth``:
 
