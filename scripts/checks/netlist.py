@@ -198,3 +198,15 @@ PORTS = ["irq", "rst_n", "scan_en", "spi_cs_n", "spi_miso", "spi_mosi", "spi_scl
 def escaped(inst):
     """A hierarchical name part for an instance of the flat netlist."""
     return inst if re.fullmatch(r"[A-Za-z_]\w*", inst) else "\\" + inst + " "
+
+
+def testbench_header(test_mode=0, scan_en=0):
+    """First lines of a testbench around the chip: every input held idle, every output a wire."""
+    return ["`timescale 1ns/1ps", "module tb;",
+            "  reg vin_clk = 0, tclk = 0, test_mode = %d, scan_en = %d, rst_n = 1;" % (test_mode, scan_en),
+            "  reg spi_cs_n = 1, spi_sclk = 0, spi_mosi = 0, vin_valid = 0, vin_lsync = 0, vin_psync = 0;",
+            "  reg [7:0] vin_data = 0, scan_in = 0;",
+            "  wire [7:0] scan_out;",
+            "  wire [1:0] vout_pix;",
+            "  wire irq, spi_miso, vout_clk, vout_lsync, vout_psync, vout_tag, vout_valid;",
+            "  dsr_chip dut (%s);" % ", ".join(".%s(%s)" % (port, port) for port in PORTS)]

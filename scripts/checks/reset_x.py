@@ -14,14 +14,7 @@ CHECK_CYCLES = 200
 
 
 def prepare(args):
-    lines = ["`timescale 1ns/1ps", "module tb;"]
-    lines.append("  reg vin_clk = 0, tclk = 0, test_mode = 0, scan_en = 0, rst_n = 1;")
-    lines.append("  reg spi_cs_n = 1, spi_sclk = 0, spi_mosi = 0, vin_valid = 0, vin_lsync = 0, vin_psync = 0;")
-    lines.append("  reg [7:0] vin_data = 0, scan_in = 0;")
-    lines.append("  wire [7:0] scan_out;")
-    lines.append("  wire [1:0] vout_pix;")
-    lines.append("  wire irq, spi_miso, vout_clk, vout_lsync, vout_psync, vout_tag, vout_valid;")
-    lines.append("  dsr_chip dut (%s);" % ", ".join(".%s(%s)" % (port, port) for port in netlist.PORTS))
+    lines = netlist.testbench_header()
     lines.append("  integer cycle;")
     lines.append("  integer unknown [0:%d];" % (len(OUTPUTS) - 1))
     lines.append("  always #5 vin_clk = ~vin_clk;")

@@ -21,14 +21,7 @@ def testbench(chains, design, out, bist_first=False):
     out_dir = os.path.dirname(out)
     longest = max(sum(1 for _, falling, _ in chain if not falling) for chain in chains)
     cycles = longest + SHIFT_EXTRA
-    lines = ["`timescale 1ns/1ps", "module tb;"]
-    lines.append("  reg vin_clk = 0, tclk = 0, test_mode = %d, scan_en = %d, rst_n = 1;" % ((0, 0) if bist_first else (1, 1)))
-    lines.append("  reg spi_cs_n = 1, spi_sclk = 0, spi_mosi = 0, vin_valid = 0, vin_lsync = 0, vin_psync = 0;")
-    lines.append("  reg [7:0] vin_data = 0, scan_in = 0;")
-    lines.append("  wire [7:0] scan_out;")
-    lines.append("  wire [1:0] vout_pix;")
-    lines.append("  wire irq, spi_miso, vout_clk, vout_lsync, vout_psync, vout_tag, vout_valid;")
-    lines.append("  dsr_chip dut (%s);" % ", ".join(".%s(%s)" % (port, port) for port in netlist.PORTS))
+    lines = netlist.testbench_header(*((0, 0) if bist_first else (1, 1)))
     lines.append("  localparam CYCLES = %d;" % cycles)
     lines.append("  reg [7:0] drive [0:CYCLES];")
     lines.append("  reg [7:0] seen [0:CYCLES];")
