@@ -185,7 +185,8 @@ It reads the views where ``make handoff`` left them and rebuilds nothing.
        netlist.
 
 The check also prints the worst slack of each corner and mode as the views
-give it. On the released layout every corner and mode meets hold, and setup
+give it. On the released layout (``make check-views`` in the clone of the
+release run) every corner and mode meets hold, and setup
 too but for one path at the slow corner: ``spi_miso`` misses its 40 ns budget
 by 0.282 ns in func and bist, where sign-off gives it +0.486 ns. The SPEF
 counts the bond pad's metal on each port net, about 0.38 pF, which sign-off's
@@ -208,7 +209,7 @@ These are the known limits of the design and of its verification.
   check of the final GDS (``make check-antenna``) covers them: each pad's
   input is joined to a diffusion inside the pad on Metal2, and the worst
   ratio of any gate of an output pad is 0.2. Elsewhere the worst gate of the
-  chip reaches 199.93 of the limit of 200 (fourth sign-off run record).
+  chip reaches 199.9 of the limit of 200 (release 1.0 run record).
 * An 8-pixel (75 lpi) full-contrast screen gives box gradients as large as a
   text edge, so coarse screens are tagged.
 * The tile sum's saturation and the error clamp of the diffusion cannot be
