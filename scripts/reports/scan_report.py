@@ -10,6 +10,7 @@ from runs import ChecksRun, ROOT, ReportError, SignoffRun, count, heading, need,
 
 sys.path.insert(0, os.path.join(ROOT, "scripts", "checks"))
 import netlist  # noqa: E402
+import scan_shift  # noqa: E402
 
 CHAIN_LINE = re.compile(r"^scan: chain (\d+), (\d+) flops, (\d+) shift cycles, (\d+) flops of the RTL$")
 ORDER_LINE = re.compile(r"^(\d+) (\S+) (rise|fall)( inverted)?( added)?$")
@@ -93,19 +94,8 @@ def read_unknown(path, design):
 
 
 def source_kind(cell):
-    if cell.startswith("RM_IHPSG13"):
-        return "SRAM read data"
-    if netlist.SCAN_FLOPS.match(cell):
-        return "scan register"
-    if netlist.FLOPS.match(cell):
-        return "register outside the chains"
-    if re.match(r"^sg13g2_s?lgcp", cell):
-        return "clock gate latch"
-    if re.match(r"^sg13g2_dl[hl]", cell):
-        return "latch"
-    if cell.startswith("sg13g2_IOPad"):
-        return "primary input"
-    return "other cell (%s)" % cell
+    """The scan check's kind of a source cell, or the cell type where the check names no kind."""
+    return scan_shift.source_kind(cell) or "other cell (%s)" % cell
 
 
 def code(name):
