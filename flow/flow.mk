@@ -126,3 +126,24 @@ $(HANDOFF_DIR)/dsr_chip_%.lib $(HANDOFF_DIR)/dsr_chip_%.spef: $(FLOW_DIR)/final.
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final.gds $(HANDOFF_VIEWS)
+
+# Pad loads
+# The metal of each pad and bond pad on its port net, as the hand-off SPEF
+# counts it, for the constraints of sign-off and of the ECO stage. The check
+# reads every corner's SPEF and fails when the committed file differs.
+PAD_LOADS := constraints/dsr_chip.pads.sdc
+.PHONY: pad-loads check-pad-loads check-pad-loads-bad
+pad-loads: $(HANDOFF_DIR)/dsr_chip_slow.spef
+	$(PYTHON) scripts/pad_loads.py $< --common constraints/dsr_chip.common.sdc -o $(PAD_LOADS)
+
+check-pad-loads: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dsr_chip_$(corner).spef)
+	@for spef in $^; do \
+	    $(PYTHON) scripts/pad_loads.py $$spef --common constraints/dsr_chip.common.sdc -o $(PAD_LOADS) --check || exit 1; \
+	done
+
+# Seen to fail: the committed loads against a SPEF with the metal of spi_sclk doubled
+check-pad-loads-bad: $(HANDOFF_DIR)/dsr_chip_slow.spef
+	@mkdir -p build/bad
+	awk 'NR == FNR {if (NF == 2 && $$2 == "spi_sclk") id = $$1; next} $$1 == "*D_NET" && $$2 == id {$$3 = $$3 * 2} {print}' $< $< \
+	    > build/bad/pad_loads.spef
+	! $(PYTHON) scripts/pad_loads.py build/bad/pad_loads.spef --common constraints/dsr_chip.common.sdc -o $(PAD_LOADS) --check

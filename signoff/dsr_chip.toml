@@ -8,21 +8,23 @@ odb = "build/flow/final.signoff.odb"
 gds = "build/flow/final.gds"
 
 # Modes, func first
+# The last file of each adds the metal of the pads and bond pads to the port
+# nets, which the extraction leaves out.
 [[mode]]
 name = "func"
-sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.func.sdc"]
+sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.func.sdc", "constraints/dsr_chip.pads.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.shift.sdc"]
+sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.shift.sdc", "constraints/dsr_chip.pads.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.capture.sdc"]
+sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.capture.sdc", "constraints/dsr_chip.pads.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.bist.sdc"]
+sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.bist.sdc", "constraints/dsr_chip.pads.sdc"]
 
 # DRC as at a release: a die of over 10,000 cells leaves out the kit's extra
 # rules, which alone take over an hour on this one.
