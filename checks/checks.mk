@@ -154,6 +154,8 @@ ANTENNA_GDS ?= $(CHECKS_SNAPSHOT)/final.gds
 ANTENNA_DEF ?= $(CHECKS_SNAPSHOT)/final.def
 ANTENNA_OUT ?= $(CHECKS_DIR)/antenna
 ANTENNA_JOBS ?= 5
+# every gate at most 90% of its limit
+ANTENNA_MARGIN ?= 0.9
 ANTENNA_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 # the core box, outside which the ratio files keep the gates of zero ratio
 ANTENNA_CORE_BOX ?= 360,362.88,5167.2,1855.98
@@ -173,4 +175,13 @@ check-antenna: checks-snapshot $(ANTENNA_GDS) $(ANTENNA_DEF)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(ANTENNA_JOBS) $(ANTENNA_RUNS) \
 	    ANTENNA_GDS=$(ANTENNA_GDS) ANTENNA_OUT=$(ANTENNA_OUT)
 	$(PYTHON) scripts/checks/antenna_report.py $(ANTENNA_OUT) --rules-json $(ANTENNA_KIT)/sg13g2_tech_default.json \
-	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef | tee $(ANTENNA_OUT)/summary.txt; exit $${PIPESTATUS[0]}
+	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --margin $(ANTENNA_MARGIN) \
+	    | tee $(ANTENNA_OUT)/summary.txt; exit $${PIPESTATUS[0]}
+
+# The gates of a finished antenna run that the layout's ECO protects with a
+# diode: every gate over three quarters of a limit. The list is written
+# before the verdict, so a run with markers still lists them.
+.PHONY: antenna-gates
+antenna-gates:
+	$(PYTHON) scripts/checks/antenna_report.py $(ANTENNA_OUT) --rules-json $(ANTENNA_KIT)/sg13g2_tech_default.json \
+	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --list flow/antenna_gates.txt

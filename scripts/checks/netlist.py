@@ -5,6 +5,9 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|[\w$\[\]]+)\s*\((.*?)\);", re.S | r
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|dlygate4sd\d)_\d+$")
 INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
+# gates that may select or invert a clock, traced through every input
+CLOCK_AND = re.compile(r"^sg13g2_and\d_\d+$")
+CLOCK_AND_OR_INVERT = re.compile(r"^sg13g2_a2\d?oi_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 FLOPS = re.compile(r"^sg13g2_s?df")
 
@@ -94,6 +97,11 @@ class Netlist:
             elif cell.startswith("sg13g2_mux2"):
                 front.append((self.pins[inst]["A0"], inverted))
                 front.append((self.pins[inst]["A1"], inverted))
+            elif CLOCK_AND.match(cell) or CLOCK_AND_OR_INVERT.match(cell):
+                flip = bool(CLOCK_AND_OR_INVERT.match(cell))
+                for pin, net in self.pins[inst].items():
+                    if not self.is_output(cell, pin):
+                        front.append((net, inverted ^ flip))
         if len(paths) != 1:
             raise ValueError("clock of %s reaches the shift clock %s" % (flop, "both ways" if paths else "not at all"))
         return paths.pop()
@@ -142,9 +150,18 @@ class Netlist:
                     inverted ^= out[0][2]
                     flops[-1] = (inst, falling, inverted)
                     break
-                net = self.pins[inst]["Q"]
+                net, through = self.output(inst)
+                inverted ^= through
             result.append(flops)
         return result
+
+    def output(self, flop):
+        """The flop's connected data output, and whether it is the inverted one."""
+        if "Q" in self.pins[flop]:
+            return self.pins[flop]["Q"], False
+        if "Q_N" in self.pins[flop]:
+            return self.pins[flop]["Q_N"], True
+        raise ValueError("flop %s drives nothing" % flop)
 
     def bus(self, inst, pin):
         """The nets on a pin, most significant bit first, with a concatenation split into its bits."""
