@@ -3,6 +3,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set handoff $::env(CHECK_HANDOFF)
 set view $::env(CHECK_VIEW)
+source [file dirname [file normalize [info script]]]/timing_paths.tcl
 set sram_cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
 proc fail {message} {
@@ -130,6 +131,48 @@ switch $view {
         }
       }
     }
+
+    # Cells that drive nothing
+    # A cell fails when none of its outputs reaches a load. An unused second
+    # output, such as the Q_N of a flop whose Q is used, is only listed.
+    set idle {}
+    set unused {}
+    foreach cell [get_cells *] {
+      set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+      set loaded 0
+      set open {}
+      foreach pin $outputs {
+        set net [get_nets -quiet -of_objects $pin]
+        set loads 0
+        if {$net ne ""} {
+          set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                           + [llength [get_ports -quiet -filter "direction == output" [get_name $net]]]}]
+        }
+        if {$loads > 0} {
+          incr loaded
+        } else {
+          lappend open [get_full_name $pin]
+        }
+      }
+      if {[llength $outputs] > 0 && $loaded == 0} {
+        lappend idle [get_full_name $cell]
+      } else {
+        lappend unused {*}$open
+      }
+    }
+
+    # Slacks, with each port's worst path for the timing report
+    set prefix $::env(CHECK_OUT)/$corner.$mode
+    file delete $prefix.ports.rpt
+    set tsv [open $prefix.tsv w]
+    tsv_row $tsv session views $mode $corner
+    set port_slacks [write_slacks $tsv $prefix.ports.rpt]
+    foreach cell $idle {
+      tsv_row $tsv idle $cell
+    }
+    tsv_row $tsv end
+    close $tsv
+
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
@@ -138,12 +181,39 @@ switch $view {
     if {[llength $dangling] > 0} {
       puts "check-views: $corner $mode, drivers with no load and no parasitics: [join $dangling " "]"
     }
+    if {[llength $unused] > 0} {
+      puts "check-views: $corner $mode, unused outputs of cells that drive other loads: [join $unused " "]"
+    }
+    set failed {}
     if {[llength $clocks] == 0} {
-      fail "$corner $mode: no clock"
+      lappend failed "no clock"
     }
     if {$unannotated > 0 || $partial > 0} {
       puts $report
-      fail "$corner $mode: nets without parasitics"
+      lappend failed "nets without parasitics"
+    }
+    if {$setup < 0} {
+      lappend failed [format "negative setup slack %.3f ns" $setup]
+    }
+    if {$hold < 0} {
+      lappend failed [format "negative hold slack %.3f ns" $hold]
+    }
+    set missed {}
+    dict for {port sides} $port_slacks {
+      dict for {side slack} $sides {
+        if {$slack < 0} {
+          lappend missed [format "%s %s %.3f ns" $port [dict get {max setup min hold} $side] [expr {$slack * 1e9}]]
+        }
+      }
+    }
+    if {[llength $missed] > 0} {
+      lappend failed "ports that miss their budget: [join $missed {, }]"
+    }
+    if {[llength $idle] > 0} {
+      lappend failed "cells that drive nothing: [join $idle " "]"
+    }
+    if {[llength $failed] > 0} {
+      fail "$corner $mode: [join $failed {, }]"
     }
   }
   default {

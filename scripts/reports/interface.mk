@@ -2,7 +2,7 @@
 
 REPORTS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: pinout check-views
+.PHONY: pinout check-views check-views-bad
 
 # Pinout
 # The generator reads the DEF where the flow left it, so this target never
@@ -17,8 +17,11 @@ pinout:
 # Each view is read as its user reads it: the GDS by KLayout, the abstract and
 # the timing models by OpenROAD, and the netlist with each corner's SPEF and
 # each mode's constraints by OpenSTA, one session for each pair. An error, a
-# failed check or any warning in a log fails the target. The views are not
-# rebuilt here (make handoff).
+# failed check or any warning in a log fails the target. A session fails on a
+# negative setup or hold slack, which includes a port that misses its budget,
+# and on a cell that drives nothing. Every session runs, and each one writes
+# its slacks and port paths for the timing report. The views are not rebuilt
+# here (make handoff).
 CHECK_VIEWS_LOGS = $(HANDOFF_DIR)/check-views
 CHECK_VIEWS_GDS = $(FLOW_DIR)/final.gds
 check_views_log = ! grep -v "^check-views" $(1) | grep -E -i "warning|error" || { echo "check-views: FAIL, warnings or errors in $(1)"; exit 1; }
@@ -43,12 +46,37 @@ check-views:
 	    || { tail -20 $(CHECK_VIEWS_LOGS)/abstract.log; exit 1; }
 	@$(call check_views_log,$(CHECK_VIEWS_LOGS)/abstract.log)
 	@grep "^check-views" $(CHECK_VIEWS_LOGS)/abstract.log
-	@for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	@failed=""; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
 	    log=$(CHECK_VIEWS_LOGS)/$$corner.$$mode.log; \
-	    CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=corner CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=corner CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_OUT=$(CHECK_VIEWS_LOGS) \
 	        sta -threads $(THREADS) -no_splash -exit scripts/reports/check_views.tcl > $$log 2>&1 \
-	        || { tail -20 $$log; echo "check-views: FAIL, $$corner $$mode"; exit 1; }; \
+	        || grep -q "^check-views: FAIL" $$log \
+	        || { tail -20 $$log; echo "check-views: FAIL, $$corner $$mode did not finish"; exit 1; }; \
 	    $(call check_views_log,$$log); \
 	    grep "^check-views" $$log; \
-	done; done
+	    ! grep -q "^check-views: FAIL" $$log || failed="$$failed $$corner.$$mode"; \
+	    $(PYTHON) scripts/reports/view_ports.py $(CHECK_VIEWS_LOGS)/$$corner.$$mode.tsv || failed="$$failed $$corner.$$mode"; \
+	done; done; \
+	test -z "$$failed" || { echo "check-views: FAIL in$$failed"; exit 1; }
 	@echo "check-views: PASS"
+
+# Bad views
+# Links to the views, with the functional constraints of one video output
+# tightened to the whole period and a buffer added to the netlist that drives
+# nothing. The check must fail on both, at the slow corner in func.
+CHECK_VIEWS_BAD = build/reports/bad/views
+check-views-bad:
+	rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)
+	cp -s $(abspath $(HANDOFF_VIEWS)) $(CHECK_VIEWS_BAD)/
+	rm $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc $(CHECK_VIEWS_BAD)/dsr_chip.v
+	sed '/set_output_delay .* -max .*vout_pix\[0\]/s/set_output_delay [0-9.]*/set_output_delay 10.0/' \
+	    $(HANDOFF_DIR)/dsr_chip.func.sdc > $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc
+	grep -q "set_output_delay 10.0 .*vout_pix\[0\]" $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc
+	awk '/^endmodule/ { print "  wire idle_net;"; print "  sg13g2_buf_1 idle_buffer (.A(1'"'"'b0), .X(idle_net));" } { print }' \
+	    $(HANDOFF_DIR)/dsr_chip.v > $(CHECK_VIEWS_BAD)/dsr_chip.v
+	! $(MAKE) --no-print-directory check-views HANDOFF_DIR=$(CHECK_VIEWS_BAD) HANDOFF_CORNERS=slow HANDOFF_MODES=func \
+	    > $(CHECK_VIEWS_BAD)/check.log 2>&1
+	grep "^check-views: FAIL slow func:.*ports that miss their budget:.*vout_pix\[0\] setup" \
+	    $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	grep "^check-views: FAIL slow func:.*cells that drive nothing:.*idle_buffer" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	@echo "check-views-bad: the check failed on the tightened port and the idle buffer"

@@ -1,0 +1,27 @@
+#!/usr/bin/env python3
+"""Each interface's worst port slack in one check-views session."""
+import argparse
+import re
+
+from runs import ReportError, run_main
+from sessions import read_session
+from timing_report import INTERFACES
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tsv")
+    args = parser.parse_args()
+    session = read_session(args.tsv)
+    names = {name for name, _ in session["ports"]}
+    for label, pattern in INTERFACES:
+        ports = sorted(name for name in names if re.match(pattern, name))
+        cells = []
+        for side, word in (("max", "setup"), ("min", "hold")):
+            found = [(session["ports"][(port, side)][0], port) for port in ports if (port, side) in session["ports"]]
+            cells.append("%s %.3f ns at %s" % ((word,) + min(found)) if found else "%s not timed" % word)
+        print("check-views: %s %s, %s: %s" % (session["corner"], session["mode"], label, ", ".join(cells)))
+
+
+if __name__ == "__main__":
+    run_main("view_ports", main)
