@@ -7,7 +7,9 @@ CHECKS_RUN ?= build/checks
 REPORTS_DIR ?= doc/reports
 REPORTS_BAD ?= build/reports/bad
 
-.PHONY: reports reports-timing reports-ir reports-scan reports-bist reports-bad
+REPORT_PATHS ?= build/reports/paths
+
+.PHONY: reports reports-timing reports-ir reports-scan reports-bist reports-bad report-paths
 
 reports: reports-timing reports-ir reports-scan reports-bist
 
@@ -22,6 +24,25 @@ reports-scan:
 
 reports-bist:
 	$(PYTHON) scripts/reports/bist_report.py --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/bist.rst
+
+# Paths by group and at the ports
+# One OpenROAD session for each mode and corner reads exactly what the
+# sign-off run timed and must reach the run's worst slacks. Each session runs
+# on one thread, so make -j sets how many threads are busy.
+REPORT_PATHS_MODES := func shift capture bist
+REPORT_PATHS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+REPORT_PATHS_TSV := $(foreach mode,$(REPORT_PATHS_MODES),$(foreach corner,$(REPORT_PATHS_CORNERS),\
+                      $(REPORT_PATHS)/$(mode)/$(corner)/paths.tsv))
+
+report-paths: $(REPORT_PATHS_TSV)
+	@grep -h "^paths: " $(REPORT_PATHS_TSV:.tsv=.log)
+
+$(REPORT_PATHS)/%/paths.tsv: $(SIGNOFF_RUN)/report.json scripts/reports/signoff_paths.tcl scripts/reports/timing_paths.tcl
+	@mkdir -p $(@D)
+	PATHS_RUN=$(SIGNOFF_RUN) PATHS_MODE=$(word 1,$(subst /, ,$*)) PATHS_CORNER=$(word 2,$(subst /, ,$*)) PATHS_OUT=$(@D) \
+	    openroad -threads 1 -no_splash -exit scripts/reports/signoff_paths.tcl > $(@D)/paths.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/paths.log; exit 1; }
+	@grep -q "^paths: .* as in the run" $(@D)/paths.log || { rm -f $@; echo "report-paths: FAIL, $* did not finish"; exit 1; }
 
 # Bad inputs
 # The runs are mirrored by links, and one input of each report is replaced by
