@@ -8,22 +8,17 @@ REPORTS_DIR ?= doc/reports
 REPORTS_BAD ?= build/reports/bad
 
 REPORT_PATHS ?= build/reports/paths
+VIEWS_CHECK ?= $(HANDOFF_DIR)/check-views
 
 .PHONY: reports reports-timing reports-ir reports-scan reports-bist reports-bad report-paths
 
 reports: reports-timing reports-ir reports-scan reports-bist
 
+# The timing report also reads the port slacks of make check-views and the
+# paths of make report-paths.
 reports-timing:
-	$(PYTHON) scripts/reports/timing_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/timing.rst
-
-reports-ir:
-	$(PYTHON) scripts/reports/ir_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/ir.rst
-
-reports-scan:
-	$(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/scan.rst
-
-reports-bist:
-	$(PYTHON) scripts/reports/bist_report.py --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/bist.rst
+	$(PYTHON) scripts/reports/timing_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) \
+	    --paths $(REPORT_PATHS) --views $(VIEWS_CHECK) --out $(REPORTS_DIR)/timing.rst
 
 # Paths by group and at the ports
 # One OpenROAD session for each mode and corner reads exactly what the
@@ -44,6 +39,15 @@ $(REPORT_PATHS)/%/paths.tsv: $(SIGNOFF_RUN)/report.json scripts/reports/signoff_
 	    || { rm -f $@; tail -20 $(@D)/paths.log; exit 1; }
 	@grep -q "^paths: .* as in the run" $(@D)/paths.log || { rm -f $@; echo "report-paths: FAIL, $* did not finish"; exit 1; }
 
+reports-ir:
+	$(PYTHON) scripts/reports/ir_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/ir.rst
+
+reports-scan:
+	$(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/scan.rst
+
+reports-bist:
+	$(PYTHON) scripts/reports/bist_report.py --checks $(CHECKS_RUN) --out $(REPORTS_DIR)/bist.rst
+
 # Bad inputs
 # The runs are mirrored by links, and one input of each report is replaced by
 # a damaged copy. Each generator must fail with the message that names the
@@ -52,9 +56,11 @@ REPORTS_BAD_SIGNOFF := $(REPORTS_BAD)/signoff
 REPORTS_BAD_CHECKS := $(REPORTS_BAD)/checks
 reports_damage = $(2) $(1) > $(1).damaged && mv $(1).damaged $(1)
 
-.PHONY: reports-bad-links reports-bad-timing reports-bad-ir reports-bad-scan reports-bad-bist
+.PHONY: reports-bad-links reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups \
+        reports-bad-timing-views reports-bad-timing-view-paths reports-bad-ir reports-bad-scan reports-bad-bist
 
-reports-bad: reports-bad-timing reports-bad-ir reports-bad-scan reports-bad-bist
+reports-bad: reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups reports-bad-timing-views \
+             reports-bad-timing-view-paths reports-bad-ir reports-bad-scan reports-bad-bist
 	@echo "reports-bad: every generator failed on its damaged input"
 
 reports-bad-links:
@@ -62,12 +68,44 @@ reports-bad-links:
 	cp -rs $(abspath $(SIGNOFF_RUN)) $(REPORTS_BAD_SIGNOFF)
 	cp -rs $(abspath $(CHECKS_RUN)) $(REPORTS_BAD_CHECKS)
 
+# The timing cases share the generator, so each one damages a mirror of its own.
+timing_mirror = rm -rf $(2) && cp -rs $(abspath $(1)) $(2)
+timing_bad = $(PYTHON) scripts/reports/timing_report.py --signoff $(1) --checks $(CHECKS_RUN) --paths $(2) \
+    --views $(3) --handoff $(HANDOFF_DIR) --out $(REPORTS_BAD)/timing.rst 2> $(REPORTS_BAD)/timing.err
+
 # a path report with one line cut short
 reports-bad-timing: reports-bad-links
 	$(call reports_damage,$(REPORTS_BAD_SIGNOFF)/timing/func/slow_1p08V_125C/setup.rpt,sed '12s/^\(.\{30\}\).*/\1/')
-	! $(PYTHON) scripts/reports/timing_report.py --signoff $(REPORTS_BAD_SIGNOFF) --checks $(CHECKS_RUN) \
-	    --out $(REPORTS_BAD)/timing.rst 2> $(REPORTS_BAD)/timing.err
+	! $(call timing_bad,$(REPORTS_BAD_SIGNOFF),$(REPORT_PATHS),$(VIEWS_CHECK))
 	grep "setup.rpt:12: unparsed line" $(REPORTS_BAD)/timing.err
+
+# an own session on the run that stopped before its end line
+reports-bad-timing-paths: reports-bad-links
+	$(call timing_mirror,$(REPORT_PATHS),$(REPORTS_BAD)/paths)
+	$(call reports_damage,$(REPORTS_BAD)/paths/shift/fast_1p32V_m40C/paths.tsv,sed '/^end$$/d')
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORTS_BAD)/paths,$(VIEWS_CHECK))
+	grep "fast_1p32V_m40C/paths.tsv has no end line" $(REPORTS_BAD)/timing.err
+
+# a group path report with one line cut short
+reports-bad-timing-groups: reports-bad-links
+	$(call timing_mirror,$(REPORT_PATHS),$(REPORTS_BAD)/groups)
+	$(call reports_damage,$(REPORTS_BAD)/groups/bist/slow_1p08V_125C/groups.rpt,sed '12s/^\(.\{30\}\).*/\1/')
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORTS_BAD)/groups,$(VIEWS_CHECK))
+	grep "groups.rpt:12: unparsed line" $(REPORTS_BAD)/timing.err
+
+# a slack line of the views' check without its startpoint
+reports-bad-timing-views: reports-bad-links
+	$(call timing_mirror,$(VIEWS_CHECK),$(REPORTS_BAD)/views-check)
+	$(call reports_damage,$(REPORTS_BAD)/views-check/typical.capture.tsv,sed '100s/\t[^\t]*$$//')
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/views-check)
+	grep "typical.capture.tsv:100: unparsed slack line of 6 fields" $(REPORTS_BAD)/timing.err
+
+# a port path report of the views' check with one line cut short
+reports-bad-timing-view-paths: reports-bad-links
+	$(call timing_mirror,$(VIEWS_CHECK),$(REPORTS_BAD)/view-paths)
+	$(call reports_damage,$(REPORTS_BAD)/view-paths/slow.func.ports.rpt,sed '12s/^\(.\{30\}\).*/\1/')
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/view-paths)
+	grep "slow.func.ports.rpt:12: unparsed line" $(REPORTS_BAD)/timing.err
 
 # the shift IR log of a run that stopped before solving VSS
 reports-bad-ir: reports-bad-links

@@ -8,7 +8,8 @@ import sys
 import tomllib
 
 from runs import ChecksRun, ROOT, ReportError, SignoffRun, count, heading, need, number, para, prose, read_text, \
-    run_main, same_layout, sources, table, to_float, write
+    run_main, same_layout, shown, sources, table, to_float, write
+from sessions import read_session
 
 sys.path.insert(0, os.path.join(ROOT, "scripts", "checks"))
 import clock_tree  # noqa: E402
@@ -52,7 +53,8 @@ def parse_line(line, where):
     match = PIN_LINE.match(line)
     if match:
         fanout, cap, slew, delay, time, _, pin, cell = match.groups()
-        return {"pin": pin, "cell": cell, "output": fanout is not None, "delay": float(delay), "time": float(time)}
+        return {"pin": pin, "cell": cell, "output": fanout is not None, "delay": float(delay), "time": float(time),
+                "cap": float(cap) if cap is not None else None}
     match = TEXT_LINE.match(line)
     if match:
         return {"text": match.group(4), "delay": float(match.group(1)), "time": float(match.group(2))}
@@ -297,6 +299,188 @@ def port_slack(slacks, ports, side, direction):
     return min(values) if values else None
 
 
+# Own sessions on the sign-off run and the views
+
+GROUPS = [("register_to_register", "register to register"), ("input_to_register", "input to register"),
+          ("register_to_output", "register to output"), ("register_to_macro", "register to macro")]
+NOTED = 0.05
+SMALL = 0.02
+
+
+def is_pad(line):
+    return line["cell"] in ("in", "out") or line["cell"].startswith("sg13g2_IOPad")
+
+
+def indexed_paths(report, rows, where):
+    """The paths of a session's report, each checked against its TSV row of (slack, index)."""
+    paths = read_paths(report)
+    found = {}
+    for key, (slack, index) in rows.items():
+        if index >= len(paths):
+            raise ReportError("%s: %s names path %d of %d" % (where, key, index, len(paths)))
+        if abs(paths[index].slack - slack) > 6e-5:
+            raise ReportError("%s: path %d has the slack %.4f ns, its TSV row %.6f ns"
+                              % (report, index, paths[index].slack, slack))
+        found[key] = paths[index]
+    return found
+
+
+def port_worst(slacks, ports):
+    worst = {}
+    for side, _, value, end, start in slacks:
+        for name in (end, start):
+            if name in ports and value < worst.get((name, side), float("inf")):
+                worst[(name, side)] = value
+    return worst
+
+
+def spef_unit(path):
+    with open(need(path), errors="replace") as handle:
+        for _, line in zip(range(40), handle):
+            match = re.match(r"^\*C_UNIT\s+(\S+)\s+(PF|FF)\s*$", line)
+            if match:
+                return to_float(match.group(1), path) * (1.0 if match.group(2) == "PF" else 1e-3)
+    raise ReportError("%s has no *C_UNIT line in its header" % path)
+
+
+def limit(path, macros, where):
+    """The largest contributor to a path's delay, or what a hold path has to cover."""
+    facts = analyse(path, where)
+    lines = path.arrival
+    budget = sum(abs(line["delay"]) for line in lines + path.required
+                 if line.get("text") in ("input external delay", "output external delay"))
+    start = [position for position, line in enumerate(lines) if "pin" in line and line["output"]
+             and instance(line["pin"]) == path.start]
+    first = start[0] if start else 0
+    data = [line for line in lines[first:] if "pin" in line]
+    access = 0.0
+    if start and lines[first]["cell"] in macros:
+        access = lines[first]["delay"]
+    pads = sum(line["delay"] for line in data if is_pad(line))
+    stages = [line for line in data if line["output"] and not is_pad(line)]
+    chain = sum(line["delay"] for line in stages) - access
+    count = len(stages) - (1 if access else 0)
+    wires = [line for line in data if not line["output"] and not is_pad(line)]
+    wire = max(wires, key=lambda line: line["delay"]) if wires else None
+    if path.kind == "max":
+        parts = {"SRAM access time, %.2f ns" % access: access,
+                 "port budget, %.2f ns" % budget: budget,
+                 "I/O pad and its load, %.2f ns" % pads: pads,
+                 "cell chain of %d stages, %.2f ns" % (count, chain): chain,
+                 "clock skew, %.2f ns" % -facts["skew"]: -facts["skew"]}
+        if wire:
+            parts["wire into %s, %.2f ns" % (wire["pin"], wire["delay"])] = wire["delay"]
+        return max(parts, key=parts.get)
+    cover = "clock skew %.2f ns" % facts["skew"]
+    if facts["library"] is not None and facts["library"] > facts["skew"]:
+        cover = "hold time %.2f ns" % facts["library"]
+    return "%s against %d stage%s of %.2f ns" % (cover, count, "" if count == 1 else "s", chain + access + pads)
+
+
+def compare_paths(own, view, side, where):
+    """Slack change from the sign-off path to the views' path, by part, with the loads of each part."""
+    sign = {"arrival": -1.0, "required": 1.0} if side == "max" else {"arrival": 1.0, "required": -1.0}
+
+    def keyed(path):
+        found = {}
+        for section, lines in (("arrival", path.arrival), ("required", path.required)):
+            for line in lines:
+                name = line.get("pin") or line["text"]
+                occurrence = sum(1 for key in found if key[:2] == (section, name))
+                found[(section, name, occurrence)] = line
+        return found
+
+    before, after = keyed(own), keyed(view)
+    parts = {"pad": 0.0, "core": 0.0, "clock": 0.0, "other": 0.0, "path": 0.0}
+    loads = {"pad": [], "core": [0.0, 0.0], "clock": []}
+    others = set()
+    for key in set(before) | set(after):
+        old, new = before.get(key), after.get(key)
+        change = sign[key[0]] * ((new["delay"] if new else 0.0) - (old["delay"] if old else 0.0))
+        if old is None or new is None:
+            parts["path"] += change
+            continue
+        if "pin" not in old:
+            if old["text"].startswith(("clock network delay", "clock source latency", "clock reconvergence")):
+                parts["clock"] += change
+            elif old["text"].startswith("library"):
+                parts["core"] += change
+            else:
+                parts["other"] += change
+                if abs(change) > 1e-4:
+                    others.add(old["text"])
+            continue
+        part = "pad" if is_pad(old) else "core"
+        parts[part] += change
+        if old["cap"] is not None and new["cap"] is not None:
+            port_net = old["cell"] == "in" or old["pin"].endswith("/pad")
+            if part == "pad" and port_net and abs(new["cap"] - old["cap"]) >= 0.001 \
+                    and old["pin"] not in [load[0] for load in loads["pad"]]:
+                loads["pad"].append((old["pin"], old["cap"], new["cap"]))
+                if old["cell"] == "in" and old["pin"] != own.start:
+                    loads["clock"].append((old["pin"], old["cap"], new["cap"]))
+            elif part == "core":
+                loads["core"][0] += old["cap"]
+                loads["core"][1] += new["cap"]
+    total = sum(parts.values())
+    if abs(total - (view.slack - own.slack)) > 0.002:
+        raise ReportError("%s: the stage changes add up to %.4f ns, the paths' slacks differ by %.4f ns"
+                          % (where, total, view.slack - own.slack))
+    return parts, loads, others
+
+
+def explain(facts):
+    """Cause of one difference, from the parts and loads that the two paths show, and the unexplained rest."""
+    parts, loads, others = facts["parts"], facts["loads"], facts["others"]
+    causes = []
+    rest = []
+    unexplained = 0.0
+    if facts["port"] != facts["own_port"]:
+        causes.append("worst port %s in sign-off and %s in the views, %+.3f ns"
+                      % (facts["own_port"], facts["port"], facts["shift"]))
+    if abs(parts["pad"]) >= SMALL:
+        if loads["pad"]:
+            nets = ", ".join("%s %.3f to %.3f pF" % load for load in loads["pad"])
+            if all(new > old for _, old, new in loads["pad"]) and not facts["pads_read"]:
+                causes.append("pad metal, %+.3f ns, since the views' SPEF holds it and the sign-off run read no "
+                              "pads SDC (%s)" % (parts["pad"], nets))
+            else:
+                causes.append("port net loads, %+.3f ns (%s)" % (parts["pad"], nets))
+        else:
+            unexplained += parts["pad"]
+            rest.append("pad stages without a change of load")
+    if abs(parts["core"]) >= SMALL:
+        old, new = loads["core"]
+        ratio = new / old if old else 0.0
+        expected = facts["view_scale"] / facts["own_scale"]
+        if old and abs(ratio - 1.0) >= 0.01 and abs(ratio - expected) <= 0.03 * expected:
+            causes.append("corner scaling, %+.3f ns, since the core stages' loads are %.2f times sign-off's, "
+                          "and sign-off scales capacitance by %.2f at this corner while the views' SPEF has one "
+                          "rule set (%.2f)" % (parts["core"], ratio, facts["own_scale"], facts["view_scale"]))
+        elif old and abs(ratio - 1.0) >= 0.01:
+            causes.append("different parasitics on the path's nets, %+.3f ns, whose loads are %.2f times "
+                          "sign-off's" % (parts["core"], ratio))
+        else:
+            unexplained += parts["core"]
+            rest.append("core stages, %+.3f ns, with loads %.2f times sign-off's" % (parts["core"], ratio))
+    if abs(parts["clock"]) >= SMALL:
+        if loads["clock"]:
+            causes.append("clock latency, %+.3f ns, from the clock port %s" % (parts["clock"], ", ".join(
+                "%s whose load is %.3f to %.3f pF" % load for load in loads["clock"])))
+        else:
+            unexplained += parts["clock"]
+            rest.append("clock latency without a change of clock port load")
+    unexplained += parts["other"] + parts["path"]
+    if abs(unexplained) > NOTED:
+        if abs(parts["path"]) >= SMALL:
+            rest.append("the worst paths differ")
+        if others:
+            rest.append("changed %s" % ", ".join(sorted(others)))
+        causes.insert(0, "unexplained, %+.3f ns%s" % (unexplained, " (%s)" % ", ".join(rest) if rest else ""))
+    return " and ".join(causes) if causes else "stage changes under %d ps each" % round(SMALL * 1000), \
+        abs(unexplained) > NOTED
+
+
 # Clock check logs
 
 def read_clock_log(path):
@@ -318,6 +502,10 @@ def read_clock_log(path):
 
 # Document
 
+def listed(items):
+    return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else items[0]
+
+
 def code(name):
     return "``%s``" % name
 
@@ -326,6 +514,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off run folder")
     parser.add_argument("--checks", required=True, help="own checks folder")
+    parser.add_argument("--paths", required=True, help="own sessions on the sign-off run (make report-paths)")
+    parser.add_argument("--views", required=True, help="port slacks of the views (make check-views)")
+    parser.add_argument("--handoff", help="hand-off views, by default the folder above --views")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "dsr_chip.toml"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -374,6 +565,48 @@ def main():
                     raise ReportError("%s holds fewer than three endpoints" % report_path)
             analyses[(mode, corner)] = analysis
 
+    # own sessions on the run and on the views
+    macros = {macro["name"] for macro in config.get("macro", [])}
+    handoff = args.handoff or os.path.dirname(os.path.abspath(args.views))
+    own = {}
+    views = {}
+    for mode in modes:
+        for corner, role in corners:
+            folder = os.path.join(args.paths, mode, corner)
+            path = os.path.join(folder, "paths.tsv")
+            session = read_session(path)
+            if (session["kind"], session["mode"], session["corner"]) != ("signoff", mode, corner):
+                raise ReportError("%s is the session %s" % (path, " ".join(str(session[key]) for key in
+                                                                            ("kind", "mode", "corner"))))
+            for side in ("max", "min"):
+                theirs = analyses[(mode, corner)]["tsv"]["worst"][side]
+                if abs(session["worst"][side] - theirs) > 2e-6:
+                    raise ReportError("%s: worst %s slack %.6f ns, the sign-off run's %.6f ns"
+                                      % (path, side, session["worst"][side], theirs))
+            session["port_paths"] = indexed_paths(os.path.join(folder, "ports.rpt"), {
+                key: (value[0], value[3]) for key, value in session["ports"].items()}, path)
+            session["group_paths"] = indexed_paths(os.path.join(folder, "groups.rpt"), {
+                (row["group"], row["side"], row["rank"]): (row["slack"], row["index"]) for row in session["groups"]},
+                path)
+            own[(mode, corner)] = session
+            path = os.path.join(args.views, "%s.%s.tsv" % (role, mode))
+            session = read_session(path)
+            if (session["kind"], session["mode"], session["corner"]) != ("views", mode, role):
+                raise ReportError("%s is the session %s" % (path, " ".join(str(session[key]) for key in
+                                                                            ("kind", "mode", "corner"))))
+            session["port_paths"] = indexed_paths(os.path.join(args.views, "%s.%s.ports.rpt" % (role, mode)), {
+                key: (value[0], value[3]) for key, value in session["ports"].items()}, path)
+            views[(mode, corner)] = session
+    typical = [corner for corner, role in corners if role == "typical"]
+    if len(typical) != 1:
+        raise ReportError("the sign-off configuration has no single typical corner")
+    units = {}
+    for corner, role in corners:
+        units[("signoff", corner)] = spef_unit(signoff.path("parasitics", corner + ".spef")) / spef_unit(
+            signoff.path("parasitics", typical[0] + ".spef"))
+        units[("views", corner)] = spef_unit(os.path.join(handoff, "dsr_chip_%s.spef" % role)) / spef_unit(
+            os.path.join(handoff, "dsr_chip_typical.spef"))
+
     # clock check
     clock_logs = {}
     for _, role in corners:
@@ -396,14 +629,21 @@ The chip is timed in the modes %s at the %s corners. Each analysis reads the
 routed parasitics of its corner, propagates the clocks from their pads and
 applies the derates of the constraints (early %s, late %s) and their
 uncertainties. This report gives the slack of each analysis, the worst paths
-and what limits them, the port timing of each interface against its budget,
-and the clock tree.
+and what limits them, the worst paths of each kind (register to register,
+input to register, register to output and register to macro), the port timing
+of each interface against its budget and beside the timing of the hand-off
+views, and the clock tree.
 """ % (", ".join(modes[:-1]) + " and " + modes[-1],
        ", ".join(role for _, role in corners[:-1]) + " and " + corners[-1][1],
        number(derates["-early"], 2), number(derates["-late"], 2))))
     out.append(sources("timing_report.py", signoff, checks))
     out.append(para("%s The own checks give the clock tree only, and the title of every table names its run."
                     % same_layout(signoff, checks)))
+    out.append(para("""
+The worst paths by group and the causes of interface differences also use our
+own timing sessions on the sign-off run, in %s, and the port slacks of the
+views' check, in %s.
+""" % (shown(args.paths), shown(args.views))))
 
     # slack summary
     out.append(heading("Slack by mode and corner", "-"))
@@ -470,6 +710,43 @@ otherwise by its logic depth, a short path against the library time.
                          title="Worst paths in mode %s (%s)" % (mode, run),
                          widths=[7, 6, 22, 22, 7, 5, 5, 6, 6, 5, 9]))
 
+    # worst paths by group
+    out.append(heading("Worst paths by group", "-"))
+    out.append(prose("""
+The worst paths of each kind come from our own timing session for each mode
+and corner, which reads the run's layout, parasitics, libraries and
+constraints exactly as the run's script lists them and reaches the run's
+worst setup and hold slack. Registers include the SRAM macros, so a path that
+starts at a macro is counted from its clock pin, and the last group ends at a
+macro input pin. Each group lists its three worst endpoints.
+
+What limits a setup path is the largest of its SRAM access time, the port
+budget, the I/O pads with their load, the chain of cells (launching flop
+included), the largest single net delay (wire) and a capture clock earlier
+than the launch clock (clock skew). A hold path is given with the clock skew
+or the library hold time, whichever is larger, against the delay of its
+stages.
+"""))
+    for mode in modes:
+        rows = []
+        for corner, role in corners:
+            if role not in ("slow", "fast"):
+                continue
+            session = own[(mode, corner)]
+            for side, word in (("max", "setup"), ("min", "hold")):
+                for group, label in GROUPS:
+                    found = sorted((row for row in session["groups"] if row["group"] == group and row["side"] == side),
+                                   key=lambda row: row["rank"])
+                    if not found:
+                        rows.append([role, label, word, "none", "none", "no timed path", "none"])
+                    for row in found:
+                        path = session["group_paths"][(group, side, row["rank"])]
+                        rows.append([role, label, word, code(row["start"]), code(row["end"]), number(row["slack"]),
+                                     limit(path, macros, "%s %s %s" % (mode, corner, group))])
+        out.append(table(["Corner", "Group", "Check", "Start", "End", "Slack (ns)", "Limited by"], rows,
+                         title="Worst paths by group in mode %s (own sessions on the %s)" % (mode, run),
+                         widths=[6, 10, 6, 24, 24, 7, 23]))
+
     # ports
     out.append(heading("Ports against their budgets", "-"))
     out.append(prose("""
@@ -535,6 +812,93 @@ on ``tclk``, which those modes hold low by case analysis.
         out.append(table(["Interface", "Budget (ns)", "Clock"] + ["Setup %s (ns)" % role for role in roles]
                          + ["Hold %s (ns)" % role for role in roles], rows,
                          title="Ports in mode %s (%s)" % (mode, run)))
+
+    # interfaces in both analyses
+    out.append(heading("Interfaces in sign-off and in the views", "-"))
+    out.append(prose("""
+The hand-off views are timed by their own check, one OpenSTA session on the
+views' netlist, SPEF and constraints for each mode and corner. Each
+interface's worst port slack is taken the same way from both analyses, as the
+worst endpoint slack whose path starts or ends at one of its ports. The
+difference is the views' slack less sign-off's.
+
+A difference over 50 ps is explained from the two worst paths of the port
+that is worst in the views, one from the views' check and one from our own
+session on the sign-off run. Their stages are compared one by one, and the
+change in slack is split between the I/O pads with their port nets, the core
+stages with the library time at the endpoint, the clock latency that a report
+gives in one line (that of a generated clock, with the reconvergence
+pessimism), and the rest (clock uncertainty and external delays). A part is
+explained when the loads that drive it differ: the port net loads for the
+pads, the load of a clock port on the path for the clock latency, and for
+the core stages their summed load against sign-off's, which the corner scaling
+of sign-off's parasitics would give (its SPEF scales capacitance by %s at the
+%s corners, the views' SPEF by %s). A rest over 50 ps that no load explains is
+listed as unexplained.
+""" % (listed(["%.2f" % units[("signoff", corner)] for corner, _ in corners]),
+       listed([role for _, role in corners]), listed(["%.2f" % units[("views", corner)] for corner, _ in corners]))))
+    flagged = []
+    unexplained = 0
+    for mode in modes:
+        rows = []
+        names = [fields[1] for fields in analyses[(mode, corners[0][0])]["tsv"]["ports"]]
+        for label, pattern in INTERFACES:
+            ports = {name for name in names if re.match(pattern, name)}
+            for corner, role in corners:
+                theirs = port_worst(analyses[(mode, corner)]["tsv"]["slacks"], ports)
+                ours = port_worst(views[(mode, corner)]["slacks"], ports)
+                cells = [label, role]
+                for side, word in (("max", "setup"), ("min", "hold")):
+                    run_side = {port: value for (port, at), value in theirs.items() if at == side}
+                    view_side = {port: value for (port, at), value in ours.items() if at == side}
+                    if not run_side and not view_side:
+                        cells += ["not timed"] * 3
+                        continue
+                    if not run_side or not view_side:
+                        cells += [number(min(run_side.values())) if run_side else "not timed",
+                                  number(min(view_side.values())) if view_side else "not timed", "none"]
+                        flagged.append([mode, role, label, word, "none", "unexplained, timed in one analysis only"])
+                        unexplained += 1
+                        continue
+                    run_port = min(run_side, key=run_side.get)
+                    view_port = min(view_side, key=view_side.get)
+                    difference = view_side[view_port] - run_side[run_port]
+                    cells += [number(run_side[run_port]), number(view_side[view_port]), "%+.3f" % difference]
+                    if abs(difference) <= NOTED:
+                        continue
+                    session = own[(mode, corner)]
+                    where = "%s %s %s %s" % (mode, corner, label, word)
+                    if (view_port, side) not in session["ports"]:
+                        raise ReportError("%s: our session on the run has no path at %s" % (where, view_port))
+                    if abs(session["ports"][(view_port, side)][0] - run_side[view_port]) > 2e-6:
+                        raise ReportError("%s: our session on the run gives %s %.6f ns, the run %.6f ns"
+                                          % (where, view_port, session["ports"][(view_port, side)][0],
+                                             run_side[view_port]))
+                    parts, loads, others = compare_paths(session["port_paths"][(view_port, side)],
+                                                         views[(mode, corner)]["port_paths"][(view_port, side)],
+                                                         side, where)
+                    cause, open_ = explain({
+                        "parts": parts, "loads": loads, "others": others, "port": view_port, "own_port": run_port,
+                        "shift": run_side[view_port] - run_side[run_port],
+                        "pads_read": any(name.endswith(".pads.sdc") for name in session["inputs"]),
+                        "own_scale": units[("signoff", corner)], "view_scale": units[("views", corner)]})
+                    unexplained += open_
+                    flagged.append([mode, role, label, word, "%+.3f" % difference, cause])
+                rows.append(cells)
+        out.append(table(["Interface", "Corner", "Setup sign-off (ns)", "Setup views (ns)", "Setup difference (ns)",
+                          "Hold sign-off (ns)", "Hold views (ns)", "Hold difference (ns)"], rows,
+                         title="Interface slack in mode %s (%s and the views' check)" % (mode, run)))
+    if flagged:
+        out.append(para("""
+%d differences exceed 50 ps, and %s. Each is given with its parts in ns of
+slack, a negative part being slack that the views lose.
+""" % (len(flagged), "none of them is unexplained" if not unexplained else "%d of them are unexplained" % unexplained)))
+        out.append(table(["Mode", "Corner", "Interface", "Check", "Difference (ns)", "Cause"], flagged,
+                         title="Differences over 50 ps", widths=[6, 6, 8, 6, 8, 66]))
+    else:
+        out.append(para("No interface differs by more than 50 ps between the two analyses."))
+    if unexplained:
+        print("timing_report: %d interface differences over 50 ps are unexplained" % unexplained, file=sys.stderr)
 
     # clocks
     out.append(heading("Clock tree", "-"))
@@ -617,6 +981,8 @@ of them, given with its clock.
   endpoint.
 * The bond pad's wire in the PCLK insertion, which the clock check's
   extraction leaves out.
+* Input to macro paths, which no group lists. The register to macro group
+  starts at registers alone.
 """))
     write(args.out, "\n".join(out))
     print("timing_report: wrote %s from the %s" % (args.out, run))
