@@ -442,8 +442,8 @@ def explain(facts):
         if loads["pad"]:
             nets = ", ".join("%s %.3f to %.3f pF" % load for load in loads["pad"])
             if all(new > old for _, old, new in loads["pad"]) and not facts["pads_read"]:
-                causes.append("pad metal, %+.3f ns, since the views' SPEF holds it and the sign-off run read no "
-                              "pads SDC (%s)" % (parts["pad"], nets))
+                causes.append("pad metal, %+.3f ns, which loads the views' port nets and which the sign-off run "
+                              "leaves out, as it read no pads SDC (%s)" % (parts["pad"], nets))
             else:
                 causes.append("port net loads, %+.3f ns (%s)" % (parts["pad"], nets))
         else:
