@@ -16,3 +16,19 @@ proof-slot-flush:
 
 proof-slot-flush-bad:
 	! $(MAKE) --no-print-directory proof-slot-flush PROOF_BAD=1
+
+# The stale top flag of dsr_rescreen stage 12 against the original. PROOF_BAD=1
+# lets the mutant's flag hold its value until a soft reset, so that it meets
+# the rows, and the proof must not close.
+RESCREEN_RUN := $(PROOF_DIR)/rescreen_top$(if $(PROOF_BAD),_bad)
+
+.PHONY: proof-rescreen-top proof-rescreen-top-bad
+proof-rescreen-top:
+	rm -rf $(RESCREEN_RUN) && mkdir -p $(RESCREEN_RUN)
+	$(PYTHON) tb/proofs/mutants.py rescreen-top rtl/dsr_rescreen.sv $(RESCREEN_RUN)/dsr_rescreen.sv \
+	    $(RESCREEN_RUN)/dsr_rescreen_mutant.sv $(if $(PROOF_BAD),--bad)
+	cp rtl/dsr_video_out.sv tb/proofs/rescreen_top.sby tb/proofs/rescreen_top_miter.sv $(RESCREEN_RUN)/
+	cd $(RESCREEN_RUN) && timeout 1800 sby -f rescreen_top.sby > sby.log 2>&1; status=$$?; tail -3 sby.log; exit $$status
+
+proof-rescreen-top-bad:
+	! $(MAKE) --no-print-directory proof-rescreen-top PROOF_BAD=1
