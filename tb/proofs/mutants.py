@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the original and the mutated copy of a module for the mutant proofs."""
 import argparse
+import os
 import sys
 
 
@@ -38,14 +39,28 @@ def tile_accum(text, bad):
 
 MUTANTS = {"rescreen-top": rescreen_top, "tile-accum": tile_accum}
 
+
+def sram_copies(rtl, folder):
+    # One wrapper copy for each tile-sum SRAM, each with the macro model of its own index
+    text = open(rtl).read()
+    for index in range(3):
+        copy = replace_once(text, "module dsr_sram_512x64 (", "module dsr_sram_512x64_%d (" % index)
+        copy = replace_once(copy, "RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (",
+                            "proof_sram_512x64 #(.INDEX(%d)) u_macro (" % index)
+        open("%s/dsr_sram_512x64_%d.sv" % (folder, index), "w").write(copy)
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("mutant", choices=sorted(MUTANTS))
 parser.add_argument("rtl")
 parser.add_argument("original")
 parser.add_argument("mutated")
 parser.add_argument("--bad", action="store_true")
+parser.add_argument("--sram", help="SRAM wrapper to copy beside the outputs")
 args = parser.parse_args()
 
 text = open(args.rtl).read()
 open(args.original, "w").write(text)
 open(args.mutated, "w").write(MUTANTS[args.mutant](text, args.bad))
+if args.sram:
+    sram_copies(args.sram, os.path.dirname(os.path.abspath(args.original)))
