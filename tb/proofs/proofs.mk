@@ -34,19 +34,30 @@ proof-rescreen-top-bad:
 	! $(MAKE) --no-print-directory proof-rescreen-top PROOF_BAD=1
 
 # The tile-sum write of dsr_tile_accum that repeats in every cycle without a
-# fetch, against the original, with the analyzer and the tile-sum SRAM wrappers
-# in the miter. PROOF_BAD=1 lets the mutant's write win over a fetch, which
-# loses the read, and the proof must not close.
+# fetch, against the original, with the analyzer, the BIST controller and the
+# tile-sum SRAM wrappers in the miter. PROOF_BAD=1 lets the mutant's write win
+# over a fetch, which loses the read, and the proof must not close. The cover
+# task shows that a BIST write and a read of a live tile are reachable under
+# the proof's assumptions, and fails if either is not, as it does in the
+# cover_bad task, which rules out BIST starts and u values.
+TILE_ACCUM_TASK ?= prove
 TILE_ACCUM_RUN := $(PROOF_DIR)/tile_accum$(if $(PROOF_BAD),_bad)
 
-.PHONY: proof-tile-accum proof-tile-accum-bad
+.PHONY: proof-tile-accum proof-tile-accum-bad proof-tile-accum-cover proof-tile-accum-cover-bad
 proof-tile-accum:
 	rm -rf $(TILE_ACCUM_RUN) && mkdir -p $(TILE_ACCUM_RUN)
 	$(PYTHON) tb/proofs/mutants.py tile-accum rtl/dsr_tile_accum.sv $(TILE_ACCUM_RUN)/dsr_tile_accum.sv \
 	    $(TILE_ACCUM_RUN)/dsr_tile_accum_mutant.sv --sram rtl/dsr_sram_512x64.sv $(if $(PROOF_BAD),--bad)
-	cp rtl/dsr_analyzer.sv tb/proofs/tile_accum.sby tb/proofs/tile_accum_miter.sv tb/proofs/proof_sram_512x64.sv \
-	    $(TILE_ACCUM_RUN)/
-	cd $(TILE_ACCUM_RUN) && timeout 1800 sby -f tile_accum.sby > sby.log 2>&1; status=$$?; tail -3 sby.log; exit $$status
+	cp rtl/dsr_mbist.sv rtl/dsr_analyzer.sv tb/proofs/tile_accum.sby tb/proofs/tile_accum_miter.sv \
+	    tb/proofs/proof_sram_512x64.sv $(TILE_ACCUM_RUN)/
+	cd $(TILE_ACCUM_RUN) && timeout 1800 sby -f tile_accum.sby $(TILE_ACCUM_TASK) > sby.log 2>&1; status=$$?; \
+	    tail -3 sby.log; exit $$status
 
 proof-tile-accum-bad:
 	! $(MAKE) --no-print-directory proof-tile-accum PROOF_BAD=1
+
+proof-tile-accum-cover:
+	$(MAKE) --no-print-directory proof-tile-accum TILE_ACCUM_TASK=cover
+
+proof-tile-accum-cover-bad:
+	! $(MAKE) --no-print-directory proof-tile-accum TILE_ACCUM_TASK=cover_bad

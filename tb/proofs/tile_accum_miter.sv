@@ -1,7 +1,8 @@
 module miter_top (
   input logic               clk,
   input logic               rst_n,
-  input logic               soft_reset,
+  input logic               soft_request,
+  input logic               bist_start,
   input logic               slot_start,
   input logic [13:0]        slot_y,
   input logic               win_valid,
@@ -13,6 +14,32 @@ module miter_top (
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;
   always_comb if (!started) assume (!rst_n);
+
+  // BIST controller and the soft reset register, which follows bist_busy as
+  // in the register block
+  logic        soft_reset;
+  logic        bist_busy;
+  logic        bist_done;
+  logic [12:0] bist_result;
+  logic        bist_mode;
+  logic        bist_req;
+  logic        bist_we;
+  logic [9:0]  bist_addr;
+  logic        bist_data;
+  logic        bist_check;
+  logic        bist_clear;
+
+  dsr_mbist u_mbist (.clk(clk), .rst_n(rst_n), .bist_start(bist_start), .bist_fail('0), .bist_busy(bist_busy),
+    .bist_done(bist_done), .bist_result(bist_result), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset <= 1'b0;
+    end else begin
+      soft_reset <= soft_request | bist_busy;
+    end
+  end
 
   // probe address of the SRAM models, fixed but free
   logic [8:0] probe;
@@ -129,25 +156,25 @@ module miter_top (
     .ts2_req(req_b[2]), .ts2_we(we_b[2]), .ts2_addr(addr_b[2]), .ts2_wdata(wdata_b[2]), .ts2_rdata(rdata_b[2]),
     .tile_done(tile_done_b), .tile_done_index(tile_done_index_b), .tile_done_odd(tile_done_odd_b), .tile_sums(tile_sums_b));
 
-  // SRAMs in func mode, BIST idle
+  // SRAMs out of shift mode
   dsr_sram_512x64_0 u_ts0_a (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_a[0]), .we(we_a[0]), .addr(addr_a[0]),
-    .wdata(wdata_a[0]), .rdata(rdata_a[0]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_a[0]));
+    .wdata(wdata_a[0]), .rdata(rdata_a[0]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_a[0]));
   dsr_sram_512x64_1 u_ts1_a (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_a[1]), .we(we_a[1]), .addr(addr_a[1]),
-    .wdata(wdata_a[1]), .rdata(rdata_a[1]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_a[1]));
+    .wdata(wdata_a[1]), .rdata(rdata_a[1]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_a[1]));
   dsr_sram_512x64_2 u_ts2_a (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_a[2]), .we(we_a[2]), .addr(addr_a[2]),
-    .wdata(wdata_a[2]), .rdata(rdata_a[2]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_a[2]));
+    .wdata(wdata_a[2]), .rdata(rdata_a[2]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_a[2]));
   dsr_sram_512x64_0 u_ts0_b (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_b[0]), .we(we_b[0]), .addr(addr_b[0]),
-    .wdata(wdata_b[0]), .rdata(rdata_b[0]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_b[0]));
+    .wdata(wdata_b[0]), .rdata(rdata_b[0]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_b[0]));
   dsr_sram_512x64_1 u_ts1_b (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_b[1]), .we(we_b[1]), .addr(addr_b[1]),
-    .wdata(wdata_b[1]), .rdata(rdata_b[1]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_b[1]));
+    .wdata(wdata_b[1]), .rdata(rdata_b[1]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_b[1]));
   dsr_sram_512x64_2 u_ts2_b (.clk(clk), .rst_n(rst_n), .shift_mode(1'b0), .req(req_b[2]), .we(we_b[2]), .addr(addr_b[2]),
-    .wdata(wdata_b[2]), .rdata(rdata_b[2]), .bist_mode(1'b0), .bist_req(1'b0), .bist_we(1'b0), .bist_addr('0),
-    .bist_data(1'b0), .bist_check(1'b0), .bist_clear(1'b0), .bist_fail(bist_fail_b[2]));
+    .wdata(wdata_b[2]), .rdata(rdata_b[2]), .bist_mode(bist_mode), .bist_req(bist_req), .bist_we(bist_we),
+    .bist_addr(bist_addr), .bist_data(bist_data), .bist_check(bist_check), .bist_clear(bist_clear), .bist_fail(bist_fail_b[2]));
 
   // outputs to the classifier, which takes the sums only with tile_done
   always_comb begin
@@ -174,6 +201,9 @@ module miter_top (
 
   logic clocked;
   logic same_word;
+  logic macro_read;
+
+  assign macro_read = u_ts0_a.u_macro.enable && u_ts0_a.u_macro.read;
 
   assign same_word = u_ts0_a.u_macro.word == u_ts0_b.u_macro.word && u_ts1_a.u_macro.word == u_ts1_b.u_macro.word
                   && u_ts2_a.u_macro.word == u_ts2_b.u_macro.word;
@@ -188,7 +218,7 @@ module miter_top (
   always_ff @(posedge clk) begin
     clocked <= 1'b1;
     if (u_valid) seen <= 1'b1;
-    if (rst_n && u_ts0_a.men_q && u_ts0_a.ren_q) same_dout <= (u_ts0_a.addr_q != probe) || same_word;
+    if (macro_read) same_dout <= (u_ts0_a.u_macro.address != probe) || same_word;
     same_rdata <= same_dout;
   end
 
@@ -217,7 +247,7 @@ module miter_top (
     if (!rst_n) begin
       issued_a <= 1'b0;
       issued_b <= 1'b0;
-    end else if (u_valid) begin
+    end else if (u_valid || soft_reset) begin
       issued_a <= 1'b0;
       issued_b <= 1'b0;
     end else begin
@@ -262,10 +292,6 @@ module miter_top (
 
   // read path, in step on both sides
   always_comb begin
-    if (clocked) begin
-      assert (!u_ts0_a.bist_en_q && !u_ts1_a.bist_en_q && !u_ts2_a.bist_en_q);
-      assert (!u_ts0_b.bist_en_q && !u_ts1_b.bist_en_q && !u_ts2_b.bist_en_q);
-    end
     assert (u_ts1_a.men_q == u_ts0_a.men_q && u_ts2_a.men_q == u_ts0_a.men_q);
     assert (u_ts1_a.wen_q == u_ts0_a.wen_q && u_ts2_a.wen_q == u_ts0_a.wen_q);
     assert (u_ts1_a.ren_q == u_ts0_a.ren_q && u_ts2_a.ren_q == u_ts0_a.ren_q);
@@ -282,12 +308,107 @@ module miter_top (
     if (same_rdata) for (int k = 0; k < 3; k++) assert (rdata_a[k] == rdata_b[k]);
     assert ((u_ts0_a.men_q && u_ts0_a.ren_q) == (u_ts0_b.men_q && u_ts0_b.ren_q));
     if (u_ts0_a.ren_q && u_ts0_a.men_q) assert (u_ts0_a.addr_q == u_ts0_b.addr_q);
+    assert (macro_read == (u_ts0_b.u_macro.enable && u_ts0_b.u_macro.read));
+    if (macro_read) assert (u_ts0_a.u_macro.address == u_ts0_b.u_macro.address);
+    assert (!(u_ts0_a.u_macro.enable && u_ts0_a.u_macro.read && u_ts0_a.u_macro.write));
+    assert (!(u_ts0_b.u_macro.enable && u_ts0_b.u_macro.read && u_ts0_b.u_macro.write));
     if (rst_n && u_an.tile_end5 && !u_an.tags5[0]) begin
       assert (u_ts0_a.men_q && u_ts0_a.ren_q && u_ts0_a.addr_q == u_an.tile5);
       if (u_an.tile5 == probe) assert (live && same_word);
     end
     if (rst_n && u_an.tile_end6 && !u_an.tags6[0]) assert (same_dout);
+    if (macro_read && !u_ts0_a.u_macro.write && u_ts0_a.bist_en_q) assert (u_ts0_a.u_macro.address != probe || bist_wrote);
     if (rst_n && u_valid && !u_row_first) assert (same_rdata);
   end
+
+  // BIST. The controller's phases, the BIST pins of every wrapper in step,
+  // the functional side quiet from the third settle cycle to the end, and
+  // the probe word the same on both sides once the run has written it.
+  logic busy_before;
+  logic mode_before;
+  logic bist_wrote;
+  logic quiet;
+  logic silent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_before <= 1'b0;
+      mode_before <= 1'b0;
+      bist_wrote  <= 1'b0;
+    end else begin
+      busy_before <= bist_busy;
+      mode_before <= bist_mode;
+      if (u_mbist.phase == 3'd0 && bist_start) begin
+        bist_wrote <= 1'b0;
+      end else if (u_ts0_a.bist_en_q && u_ts0_a.bist_men_q && u_ts0_a.bist_wen_q && u_ts0_a.bist_addr_q == probe) begin
+        bist_wrote <= 1'b1;
+      end
+    end
+  end
+
+  assign quiet  = (u_mbist.phase == 3'd1 && u_mbist.timer >= 3'd2) || (u_mbist.phase >= 3'd2 && u_mbist.phase <= 3'd5);
+  assign silent = (u_mbist.phase == 3'd1 && u_mbist.timer >= 3'd3) || (u_mbist.phase >= 3'd2 && u_mbist.phase <= 3'd5);
+
+  always_comb begin
+    if (rst_n) begin
+      assert (u_mbist.phase <= 3'd5);
+      assert (bist_busy == (u_mbist.phase != 3'd0));
+      assert (bist_mode == (u_mbist.phase >= 3'd2 && u_mbist.phase <= 3'd4));
+      if (u_mbist.phase == 3'd1) assert (u_mbist.timer <= 3'd7);
+      if (u_mbist.phase == 3'd2 || u_mbist.phase >= 3'd4) assert (u_mbist.timer <= 3'd1);
+      if (u_mbist.phase == 3'd3) assert (u_mbist.element <= 3'd5);
+      if (u_mbist.phase != 3'd0 && !(u_mbist.phase == 3'd1 && u_mbist.timer == 3'd0)) assert (busy_before);
+      if (busy_before) assert (soft_reset);
+      if (quiet) assert (!u_a.write_pending && !u_b.write_pending && !u_an.tile_end4 && !live);
+      if (silent) begin
+        assert (!u_ts0_a.men_q && !u_ts1_a.men_q && !u_ts2_a.men_q);
+        assert (!u_ts0_b.men_q && !u_ts1_b.men_q && !u_ts2_b.men_q);
+      end
+      if (u_mbist.phase == 3'd3 && u_mbist.element == 3'd0 && u_mbist.bist_addr >= 10'(probe) + 10'd2) assert (bist_wrote);
+      if (u_mbist.phase == 3'd3 && u_mbist.element == 3'd0 && u_mbist.bist_addr == 10'(probe) + 10'd1) begin
+        assert (bist_wrote || (u_ts0_a.bist_men_q && u_ts0_a.bist_wen_q && u_ts0_a.bist_addr_q == probe));
+      end
+      if (u_mbist.phase == 3'd3 && u_mbist.element != 3'd0) assert (bist_wrote);
+      if (u_mbist.phase >= 3'd4 && u_mbist.phase <= 3'd5) assert (bist_wrote);
+      if (bist_wrote && u_mbist.phase != 3'd0) assert (same_word);
+    end
+    assert (u_ts0_a.bist_en_q == mode_before);
+    assert (u_ts1_a.bist_en_q == mode_before && u_ts2_a.bist_en_q == mode_before);
+    assert (u_ts0_b.bist_en_q == mode_before && u_ts1_b.bist_en_q == mode_before && u_ts2_b.bist_en_q == mode_before);
+    assert (u_ts1_a.bist_men_q == u_ts0_a.bist_men_q && u_ts2_a.bist_men_q == u_ts0_a.bist_men_q);
+    assert (u_ts0_b.bist_men_q == u_ts0_a.bist_men_q && u_ts1_b.bist_men_q == u_ts0_a.bist_men_q && u_ts2_b.bist_men_q == u_ts0_a.bist_men_q);
+    assert (u_ts1_a.bist_wen_q == u_ts0_a.bist_wen_q && u_ts2_a.bist_wen_q == u_ts0_a.bist_wen_q);
+    assert (u_ts0_b.bist_wen_q == u_ts0_a.bist_wen_q && u_ts1_b.bist_wen_q == u_ts0_a.bist_wen_q && u_ts2_b.bist_wen_q == u_ts0_a.bist_wen_q);
+    assert (u_ts1_a.bist_ren_q == u_ts0_a.bist_ren_q && u_ts2_a.bist_ren_q == u_ts0_a.bist_ren_q);
+    assert (u_ts0_b.bist_ren_q == u_ts0_a.bist_ren_q && u_ts1_b.bist_ren_q == u_ts0_a.bist_ren_q && u_ts2_b.bist_ren_q == u_ts0_a.bist_ren_q);
+    assert (u_ts0_b.check_pipe == u_ts0_a.check_pipe && u_ts1_a.check_pipe == u_ts0_a.check_pipe);
+    assert (u_ts1_b.check_pipe == u_ts0_a.check_pipe && u_ts2_a.check_pipe == u_ts0_a.check_pipe && u_ts2_b.check_pipe == u_ts0_a.check_pipe);
+    if (clocked) begin
+      assert (u_ts1_a.bist_addr_q == u_ts0_a.bist_addr_q && u_ts2_a.bist_addr_q == u_ts0_a.bist_addr_q);
+      assert (u_ts0_b.bist_addr_q == u_ts0_a.bist_addr_q && u_ts1_b.bist_addr_q == u_ts0_a.bist_addr_q && u_ts2_b.bist_addr_q == u_ts0_a.bist_addr_q);
+      assert (u_ts0_b.bist_data_q == u_ts0_a.bist_data_q && u_ts1_a.bist_data_q == u_ts0_a.bist_data_q);
+      assert (u_ts1_b.bist_data_q == u_ts0_a.bist_data_q && u_ts2_a.bist_data_q == u_ts0_a.bist_data_q && u_ts2_b.bist_data_q == u_ts0_a.bist_data_q);
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (u_ts0_a.check_pipe[k]) begin
+        assert (u_ts0_a.expect_pipe[k] == u_ts0_b.expect_pipe[k] && u_ts1_a.expect_pipe[k] == u_ts1_b.expect_pipe[k]);
+        assert (u_ts2_a.expect_pipe[k] == u_ts2_b.expect_pipe[k]);
+      end
+    end
+    if (u_ts0_a.check_pipe[0]) assert (u_ts0_a.bist_en_q && u_ts0_a.bist_men_q && u_ts0_a.bist_ren_q);
+    if (u_ts0_a.check_pipe[1]) assert (same_dout);
+    if (u_ts0_a.check_pipe[2]) assert (same_rdata);
+  end
+
+`ifdef COVER
+  // reachability of a BIST write of the probe and of a read of a live probe tile
+`ifdef COVER_BAD
+  always_comb assume (!bist_start && !u_valid);
+`endif
+  always_comb begin
+    cover (rst_n && bist_wrote && u_mbist.phase == 3'd3);
+    cover (rst_n && u_valid && !u_row_first && live && u_tile == probe);
+  end
+`endif
 
 endmodule
