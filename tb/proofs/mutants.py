@@ -32,7 +32,7 @@ def tile_accum(text, bad):
     text = replace_once(text, "write_pending <= u_valid || (write_pending && fetch);",
                         "write_pending <= u_valid || !(write_pending && fetch);")
     if bad:
-        # writes to the tile of the register even when a fetch meets them
+        # A fetch that meets a pending write turns into a write, so the read is lost
         text = replace_once(text, "assign write   = !fetch;", "assign write   = !fetch || write_pending;")
     return text
 

@@ -1,4 +1,4 @@
-# Proof that a surviving mutant reaches no port
+# Proofs that the surviving mutants reach no port
 # The mutated copy of dsr_video_in is written from the RTL at run time, with
 # go_flush held at 1 where a slot starts. PROOF_BAD=1 also lengthens every row
 # slot by one cycle in both copies, which the proof must not close on.
