@@ -119,7 +119,7 @@ switch $view {
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
         set ends 0
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
           set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet [get_name $net]]]}]
         }
         if {$ends < 2} {
@@ -144,7 +144,7 @@ switch $view {
       foreach pin $outputs {
         set net [get_nets -quiet -of_objects $pin]
         set loads 0
-        if {$net ne ""} {
+        if {$net ne "" && $net ne "NULL"} {
           set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
                            + [llength [get_ports -quiet -filter "direction == output" [get_name $net]]]}]
         }
