@@ -61,3 +61,8 @@ proof-tile-accum-cover:
 
 proof-tile-accum-cover-bad:
 	! $(MAKE) --no-print-directory proof-tile-accum TILE_ACCUM_TASK=cover_bad
+
+# Every proof, and every bad case, one after the other
+.PHONY: proofs proofs-bad
+proofs: proof-slot-flush proof-rescreen-top proof-tile-accum proof-tile-accum-cover
+proofs-bad: proof-slot-flush-bad proof-rescreen-top-bad proof-tile-accum-bad proof-tile-accum-cover-bad
