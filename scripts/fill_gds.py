@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-# usage: fill_gds.py IN.gds OUT.gds [--threads N] [--keep-out-cells PATTERN]
+# usage: fill_gds.py IN.gds OUT.gds --epoch SECONDS [--threads N] [--keep-out-cells PATTERN]
 import argparse
 import fnmatch
 import sys
 import time
 
 import klayout.db as db
+
+import gds_dates
 
 # Metal fill: squares of three sizes, each at its own pitch, largest first.
 # The kit wants 0.42 um from fill to drawn metal and no fill wider than 5 um.
@@ -88,13 +90,17 @@ def fill(layout, name, area, drawn, keep_out, squares, threads):
     script.append("_output(filled, placed, false);")
     processor.queue("\n".join(script))
     processor.execute(f"fill {name}")
-    return filled
+
+    # Tiles reach the region in the order in which the threads finish them.
+    # The squares are sorted by position, so the GDS does not depend on it.
+    return db.Region(sorted(filled.each(), key=lambda square: (square.bbox().bottom, square.bbox().left)))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Metal and Activ fill inside the seal ring, as plain shapes in the top cell")
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--epoch", type=int, required=True, help="time stamp of the GDS, seconds since 1970 (UTC)")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--keep-out-cells", default="RM_IHPSG13_1P_*")
     arguments = parser.parse_args()
@@ -146,7 +152,7 @@ def main():
     print(f"fill_gds.py: Activ {filled.count()} squares, {filled.area() * dbu * dbu / 1e6:.3f} mm2, "
           f"{time.time() - start:.0f} s", flush=True)
 
-    layout.write(arguments.output)
+    gds_dates.write(layout, arguments.output, arguments.epoch)
     print(f"fill_gds.py: wrote {arguments.output}")
 
 

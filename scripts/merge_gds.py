@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-# usage: merge_gds.py DEF OUT.gds --lyt LYT --map MAP --lef LEF... --gds GDS... [--seal SEAL.gds]
+# usage: merge_gds.py DEF OUT.gds --epoch SECONDS --lyt LYT --map MAP --lef LEF... --gds GDS... [--seal SEAL.gds]
 import argparse
 import re
 import sys
 
 import klayout.db as db
+
+import gds_dates
 
 
 def die_area(def_file):
@@ -26,6 +28,7 @@ def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF with the layouts of its cells")
     parser.add_argument("def_file")
     parser.add_argument("output")
+    parser.add_argument("--epoch", type=int, required=True, help="time stamp of the GDS, seconds since 1970 (UTC)")
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--map", required=True)
     parser.add_argument("--lef", action="append", default=[])
@@ -82,7 +85,7 @@ def main():
     tops = [cell.name for cell in layout.top_cells()]
     if tops != [top.name]:
         sys.exit(f"merge_gds.py: top cells {tops}, expected {top.name} alone")
-    layout.write(arguments.output)
+    gds_dates.write(layout, arguments.output, arguments.epoch)
     print(f"merge_gds.py: wrote {arguments.output}, top cell {top.name}, {layout.cells()} cells")
 
 
