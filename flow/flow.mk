@@ -90,19 +90,79 @@ KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klay
 DIE_WIDTH := 5527.2
 DIE_HEIGHT := 2218.86
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py scripts/fill_gds.py
-	@mkdir -p $(FLOW_DIR)/gds
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
-	    -rd output=$(FLOW_DIR)/gds/sealring.gds > $(FLOW_DIR)/gds.log 2>&1
-	$(PYTHON_EXE) scripts/merge_gds.py $< $(FLOW_DIR)/gds/sealed.gds --lyt $(KIT_PLATFORM)/sg13g2.lyt \
-	    --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
-	    --seal $(FLOW_DIR)/gds/sealring.gds --allow-empty 'RM_IHPSG13_1P_BITKIT_' >> $(FLOW_DIR)/gds.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
-	$(PYTHON_EXE) scripts/fill_gds.py $(FLOW_DIR)/gds/sealed.gds $@ --threads $(THREADS) >> $(FLOW_DIR)/gds.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/gds.log; exit 1; }
+# Every GDS time stamp is the time of the release 1.0 commit (77d5528), so
+# that the same layout always streams to the same bytes. A commit's own time
+# would change the GDS with every commit, documents alone included, and
+# builds from an export without git would need a fallback anyway.
+GDS_EPOCH ?= 1797848785
+
+# $(call gds_seal,FOLDER), $(call gds_merge,DEF,FOLDER,EPOCH), $(call gds_fill,FOLDER,GDS,THREADS,EPOCH)
+gds_seal = mkdir -p $(1)/gds && $(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_HEIGHT) -rd height=$(DIE_WIDTH) \
+    -rd output=$(1)/gds/sealring.gds > $(1)/gds.log 2>&1
+gds_merge = $(PYTHON_EXE) scripts/merge_gds.py $(1) $(2)/gds/sealed.gds --epoch $(3) --lyt $(KIT_PLATFORM)/sg13g2.lyt \
+    --map $(KIT_PLATFORM)/sg13g2.map $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) \
+    --seal $(2)/gds/sealring.gds --allow-empty 'RM_IHPSG13_1P_BITKIT_' >> $(2)/gds.log 2>&1 \
+    || { tail -5 $(2)/gds.log; exit 1; }
+gds_fill = $(PYTHON_EXE) scripts/fill_gds.py $(1)/gds/sealed.gds $(2) --epoch $(4) --threads $(3) >> $(1)/gds.log 2>&1 \
+    || { tail -5 $(1)/gds.log; exit 1; }
+GDS_SCRIPTS := scripts/merge_gds.py scripts/fill_gds.py scripts/gds_dates.py
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(GDS_SCRIPTS)
+	$(call gds_seal,$(FLOW_DIR))
+	$(call gds_merge,$<,$(FLOW_DIR),$(GDS_EPOCH))
+	$(call gds_fill,$(FLOW_DIR),$@,$(THREADS),$(GDS_EPOCH))
 
 .PHONY: gds
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.signoff.odb
+
+# checksums of the released layout
+$(FLOW_DIR)/checksums.txt: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
+	cd $(FLOW_DIR) && sha256sum final.gds final.def > checksums.txt.new && mv checksums.txt.new checksums.txt
+	@cat $@
+
+.PHONY: checksums
+checksums: $(FLOW_DIR)/checksums.txt
+
+# The GDS is written again in a scratch folder from the same DEF, on another
+# number of threads, and must have the same bytes. The merged GDS is compared
+# first, so that a difference there fails before the long fill.
+GDS_REPEAT_DIR ?= $(FLOW_DIR)/repeat
+GDS_REPEAT_DEF ?= $(FLOW_DIR)/final.def
+GDS_REPEAT_EPOCH ?= $(GDS_EPOCH)
+GDS_REPEAT_THREADS ?= $(if $(filter 1,$(THREADS)),2,$(shell echo $$(($(THREADS) - 1))))
+gds_same = a=$$(sha256sum < $(1) | cut -d' ' -f1) && b=$$(sha256sum < $(2) | cut -d' ' -f1) \
+    && echo "$(1) $$a" && echo "$(2) $$b" && test -n "$$a" && test "$$a" = "$$b"
+
+.PHONY: check-gds-repeat check-gds-repeat-bad
+check-gds-repeat: $(FLOW_DIR)/final.gds $(GDS_REPEAT_DEF)
+	rm -rf $(GDS_REPEAT_DIR)
+	$(call gds_seal,$(GDS_REPEAT_DIR))
+	$(call gds_merge,$(GDS_REPEAT_DEF),$(GDS_REPEAT_DIR),$(GDS_REPEAT_EPOCH))
+	@$(call gds_same,$(FLOW_DIR)/gds/sealed.gds,$(GDS_REPEAT_DIR)/gds/sealed.gds) \
+	    || { echo "FAIL gds-repeat: the merged GDS differs"; exit 1; }
+	$(call gds_fill,$(GDS_REPEAT_DIR),$(GDS_REPEAT_DIR)/final.gds,$(GDS_REPEAT_THREADS),$(GDS_REPEAT_EPOCH))
+	@$(call gds_same,$(FLOW_DIR)/final.gds,$(GDS_REPEAT_DIR)/final.gds) \
+	    || { echo "FAIL gds-repeat: the GDS differs"; exit 1; }
+	@echo "PASS gds-repeat: the GDS written again on $(GDS_REPEAT_THREADS) threads has the same bytes"
+
+# The check must fail once with the time of the run in place of the fixed
+# one, and once on a DEF with one wire end moved by 10 nm.
+GDS_BAD_DIR := $(FLOW_DIR)/repeat-bad
+GDS_BAD_KEEP := -o $(FLOW_DIR)/final.gds -o $(FLOW_DIR)/final.def
+check-gds-repeat-bad: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
+	@mkdir -p $(GDS_BAD_DIR)
+	@if $(MAKE) --no-print-directory $(GDS_BAD_KEEP) check-gds-repeat GDS_REPEAT_DIR=$(GDS_BAD_DIR)/time \
+	        GDS_REPEAT_EPOCH=$$(date +%s) > $(GDS_BAD_DIR)/time.log 2>&1; then \
+	    echo "FAIL gds-repeat-bad: the check passed with the time of the run"; exit 1; fi
+	@grep "^FAIL gds-repeat: the merged GDS differs" $(GDS_BAD_DIR)/time.log
+	perl -pe 'if (!$$moved && s/(\+ ROUTED Metal\d \( )(\d+)/$$1 . ($$2 + 10)/e) { $$moved = 1 }' \
+	    $(FLOW_DIR)/final.def > $(GDS_BAD_DIR)/moved.def
+	@diff $(FLOW_DIR)/final.def $(GDS_BAD_DIR)/moved.def | grep -c "^>" | grep -qx 1
+	@if $(MAKE) --no-print-directory $(GDS_BAD_KEEP) check-gds-repeat GDS_REPEAT_DIR=$(GDS_BAD_DIR)/def \
+	        GDS_REPEAT_DEF=$(GDS_BAD_DIR)/moved.def > $(GDS_BAD_DIR)/def.log 2>&1; then \
+	    echo "FAIL gds-repeat-bad: the check passed on a moved wire"; exit 1; fi
+	@grep "^FAIL gds-repeat: the merged GDS differs" $(GDS_BAD_DIR)/def.log
+	@echo "PASS gds-repeat-bad: the check failed on both bad inputs"
 
 # Hand-off views: abstract, netlist, each mode's constraints as read on the
 # routed chip, and parasitics and a timing model for each sign-off corner
