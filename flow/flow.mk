@@ -146,7 +146,7 @@ check-gds-repeat: $(FLOW_DIR)/final.gds $(GDS_REPEAT_DEF)
 	@echo "PASS gds-repeat: the GDS written again on $(GDS_REPEAT_THREADS) threads has the same bytes"
 
 # The check must fail once with the time of the run in place of the fixed
-# one, and once on a DEF with one wire end moved by 10 nm.
+# one, and once on a DEF with one routed shape moved by 10 nm.
 GDS_BAD_DIR := $(FLOW_DIR)/repeat-bad
 GDS_BAD_KEEP := -o $(FLOW_DIR)/final.gds -o $(FLOW_DIR)/final.def
 check-gds-repeat-bad: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
@@ -160,7 +160,7 @@ check-gds-repeat-bad: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 	@diff $(FLOW_DIR)/final.def $(GDS_BAD_DIR)/moved.def | grep -c "^>" | grep -qx 1
 	@if $(MAKE) --no-print-directory $(GDS_BAD_KEEP) check-gds-repeat GDS_REPEAT_DIR=$(GDS_BAD_DIR)/def \
 	        GDS_REPEAT_DEF=$(GDS_BAD_DIR)/moved.def > $(GDS_BAD_DIR)/def.log 2>&1; then \
-	    echo "FAIL gds-repeat-bad: the check passed on a moved wire"; exit 1; fi
+	    echo "FAIL gds-repeat-bad: the check passed on a moved shape"; exit 1; fi
 	@grep "^FAIL gds-repeat: the merged GDS differs" $(GDS_BAD_DIR)/def.log
 	@echo "PASS gds-repeat-bad: the check failed on both bad inputs"
 
