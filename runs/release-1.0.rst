@@ -15,6 +15,18 @@ The routed DEF has the MD5 of the layout that the second, third and fourth
 runs judged (ff0462aa79006d87cea837ad88df5fcf), since no input of the layout
 stages changed after commit f8ed7e3.
 
+The release run's GDS and routed DEF have these SHA-256 checksums. The GDS
+of that run carries the time at which it was written. The same layout is now
+written with fixed time stamps and sorted fill (run record "Reproducible
+GDS"), with the same shapes, and ``make checksums`` gives the second GDS
+line.
+
+.. code-block:: text
+
+   bb6b7bcde36a0f52cc47a3391a69010b1d509daee33ce7abe862a10825af4b5a  final.gds, release run
+   973e355d2e0b58e4b665dfe3c96290a9eec715c43f7263d4ed3c486d30f31166  final.gds, reproducible
+   33bb3f6c750471b46627502919946616f3ea23644b4144ee2d59d62227585a75  final.def
+
 The check lines, as the sign-off command printed them, and the result lines
 of the own checks are in ``runs/release-1.0-summary.txt``.
 
