@@ -15,7 +15,7 @@ TIMEOUT_CYCLES = 12000
 MACROS = ["lb0", "lb1", "lb2", "lb3", "lb4", "lb5", "ts0", "ts1", "ts2", "cl0", "cl1", "er0", "er1"]
 
 
-def spi_tasks():
+def spi_tasks(timed=False):
     """SPI frame, write and read tasks; the module declares pclk_cycles and landed."""
     lines = []
     lines.append("  // one SPI frame in mode 0 at 10 MHz, most significant bit first")
@@ -24,14 +24,30 @@ def spi_tasks():
     lines.append("    begin")
     lines.append("      data = 0;")
     lines.append("      spi_cs_n = 0;")
-    lines.append("      for (index = 0; index < length; index = index + 1) begin")
-    lines.append("        spi_mosi = bits[39 - index];")
-    lines.append("        #50 spi_sclk = 1;")
-    lines.append("        if (index == length - 1) issue = pclk_cycles;")
-    lines.append("        if (index >= 24) data = {data[14:0], spi_miso};")
-    lines.append("        #50 spi_sclk = 0;")
-    lines.append("      end")
-    lines.append("      #100 spi_cs_n = 1;")
+    if timed:
+        # The functional constraints let MOSI change from the SCLK rising
+        # edge on, so it changes at that edge, which is the hold case. MISO is
+        # strobed 40 ns ahead of the rising edge that takes it, 10 ns after
+        # the falling edge that launches it.
+        lines.append("      spi_mosi = bits[39];")
+        lines.append("      for (index = 0; index < length; index = index + 1) begin")
+        lines.append("        #(index == 0 ? 50 : 40) spi_sclk = 1;")
+        lines.append("        spi_mosi = index + 1 < length ? bits[38 - index] : 1'b0;")
+        lines.append("        if (index == length - 1) issue = pclk_cycles;")
+        lines.append("        #50 spi_sclk = 0;")
+        lines.append("        fall_time = $realtime;")
+        lines.append("        #10 if (index >= 23 && index < length - 1) data = {data[14:0], spi_miso};")
+        lines.append("      end")
+        lines.append("      #90 spi_cs_n = 1;")
+    else:
+        lines.append("      for (index = 0; index < length; index = index + 1) begin")
+        lines.append("        spi_mosi = bits[39 - index];")
+        lines.append("        #50 spi_sclk = 1;")
+        lines.append("        if (index == length - 1) issue = pclk_cycles;")
+        lines.append("        if (index >= 24) data = {data[14:0], spi_miso};")
+        lines.append("        #50 spi_sclk = 0;")
+        lines.append("      end")
+        lines.append("      #100 spi_cs_n = 1;")
     lines.append("      #400;")
     lines.append("    end")
     lines.append("  endtask")
@@ -53,25 +69,39 @@ def spi_tasks():
     return lines
 
 
-def testbench(path, stuck):
+def testbench(path, stuck, sdf=None):
     lines = netlist.testbench_header()
     if stuck:
         inst, bit = stuck
         lines.append("  defparam dut.%s.STUCK_BIT = %d;" % (netlist.escaped("u_core.u_%s.u_macro" % inst), bit))
     lines.append("  reg [15:0] word;")
     lines.append("  integer pclk_cycles, landed, finished;")
+    if sdf:
+        lines.append("  initial $sdf_annotate(\"%s\", dut);" % os.path.abspath(sdf))
+        # latest MISO change after an SCLK falling edge
+        lines.append("  realtime fall_time = 0, settle = 0;")
+        lines.append("  always @(spi_miso) if (!spi_cs_n && $realtime - fall_time > settle) settle = $realtime - fall_time;")
     lines.append("")
     lines.append("  // PCLK at 100 MHz; SCLK edges stay 2.5 ns away from PCLK edges")
-    lines.append("  always #5 vin_clk = ~vin_clk;")
+    if sdf:
+        # With delays the netlist takes some nanoseconds to settle from X,
+        # so PCLK starts 100 ns late, in the same phase, and the reset is
+        # held for as many PCLK edges as without delays.
+        lines.append("  initial begin")
+        lines.append("    #100;")
+        lines.append("    forever #5 vin_clk = ~vin_clk;")
+        lines.append("  end")
+    else:
+        lines.append("  always #5 vin_clk = ~vin_clk;")
     lines.append("  initial pclk_cycles = 0;")
     lines.append("  always @(posedge vin_clk) pclk_cycles = pclk_cycles + 1;")
     lines.append("")
-    lines.extend(spi_tasks())
+    lines.extend(spi_tasks(timed=bool(sdf)))
     lines.append("  initial begin")
     lines.append("    finished = -1;")
     lines.append("    // rst_n falls after time 0, so that every asynchronous clear sees an edge")
     lines.append("    #1 rst_n = 0;")
-    lines.append("    #101 rst_n = 1;")
+    lines.append("    #%d rst_n = 1;" % (201 if sdf else 101))
     lines.append("    #1000;")
     lines.append("    read(10'h%03x, word);" % ID)
     lines.append("    $display(\"BIST id %h\", word);")
@@ -92,6 +122,8 @@ def testbench(path, stuck):
     lines.append("    $display(\"BIST status %h\", word);")
     lines.append("    read(10'h%03x, word);" % BIST_RESULT)
     lines.append("    $display(\"BIST result %h\", word);")
+    if sdf:
+        lines.append("    $display(\"BIST spi_miso settled %0.3f ns after the SCLK falling edge at the latest\", settle);")
     lines.append("    $display(\"BIST done\");")
     lines.append("    $finish;")
     lines.append("  end")
@@ -122,7 +154,7 @@ def prepare(args):
         inst, bit = args.stuck.split(":")
         stuck = (inst, int(bit))
         stuck_model(args.stuck_model, os.path.join(args.out, "stuck_macro.v"))
-    testbench(os.path.join(args.out, "tb_bist.sv"), stuck)
+    testbench(os.path.join(args.out, "tb_bist.sv"), stuck, args.sdf)
     return 0
 
 
@@ -169,6 +201,7 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--stuck", help="MACRO:BIT, such as cl1:5, read as 0 in that macro")
     step.add_argument("--stuck-model", help="the kit's model of that macro's type")
+    step.add_argument("--sdf", help="annotate this SDF and drive the SPI with the timing of the functional constraints")
     step = sub.add_parser("judge")
     step.add_argument("log")
     args = parser.parse_args()

@@ -17,7 +17,7 @@ CAPTURE_DUMP = "capture.vcd"
 EXPLAINED = ("SRAM read data",)
 
 
-def testbench(chains, design, out, bist_first=False):
+def testbench(chains, design, out, bist_first=False, sdf=None):
     out_dir = os.path.dirname(out)
     longest = max(sum(1 for _, falling, _ in chain if not falling) for chain in chains)
     cycles = longest + SHIFT_EXTRA
@@ -27,6 +27,12 @@ def testbench(chains, design, out, bist_first=False):
     lines.append("  reg [7:0] seen [0:CYCLES];")
     lines.append("  reg [15:0] lfsr [0:7];")
     lines.append("  integer cycle, chain, errors, total_errors, first;")
+    if sdf:
+        lines.append("  initial $sdf_annotate(\"%s\", dut);" % os.path.abspath(sdf))
+        # latest scan_out change after a shift edge, which shows that the
+        # delays act and how much of the strobe margin they use
+        lines.append("  realtime rise_time = 0, settle = 0;")
+        lines.append("  always @(scan_out) if ($realtime - rise_time > settle) settle = $realtime - rise_time;")
     for index, chain in enumerate(chains):
         kept = [flop for flop, _, _ in chain if flop in design]
         lines.append("  reg [%d:0] captured%d;" % (len(kept) - 1, index))
@@ -43,13 +49,27 @@ def testbench(chains, design, out, bist_first=False):
     lines.append("        lfsr[lane] = {lfsr[lane][14:0], lfsr[lane][15] ^ lfsr[lane][13] ^ lfsr[lane][12] ^ lfsr[lane][10]};")
     lines.append("        drive[step][lane] = lfsr[lane][0];")
     lines.append("      end")
-    lines.append("      #5 scan_in = drive[step];")
-    lines.append("      #10 if (record) seen[step] = scan_out;")
-    lines.append("      #5 tclk = 1;")
-    lines.append("      #20 tclk = 0;")
+    if sdf:
+        # The shift constraints give scan_out 20 ns from the tclk edge at its
+        # pad, and let scan_in change up to 20 ns after the edge of its group,
+        # which lags tclk. Both happen at the falling edge, strobe first.
+        lines.append("      if (record) seen[step] = scan_out;")
+        lines.append("      scan_in = drive[step];")
+        lines.append("      #20 tclk = 1;")
+        lines.append("      rise_time = $realtime;")
+        lines.append("      #20 tclk = 0;")
+    else:
+        lines.append("      #5 scan_in = drive[step];")
+        lines.append("      #10 if (record) seen[step] = scan_out;")
+        lines.append("      #5 tclk = 1;")
+        lines.append("      #20 tclk = 0;")
     lines.append("    end")
-    lines.append("    #5 if (record) seen[count] = scan_out;")
-    lines.append("    #15;")
+    if sdf:
+        lines.append("    if (record) seen[count] = scan_out;")
+        lines.append("    #20;")
+    else:
+        lines.append("    #5 if (record) seen[count] = scan_out;")
+        lines.append("    #15;")
     lines.append("  endtask")
     lines.append("")
 
@@ -92,17 +112,30 @@ def testbench(chains, design, out, bist_first=False):
     lines.append("    // load, one capture edge on PCLK, unload")
     lines.append("    shift(CYCLES, 0);")
     lines.append("    #10 scan_en = 0;")
-    lines.append("    // net values around the capture edge, for tracing unknown bits")
-    lines.append("    #5 $dumpfile(\"%s\");" % os.path.join(out_dir, CAPTURE_DUMP))
-    lines.append("    $dumpvars(1, tb.dut);")
-    lines.append("    #5 vin_clk = 1;")
-    lines.append("    #20 vin_clk = 0;")
-    lines.append("    #10 scan_en = 1;")
-    lines.append("    #10 sample_captured;")
-    lines.append("    $dumpoff;")
+    if sdf:
+        # PCLK pulse of the capture constraints' 10 ns period
+        lines.append("    #10 vin_clk = 1;")
+        lines.append("    #5 vin_clk = 0;")
+        lines.append("    #10 scan_en = 1;")
+        lines.append("    #10 sample_captured;")
+    else:
+        lines.append("    // net values around the capture edge, for tracing unknown bits")
+        lines.append("    #5 $dumpfile(\"%s\");" % os.path.join(out_dir, CAPTURE_DUMP))
+        lines.append("    $dumpvars(1, tb.dut);")
+        lines.append("    #5 vin_clk = 1;")
+        lines.append("    #20 vin_clk = 0;")
+        lines.append("    #10 scan_en = 1;")
+        lines.append("    #10 sample_captured;")
+        lines.append("    $dumpoff;")
     for index in range(len(chains)):
         lines.append("    $display(\"SCAN captured chain %d %%b\", captured%d);" % (index, index))
     lines.append("    shift(CYCLES, 1);")
+    # the unloaded bits, first cycle first
+    for index, chain in enumerate(chains):
+        kept = [flop for flop, _, _ in chain if flop in design]
+        lines.append("    $write(\"SCAN unloaded chain %d \");" % index)
+        lines.append("    for (cycle = 1; cycle <= %d; cycle = cycle + 1) $write(\"%%b\", seen[cycle][%d]);" % (len(kept), index))
+        lines.append("    $write(\"\\n\");")
     for index, chain in enumerate(chains):
         kept = [flop for flop, _, _ in chain if flop in design]
         inverted = chain[-1][2]
@@ -115,6 +148,8 @@ def testbench(chains, design, out, bist_first=False):
         lines.append("    $display(\"SCAN capture chain %d design_flops %d unknown %%0d errors %%0d first %%0d\", "
                      "$countbits(captured%d, 1'bx), errors, first);" % (index, len(kept), index))
         lines.append("    total_errors = total_errors + errors;")
+    if sdf:
+        lines.append("    $display(\"SCAN scan_out settled %0.3f ns after the tclk edge at the latest\", settle);")
     lines.append("    $display(\"SCAN done errors %0d\", total_errors);")
     lines.append("    $finish;")
     lines.append("  end")
@@ -184,7 +219,7 @@ def prepare(args):
             handle.write("- %s unstitched\n" % flop)
         for flop in unenabled:
             handle.write("- %s not enabled by scan_en\n" % flop)
-    testbench(chains, design, os.path.join(args.out, "tb_scan.sv"), args.bist_first)
+    testbench(chains, design, os.path.join(args.out, "tb_scan.sv"), args.bist_first, args.sdf)
     for index, chain in enumerate(chains):
         print("scan: chain %d, %d flops, %d shift cycles, %d flops of the RTL"
               % (index, len(chain), sum(1 for _, falling, _ in chain if not falling),
@@ -454,6 +489,7 @@ def main():
     step.add_argument("--added", default=r"\.scan_extra$", help="names of flops that the flow adds under the core")
     step.add_argument("--out", required=True)
     step.add_argument("--bist-first", action="store_true", help="run the memory BIST in functional mode before the scan test")
+    step.add_argument("--sdf", help="annotate this SDF and drive the pins with the timing of the scan constraints")
     step = sub.add_parser("judge")
     step.add_argument("log")
     step.add_argument("--netlist", required=True, help="the simulated netlist, for tracing unknown captured bits")
