@@ -13,3 +13,5 @@ checks_simulate_kit = $(CHECKS_SIM) -nospecify -f $(1) --top tb > $(2) 2>&1
 # one thread, so that the runs go side by side within the checks' threads.
 CHECKS_SIM_TIMED = poppy sim --threads 1 --timescale 1ns/1ps +neg_tchk
 checks_simulate_timed = $(CHECKS_SIM_TIMED) -sdf_mtm $(if $(filter fast,$(3)),min,max) -f $(1) --top tb > $(2) 2>&1
+# the simulator's reports of a failed timing check and of SDF entries it could not apply
+CHECKS_SIM_FINDINGS = --violation 'timing check (\S+) failed in (\S+) at tick (\d+)' --unapplied '(\d+) entries were not applied'
