@@ -13,9 +13,10 @@ CHECKS_SRAM_MODELS := $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behav
 CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
-.PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna
+.PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
+        check-timed check-timed-bad
 
-checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-clocks check-ir
+checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-clocks check-ir check-timed
 
 # Snapshot
 # The flow may be rerun while the checks read its results, so they read
@@ -120,6 +121,75 @@ check-bist: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
 	-$(call checks_simulate,$(BIST_OUT)/files.f,$(BIST_OUT)/sim.log)
 	$(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log
 
+# 8. Scan shift and capture and the BIST with the routed delays
+# SDF of each corner in each mode's constraints, one session each. The
+# simulations read a copy of the kit's models whose scan flops check D only
+# while SCE is low, and a copy of the SDF in which the macros' checks carry no
+# condition. Each run is judged against the zero-delay run of its test, and a
+# run that is not done within TIMED_LIMIT seconds fails.
+SDF_DIR := $(CHECKS_DIR)/sdf
+SDF_SESSIONS := $(foreach corner,slow fast,$(foreach mode,shift capture bist,$(SDF_DIR)/$(corner)_$(mode).sdf))
+$(SDF_SESSIONS): $(SDF_DIR)/%.sdf: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v scripts/checks/write_sdf.tcl \
+                                   $(wildcard constraints/dsr_chip.*.sdc)
+	@mkdir -p $(@D)
+	rm -f $@ $@.part
+	CHECKS_ROOT=$(CURDIR) CHECKS_CORNER=$(firstword $(subst _, ,$*)) CHECKS_MODE=$(lastword $(subst _, ,$*)) \
+	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef CHECKS_SDF=$@.part \
+	    sta -no_splash -threads 1 -exit scripts/checks/write_sdf.tcl > $(SDF_DIR)/$*.log 2>&1; \
+	    grep -q "^SDF .* written" $(SDF_DIR)/$*.log && test -s $@.part || { tail -20 $(SDF_DIR)/$*.log; exit 1; }
+	mv $@.part $@
+
+TIMED_OUT ?= $(CHECKS_DIR)/timed
+TIMED_CORNERS ?= slow fast
+TIMED_TESTS ?= scan bist
+# an SDF that replaces the corner's own in the scan runs, for the bad case
+TIMED_SCAN_SDF ?=
+TIMED_LIMIT ?= 1200
+TIMED_NETLIST := $(CLOCKS_OUT)/netlist.v
+TIMED_MODELS = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TIMED_OUT)/cells.v \
+               $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v $(CHECKS_SRAM_MODELS)
+TIMED_RUNS = $(foreach test,$(TIMED_TESTS),$(foreach corner,$(TIMED_CORNERS),$(TIMED_OUT)/$(test)_$(corner)/sim.log))
+
+$(TIMED_OUT)/cells.v: $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v scripts/checks/timed_sim.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/timed_sim.py cells $< -o $@
+
+$(TIMED_OUT)/scan_%/sim.log: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/timed_sim.py sdf $(or $(TIMED_SCAN_SDF),$(SDF_DIR)/$*_shift.sdf) -o $(@D)/chip.sdf
+	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(TIMED_NETLIST) --out $(@D) --sdf $(@D)/chip.sdf > $(@D)/chains.log
+	printf '%s\n' $(TIMED_MODELS) $(TIMED_NETLIST) $(@D)/tb_scan.sv > $(@D)/files.f
+	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$*); \
+	    echo "TIMED wall $$(( $$(date +%s) - start )) s" >> $@
+
+$(TIMED_OUT)/bist_%/sim.log: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/checks/timed_sim.py sdf $(SDF_DIR)/$*_bist.sdf -o $(@D)/chip.sdf
+	$(PYTHON) scripts/checks/bist_run.py prepare --out $(@D) --sdf $(@D)/chip.sdf
+	printf '%s\n' $(TIMED_MODELS) $(TIMED_NETLIST) $(@D)/tb_bist.sv > $(@D)/files.f
+	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$*); \
+	    echo "TIMED wall $$(( $$(date +%s) - start )) s" >> $@
+
+check-timed: checks-snapshot $(addprefix check-,$(TIMED_TESTS)) $(TIMED_OUT)/cells.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(SDF_SESSIONS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(TIMED_RUNS)
+	status=0; \
+	for corner in $(TIMED_CORNERS); do \
+	    $(if $(filter scan,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-scan $(TIMED_OUT)/scan_$$corner/sim.log \
+	        --reference $(SCAN_OUT)/sim.log --mask $(SCAN_OUT)/unknown.txt --corner $$corner \
+	        --same-sdf $(SDF_DIR)/$${corner}_shift.sdf $(SDF_DIR)/$${corner}_capture.sdf $(CHECKS_SIM_FINDINGS) || status=1;) \
+	    $(if $(filter bist,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_$$corner/sim.log \
+	        --reference $(BIST_OUT)/sim.log --corner $$corner $(CHECKS_SIM_FINDINGS) || status=1;) \
+	done; exit $$status
+
+# One scan chain link of the fast SDF whose capturing flop gets its clock
+# 3 ns late, so that it takes the bit of its own shift edge
+check-timed-bad: checks-snapshot $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON) tests/checks/make_bad_sdf.py $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf $(CHECKS_BAD)/late_clock.sdf
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed TIMED_TESTS=scan TIMED_CORNERS=fast \
+	    TIMED_SCAN_SDF=$(CHECKS_BAD)/late_clock.sdf TIMED_OUT=$(CHECKS_BAD)/timed
+
 # Bad inputs
 # Each check runs once on an input made to fail it, and this target passes
 # only when every one of them fails.
@@ -141,6 +211,7 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	    $(CHECKS_BAD)/long_wire.gds $(CHECKS_BAD)/long_wire.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-antenna ANTENNA_GDS=$(CHECKS_BAD)/long_wire.gds \
 	    ANTENNA_DEF=$(CHECKS_BAD)/long_wire.def ANTENNA_OUT=$(CHECKS_BAD)/antenna ANTENNA_CORE_BOX=90,250,2000,2000
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
 
 # 7. Antennas with the strict form of the kit's antenna deck, written at run
