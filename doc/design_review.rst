@@ -47,8 +47,9 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
      - serious
      - Hold false path to the scan flops' D pins in shift, since D is not
        sampled while ``scan_en`` is 1.
-     - shift sign-off at both corners, and the scan shift simulation of every
-       chain as the exception's test
+     - shift sign-off at both corners, and as the exception's timing test the
+       scan shift and capture simulation of every chain with the routed
+       delays at the slow and fast corners (``make check-timed``)
    * - R5
      - The SPI flops stay on ``spi_sclk`` in shift and capture, unclocked and
        out of the chains.

@@ -1,0 +1,186 @@
+Scan and BIST with the routed delays
+====================================
+
+Sign-off times every path of the routed chip, but the own scan and BIST
+simulations run on zero-delay models, so they show the function and not the
+timing. ``make check-timed`` runs both again with the delays of the routed
+chip: the SDF of the slow and fast corners, the kit's cell, pad and SRAM
+models with their timing checks, and a tester that keeps to the
+constraints. These runs are on the layout of release 1.0 (``final.def`` md5
+``ff0462aa``, ``final.v`` md5 ``c05b3998``, extraction md5 ``709d1da8``).
+The layout will change with the next ECO, and the integrator reruns the
+target on that one.
+
+Set-up
+------
+
+The SDF is written from the routed netlist without the physical cells but
+with the antenna diodes, the extraction of the routed DEF that the clock
+check makes, the corner's Liberty of cells, pads and SRAMs and the
+constraints of each mode, in one timer session for each of the six corners
+and modes. Every net that drives a load carries parasitics. Only the port
+nets beyond the pad pins, which the extraction leaves out, and two outputs
+that drive nothing have none. The SDF of the three modes is the same
+at each corner, because no constraint of ours changes a delay between them,
+so the scan run annotates the shift SDF through the capture as well and its
+judge checks that the capture SDF is equal to it. Each SDF holds 59,684
+cell entries and 159,541 wire delays. The SDF carries the corner's delays
+without the 5% derates of the constraints. Where its early and late values
+differ, through the slews of the board drivers, the slow run takes the late
+ones and the fast run the early ones. Negative limits act as the Liberty
+gives them.
+
+.. list-table:: Tester timing
+   :header-rows: 1
+
+   * - Test
+     - Clock
+     - Inputs change
+     - Outputs strobed
+   * - shift
+     - ``tclk``, 40 ns
+     - ``scan_in`` 20 ns after the edge at the pad
+     - ``scan_out`` 20 ns after the edge
+   * - capture
+     - one PCLK pulse of 5 ns, 10 ns after ``scan_en`` falls
+     - none
+     - none
+   * - BIST
+     - PCLK 10 ns, SCLK 100 ns
+     - ``spi_mosi`` at the SCLK rising edge
+     - ``spi_miso`` 10 ns after the falling edge
+
+The ``scan_in`` change lies within the 0 to 20 ns window of every group,
+since each group's clock lags ``tclk`` at its pad. ``spi_mosi`` changes at
+the edge itself, which is the hold case of its 0 to 40 ns window.
+
+Models
+------
+
+Every cell, pad and macro takes its path delays from the SDF. Two kinds of
+model needed a change, which the target makes at run time and which stands
+in the check's output.
+
+The kit's scan flop models check ``D`` whatever ``SCE`` selects. In shift
+the functional paths between groups change ``D`` near the edge, which the
+hold false path of the shift constraints allows because ``D`` is not
+sampled. A first run with the kit's models as they are, at the slow corner,
+reported 200 violations of the ``D`` checks, whose notifiers set the flops
+to X, and 1,504 bits came out wrong. The run therefore reads a copy of the
+models whose ``D`` checks hold only while ``SCE`` is low. ``SCD``, ``SCE``, reset and clock keep their checks. That
+makes the scan run the timing test of the exception (design review, row R4).
+
+The SRAM models condition their checks on the reference edge only, while
+the SDF conditions both edges, and the simulator applies an entry only where
+every condition matches. In the first run 12,984 of the macros' 13,850
+entries were not applied, the checks kept the models' own 1.0 ns limits, and
+six holds of the read and write enables (``A_REN``, ``A_WEN`` and their
+BIST twins) failed at the capture edge, where the Liberty asks about
+0.35 ns. The run therefore drops the 25,968 conditions of the
+macros' checks from a copy of the SDF. The limits are the Liberty's, and the
+models' own conditions decide when a check applies. ``A_DLY`` and
+``A_BIST_EN`` have no timing check in the Liberty or the models, so neither
+this run nor sign-off times them. ``A_DLY`` is tied high, and ``A_BIST_EN``
+changes only as the BIST starts and ends.
+
+The first BIST run at the slow corner reported 110 setup and hold
+violations between 7 and 8 ns, at the first PCLK edge, while the netlist was
+still settling from X. PCLK now starts 100 ns later in the same phase, and
+the reset is held for the same ten PCLK edges as in the zero-delay run.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Zero-delay
+     - Slow, late delays
+     - Fast, early delays
+   * - scan flush and unload errors
+     - 0
+     - 0
+     - 0
+   * - unload bits, unknown bits
+     - 9,411, 736
+     - the same bits, the same mask
+     - the same bits, the same mask
+   * - latest ``scan_out`` change after ``tclk``
+     - no delays
+     - 10.10 ns
+     - 4.59 ns
+   * - ``ID``, ``STATUS``, ``BIST_RESULT``
+     - ``0xD526``, ``0x0008``, ``0x0000``
+     - the same
+     - the same
+   * - PCLK cycles from the start to ``irq``
+     - 10,257
+     - 10,257
+     - 10,257
+   * - latest ``spi_miso`` change after the SCLK fall
+     - no delays
+     - 6.19 ns
+     - 2.60 ns
+   * - timing check violations
+     - no checks
+     - 0
+     - 0
+   * - wall time, one thread each (scan, BIST)
+     - 4 s for the scan run
+     - 157 s, 60 s
+     - 148 s, 49 s
+
+``make check-timed`` took 5 min 17 s on three threads with the six SDF
+sessions of about a minute each, and 3 min 9 s when it ran again with the
+SDF up to date, the zero-delay runs included both times. The last run
+printed:
+
+.. code-block:: text
+
+   timed models: D checks of 5 scan flop models conditional on SCE low
+   timed SDF: the SRAM models take the SDF's delays and limits, but 25968 conditions of their checks are dropped, 13 macros, and the models' own conditions apply; cells and pads take the SDF as written
+   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.099 ns after tclk, 0 timing check violations, in 157 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.187 ns after the SCLK fall, 0 timing check violations, in 60 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 148 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.595 ns after the SCLK fall, 0 timing check violations, in 49 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+
+The strobes leave margin at both corners: ``scan_out`` settles 9.9 ns
+before its strobe at the slow corner and ``spi_miso`` 3.8 ns before its
+strobe, which agrees with the timer's 6.50 ns arrival after the fall in the
+same session (slack +0.50 ns with the 3 ns SCLK uncertainty).
+
+Bad input
+---------
+
+``make check-timed-bad``, part of ``make checks-bad``, delays the clock wire
+of one flop in the middle of chain 0 by 3 ns in a copy of the fast SDF, so
+that the flop takes the bit that its neighbour launches on the same edge,
+which is the failure that a hold check guards against. The target passes only
+when the scan run fails:
+
+.. code-block:: text
+
+   bad SDF: clock of u_core.u_rescreen.level_base[2][2]$_DFF_P_ (chain 0, after u_core.u_rescreen.threshold_base[2][2]$_DFF_P_) 3.0 ns late
+   FAIL timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 143 s: 42 flush and 328 capture bits wrong; unload bits differ from the zero-delay run in chains 0,1,2, first chain 0 at unload cycle 1; unknown-bit mask differs from the zero-delay run: 22 bits only here, 22 only there
+
+The flop sees the new bit ahead of its late clock, so no timing check
+fires, and the check fails on the flush and the unload bits. The flop is
+picked from the chain that the netlist gives, not by name. The first run
+above shows that the judge also counts timing check violations, and a log
+with a violation added by hand failed the judge as well.
+
+Not covered
+-----------
+
+* On-chip variation is not simulated. Each arc has one delay, and the 5%
+  derates that sign-off applies between launch and capture are not in the
+  SDF.
+* The typical corner is not simulated, and neither is the scan test with
+  the BIST run first.
+* Functional races on ``D`` in shift are not seen, by design of the
+  exception. The capture edge checks ``D``.
+* The bond pad loads (``constraints/dsr_chip.pads.sdc``) did not exist yet.
+  The SDF writer reads them once they do, and with them the slow ``spi_miso``
+  path may miss its strobe as it misses its budget through the hand-off
+  views.
