@@ -170,7 +170,7 @@ $(TIMED_OUT)/bist_%/sim.log: FORCE
 	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$*); \
 	    echo "TIMED wall $$(( $$(date +%s) - start )) s" >> $@
 
-check-timed: checks-snapshot $(addprefix check-,$(TIMED_TESTS)) $(TIMED_OUT)/cells.v
+check-timed: checks-snapshot $(addprefix check-,$(TIMED_TESTS)) $(TIMED_OUT)/cells.v $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(SDF_SESSIONS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(TIMED_RUNS)
 	status=0; \

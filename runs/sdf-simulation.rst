@@ -128,8 +128,8 @@ Results
      - 0
    * - wall time, one thread each (scan, BIST)
      - 4 s for the scan run
-     - 157 s, 60 s
-     - 148 s, 49 s
+     - 161 s, 61 s
+     - 141 s, 69 s
 
 ``make check-timed`` took 5 min 17 s on three threads with the six SDF
 sessions of about a minute each, and 3 min 9 s when it ran again with the
@@ -140,15 +140,16 @@ printed:
 
    timed models: D checks of 5 scan flop models conditional on SCE low
    timed SDF: the SRAM models take the SDF's delays and limits, but 25968 conditions of their checks are dropped, 13 macros, and the models' own conditions apply; cells and pads take the SDF as written
-   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.099 ns after tclk, 0 timing check violations, in 157 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.187 ns after the SCLK fall, 0 timing check violations, in 60 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 148 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.595 ns after the SCLK fall, 0 timing check violations, in 49 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.099 ns after tclk, 0 timing check violations, in 161 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.187 ns after the SCLK fall, 0 timing check violations, in 61 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 141 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.595 ns after the SCLK fall, 0 timing check violations, in 69 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
 
 The strobes leave margin at both corners: ``scan_out`` settles 9.9 ns
 before its strobe at the slow corner and ``spi_miso`` 3.8 ns before its
 strobe, which agrees with the timer's 6.50 ns arrival after the fall in the
-same session (slack +0.50 ns with the 3 ns SCLK uncertainty).
+session that wrote the slow BIST SDF (slack +0.50 ns with the 3 ns SCLK
+uncertainty).
 
 Bad input
 ---------
@@ -162,7 +163,7 @@ when the scan run fails:
 .. code-block:: text
 
    bad SDF: clock of u_core.u_rescreen.level_base[2][2]$_DFF_P_ (chain 0, after u_core.u_rescreen.threshold_base[2][2]$_DFF_P_) 3.0 ns late
-   FAIL timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 143 s: 42 flush and 328 capture bits wrong; unload bits differ from the zero-delay run in chains 0,1,2, first chain 0 at unload cycle 1; unknown-bit mask differs from the zero-delay run: 22 bits only here, 22 only there
+   FAIL timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 139 s: 42 flush and 328 capture bits wrong; unload bits differ from the zero-delay run in chains 0,1,2, first chain 0 at unload cycle 1; unknown-bit mask differs from the zero-delay run: 22 bits only here, 22 only there
 
 The flop sees the new bit ahead of its late clock, so no timing check
 fires, and the check fails on the flush and the unload bits. The flop is
