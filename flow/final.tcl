@@ -106,12 +106,13 @@ if {![string match sg13g2_inv* [[$clock_inverter getMaster] getName]] ||
 }
 lassign [inst_center $miso_flop] flop_x flop_y
 
+# New nets are not named after their cells, which a SPEF name map would mix up.
 set select_inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] eco_miso_select_n]
-set select_n [odb::dbNet_create $block eco_miso_select_n]
+set select_n [odb::dbNet_create $block miso_select_n]
 [$select_inverter findITerm A] connect $select_net
 [$select_inverter findITerm Y] connect $select_n
 set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] eco_miso_test_clock]
-set test_clock [odb::dbNet_create $block eco_miso_test_clock]
+set test_clock [odb::dbNet_create $block miso_test_clock]
 [$test_gate findITerm A] connect $test_net
 [$test_gate findITerm B] connect $select_net
 [$test_gate findITerm X] connect $test_clock
