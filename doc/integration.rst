@@ -132,9 +132,24 @@ timing view and are not in the extraction. The extraction uses one set of
 rules for every corner, so the three SPEF files hold the same wires, and the
 corner lies in the Liberty that reads them.
 
+The SPEF counts the metal of each pad and bond pad on its port net, 0.389 pF
+on every one of the 44 signal ports. Sign-off's own extraction leaves the
+port nets out, so the constraints that sign-off and the ECO stage read add
+the same value as a load on every port (``constraints/dsr_chip.pads.sdc``,
+written from the SPEF by ``make pad-loads`` and compared with each corner's
+SPEF by ``make check-pad-loads``). The mode constraints of the hand-off leave
+that file out, since their user reads the SPEF. Both analyses then time the
+same edges at the pads. With the board's drivers modelled as
+``sg13g2_buf_4``, an input sees an edge of about 1 ns at its pad.
+
 ``make check-views`` reads every view as its user would, with the open
-tools, and fails on an error, a failed check or any warning in their logs.
-It reads the views where ``make handoff`` left them and rebuilds nothing.
+tools, and fails on an error, a failed check or any warning in their logs,
+on a negative setup or hold slack in any mode and corner, which is also how
+a missed port budget shows, and on a cell that drives nothing. It prints the
+worst port slack of each interface in each mode and corner. It reads the
+views where ``make handoff`` left them and rebuilds nothing, and
+``make check-views-bad`` shows it failing on a copy of the views with a
+tightened output budget and an added buffer that drives nothing.
 
 .. list-table::
    :header-rows: 1
@@ -175,8 +190,9 @@ It reads the views where ``make handoff`` left them and rebuilds nothing.
      - all
      - static timing
      - OpenSTA ``read_spef`` on the netlist, with every mode. No net without
-       parasitics. Two drivers without a load, ``rebuffer62`` and the
-       inverted output of ``u_core.u_spi.u_armed``, carry no wire.
+       parasitics. Two flop outputs are left open and carry no wire, the
+       ``Q`` of the MISO flop, which drives the pad from ``Q_N``, and the
+       ``Q_N`` of ``u_core.u_spi.u_armed``. No cell drives nothing.
    * - ``dsr_chip_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - one each
      - func
@@ -185,31 +201,37 @@ It reads the views where ``make handoff`` left them and rebuilds nothing.
        netlist.
 
 The check also prints the worst slack of each corner and mode as the views
-give it. On the released layout (``make check-views`` in the clone of the
-release run) every corner and mode meets hold, and setup
-too but for one path at the slow corner: ``spi_miso`` misses its 40 ns budget
-by 0.282 ns in func and bist, where sign-off gives it +0.486 ns. The SPEF
-counts the bond pad's metal on each port net, about 0.38 pF, which sign-off's
-extraction leaves out (its SPEF has no net for the ports). With the board's
-driver modelled as ``sg13g2_buf_4``, ``spi_sclk`` then reaches its pad with
-an edge of 1 ns, and SCLK arrives at the MISO flop about 0.77 ns later. A host
-that drives SCLK with a faster edge, or samples MISO 0.3 ns later in the
-bit, is not affected. Capture meets setup by 0.539 ns at the slow corner.
+give it. On release 1.1 every mode and corner meets setup and hold and every
+port budget through the views. The closest is ``spi_miso`` at the slow
+corner in func and bist, with +0.049 ns, where sign-off gives +0.035 ns.
+Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
+flop was clocked through the SPI clock mux and an inverter, and it drove the
+pad through two inverters. The ECO stage of the layout
+(``flow/final.tcl``) clocks it through one ``sg13g2_a21oi_2``, which takes
+the test clock from an ``sg13g2_and2_1`` off the functional path, and gives
+the flop an inverted output of twice the drive (``sg13g2_sdfrbp_2``), so
+that one inverter drives the pad. The path is then the board driver and pad
+(1.81 ns), the gate (0.14 ns), the flop (0.36 ns), the inverter (0.08 ns)
+and the output pad into 10.389 pF (4.54 ns), against 7 ns. The timing
+report (``doc/reports/timing.rst``) gives each interface's worst slack from
+both analyses side by side.
 
 Weaknesses
 ----------
 
 These are the known limits of the design and of its verification.
 
-* Sign-off's extraction leaves the bond pads' metal out of the port nets, so
-  ``spi_miso`` meets its budget there and misses it by 0.282 ns at the slow
-  corner through the hand-off views, as described above.
+* ``spi_miso`` meets its 40 ns budget with 35 ps to spare at the slow
+  corner in sign-off (49 ps through the views). The output pad into the
+  10 pF board load takes 4.5 ns of the 7 ns, and the input pad's falling
+  edge behind a ``sg13g2_buf_4`` driver another 1.8 ns, so a slower SCLK
+  edge from the host than that driver's eats the margin.
 * The 16 mA output pads carry no gate area in their LEF, so the router's and
   sign-off's antenna checks skip the nets into them. The strict antenna
   check of the final GDS (``make check-antenna``) covers them: each pad's
   input is joined to a diffusion inside the pad on Metal2, and the worst
-  ratio of any gate of an output pad is 0.2. Elsewhere the worst gate of the
-  chip reaches 199.9 of the limit of 200 (release 1.0 run record).
+  ratio of any gate of an output pad is 0.2. The check also fails any gate
+  over 90% of a limit.
 * An 8-pixel (75 lpi) full-contrast screen gives box gradients as large as a
   text edge, so coarse screens are tagged.
 * The tile sum's saturation and the error clamp of the diffusion cannot be
@@ -219,12 +241,15 @@ These are the known limits of the design and of its verification.
   one such sequence from the specification's flush rules.
 * A write whose PCLK stops after the probe of its frame has returned lands
   when PCLK runs again, as described under Bring-up.
-* Three mutants of the testbench's draw survive. One is proved by
-  k-induction to reach no port, and two are argued to reach none in
-  ``tb/README.rst`` without a formal proof.
+* Three mutants of the testbench's draw survive. Each is proved by
+  k-induction to reach no port, under assumptions on the blocks around it
+  that are argued and not proved (``tb/README.rst``). The tile-sum proof
+  holds ``shift_mode`` low and takes one PCLK cycle a step.
 * The testbench checks scan only through ``vout_clk`` and the SPI on the
-  shift clock. Shift and capture are checked by simulation of the final
-  netlist, and that simulation is zero-delay.
+  shift clock. Shift and capture, and the BIST, are checked by simulation of
+  the final netlist, without delays and with the routed delays at the slow
+  and fast corners. The timed runs carry no on-chip variation, and the
+  typical corner and the scan test after the BIST run only without delays.
 * 736 captured scan bits, the read data registers of the 13 SRAMs, are
   unknown unless the BIST runs before the scan test, and are masked
   otherwise (``doc/reports/scan.rst``).
