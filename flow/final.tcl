@@ -124,11 +124,15 @@ puts $changes "removed\t[$clock_inverter getName]\t[[$clock_inverter getMaster] 
 lappend touched_nets [[$clock_inverter findITerm A] getNet]
 odb::dbInst_destroy $clock_inverter
 [$clock_gate findITerm Y] connect $clock_net
+# The gate sits beside the flop. The test clock's and and the select's
+# inverter sit beside the mux, whose input nets they share, so that the
+# group 2 clock and the select gain no wire.
+lassign [inst_center $mux] mux_x mux_y
 foreach {inst x y} [list $clock_gate [expr {$flop_x - 8}] $flop_y \
-                      $select_inverter [expr {$flop_x - 16}] [expr {$flop_y - 7.56}] \
-                      $test_gate [expr {$flop_x - 8}] [expr {$flop_y - 7.56}]] {
+                      $select_inverter [expr {$mux_x + 6}] [expr {$mux_y + 3.78}] \
+                      $test_gate [expr {$mux_x + 12}] [expr {$mux_y + 3.78}]] {
   place_in_row $inst $x $y PLACED
-  puts $changes "added\t[$inst getName]\t[[$inst getMaster] getName]\tbeside [$miso_flop getName]"
+  puts $changes "added\t[$inst getName]\t[[$inst getMaster] getName]\tfor [$miso_flop getName]"
 }
 lappend touched_nets $select_net $sclk_net $test_net $select_n $test_clock $clock_net
 
