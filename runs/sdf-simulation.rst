@@ -6,10 +6,11 @@ simulations run on zero-delay models, so they show the function and not the
 timing. ``make check-timed`` runs both again with the delays of the routed
 chip: the SDF of the slow and fast corners, the kit's cell, pad and SRAM
 models with their timing checks, and a tester that keeps to the
-constraints. These runs are on the layout of release 1.0 (``final.def`` md5
-``ff0462aa``, ``final.v`` md5 ``c05b3998``, extraction md5 ``709d1da8``).
-The layout will change with the next ECO, and the integrator reruns the
-target on that one.
+constraints. The figures below are from the release run of release 1.1, on
+the layout after its ECO (routed DEF md5 ``ebaa6354``) and with the bond pad
+loads of ``constraints/dsr_chip.pads.sdc``. The first runs, which found the
+two model problems below, were on the layout of release 1.0 (routed DEF md5
+``ff0462aa``).
 
 Set-up
 ------
@@ -108,8 +109,8 @@ Results
      - the same bits, the same mask
    * - latest ``scan_out`` change after ``tclk``
      - no delays
-     - 10.10 ns
-     - 4.59 ns
+     - 10.85 ns
+     - 4.90 ns
    * - ``ID``, ``STATUS``, ``BIST_RESULT``
      - ``0xD526``, ``0x0008``, ``0x0000``
      - the same
@@ -120,36 +121,35 @@ Results
      - 10,257
    * - latest ``spi_miso`` change after the SCLK fall
      - no delays
-     - 6.19 ns
-     - 2.60 ns
+     - 6.63 ns
+     - 2.77 ns
    * - timing check violations
      - no checks
      - 0
      - 0
    * - wall time, one thread each (scan, BIST)
      - 4 s for the scan run
-     - 161 s, 61 s
-     - 141 s, 69 s
+     - 242 s, 118 s
+     - 230 s, 85 s
 
-``make check-timed`` took 5 min 17 s on three threads with the six SDF
-sessions of about a minute each, and 3 min 9 s when it ran again with the
-SDF up to date, the zero-delay runs included both times. The last run
-printed:
+In the release run ``make check-timed`` ran beside the sign-off command,
+with the other own checks, and printed:
 
 .. code-block:: text
 
-   timed models: D checks of 5 scan flop models conditional on SCE low
-   timed SDF: the SRAM models take the SDF's delays and limits, but 25968 conditions of their checks are dropped, 13 macros, and the models' own conditions apply; cells and pads take the SDF as written
-   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.099 ns after tclk, 0 timing check violations, in 161 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.187 ns after the SCLK fall, 0 timing check violations, in 61 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 141 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.595 ns after the SCLK fall, 0 timing check violations, in 69 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.847 ns after tclk, 0 timing check violations, in 242 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.632 ns after the SCLK fall, 0 timing check violations, in 118 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.902 ns after tclk, 0 timing check violations, in 230 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.767 ns after the SCLK fall, 0 timing check violations, in 85 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
 
-The strobes leave margin at both corners: ``scan_out`` settles 9.9 ns
-before its strobe at the slow corner and ``spi_miso`` 3.8 ns before its
-strobe, which agrees with the timer's 6.50 ns arrival after the fall in the
-session that wrote the slow BIST SDF (slack +0.50 ns with the 3 ns SCLK
-uncertainty).
+On release 1.0's layout, before the pad loads, the same runs gave
+``scan_out`` 10.10 and 4.59 ns and ``spi_miso`` 6.19 and 2.60 ns, in
+5 min 17 s for the whole target. The strobes leave margin at both corners:
+``scan_out`` settles 9.2 ns before its strobe at the slow corner, and
+``spi_miso`` 3.4 ns before its strobe, 10 ns after the fall. The SDF carries
+no derates, so this margin is not the timer's, whose slow-corner budget
+leaves 7 ns after the fall for the 40 ns output delay and the 3 ns
+uncertainty.
 
 Bad input
 ---------
@@ -181,7 +181,6 @@ Not covered
   the BIST run first.
 * Functional races on ``D`` in shift are not seen, by design of the
   exception. The capture edge checks ``D``.
-* The bond pad loads (``constraints/dsr_chip.pads.sdc``) did not exist yet.
-  The SDF writer reads them once they do, and with them the slow ``spi_miso``
-  path may miss its strobe as it misses its budget through the hand-off
-  views.
+* The bad case fails on the unload bits and not on a timing check message.
+  That the judge counts violations was seen on the first runs and on a log
+  with a violation added by hand, not through a make target.
