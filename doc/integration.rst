@@ -203,7 +203,7 @@ tightened output budget and an added buffer that drives nothing.
 The check also prints the worst slack of each corner and mode as the views
 give it. On release 1.1 every mode and corner meets setup and hold and every
 port budget through the views. The closest is ``spi_miso`` at the slow
-corner in func and bist, with +0.049 ns, where sign-off gives +0.035 ns.
+corner in func and bist, with +0.040 ns, where sign-off gives +0.023 ns.
 Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
 flop was clocked through the SPI clock mux and an inverter, and it drove the
 pad through two inverters. The ECO stage of the layout
@@ -221,8 +221,8 @@ Weaknesses
 
 These are the known limits of the design and of its verification.
 
-* ``spi_miso`` meets its 40 ns budget with 35 ps to spare at the slow
-  corner in sign-off (49 ps through the views). The output pad into the
+* ``spi_miso`` meets its 40 ns budget with 23 ps to spare at the slow
+  corner in sign-off (40 ps through the views). The output pad into the
   10 pF board load takes 4.5 ns of the 7 ns, and the input pad's falling
   edge behind a ``sg13g2_buf_4`` driver another 1.8 ns, so a slower SCLK
   edge from the host than that driver's eats the margin.
@@ -250,6 +250,8 @@ These are the known limits of the design and of its verification.
   the final netlist, without delays and with the routed delays at the slow
   and fast corners. The timed runs carry no on-chip variation, and the
   typical corner and the scan test after the BIST run only without delays.
+* The equivalence of the routed netlist is seen to fail on a copy with one
+  NAND2 made a NOR2 only as an undecided proof, not with a counterexample.
 * 736 captured scan bits, the read data registers of the 13 SRAMs, are
   unknown unless the BIST runs before the scan test, and are masked
   otherwise (``doc/reports/scan.rst``).

@@ -103,46 +103,41 @@ def code(name):
 
 
 def clock_groups(design, flops):
-    """The group mux that drives each flop's clock, through buffers, inverters and clock gates."""
-    found = {}
+    """The group mux that drives each flop's clock, through buffers, inverters, clock gates and the and and
+    and-or-invert gates that select a test clock."""
     cache = {}
-    for flop in flops:
-        net = design.pins[flop].get("CLK")
-        trail = []
-        group = None
-        for _ in range(60):
-            if net in cache:
-                group = cache[net]
-                break
-            trail.append(net)
-            if net not in design.driver:
-                group = "none"
-                break
+
+    def group_of(net, depth):
+        if depth > 60:
+            raise ReportError("a clock leads through over 60 cells at %s" % net)
+        if net in cache:
+            return cache[net]
+        group = "none"
+        if net in design.driver:
             inst, _ = design.driver[net]
             cell = design.cells[inst]
             match = GROUP_MUX.match(inst)
             if match:
                 group = match.group(1)
-                break
-            if inst == SPI_MUX:
+            elif inst == SPI_MUX:
                 group = "SPI"
-                break
-            if cell.startswith("sg13g2_IOPad"):
-                group = "tclk pad"
-                break
-            if netlist.BUFFERS.match(cell) or netlist.INVERTERS.match(cell):
-                net = design.pins[inst]["A"]
+            elif cell.startswith("sg13g2_IOPad"):
+                group = "tclk pad" if inst == "u_pad_tclk" else "none"
+            elif netlist.BUFFERS.match(cell) or netlist.INVERTERS.match(cell):
+                group = group_of(design.pins[inst]["A"], depth + 1)
             elif cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
-                net = design.pins[inst]["CLK"]
-            else:
-                group = "none"
-                break
-        if group is None:
-            raise ReportError("the clock of %s leads through over 60 cells" % flop)
-        for net in trail:
-            cache[net] = group
-        found[flop] = group
-    return found
+                group = group_of(design.pins[inst]["CLK"], depth + 1)
+            elif netlist.CLOCK_AND.match(cell) or netlist.CLOCK_AND_OR_INVERT.match(cell):
+                # the input that carries a group clock; the others select it
+                found = {group_of(net_in, depth + 1) for pin, net_in in design.pins[inst].items()
+                         if not design.is_output(cell, pin)} - {"none"}
+                if len(found) > 1:
+                    raise ReportError("%s selects between the clocks %s" % (inst, " and ".join(sorted(found))))
+                group = found.pop() if found else "none"
+        cache[net] = group
+        return group
+
+    return {flop: group_of(design.pins[flop].get("CLK"), 0) for flop in flops}
 
 
 def hold_by_chain(signoff, corner, chains):
@@ -234,7 +229,8 @@ hold slack of the shift paths from sign-off.
     out.append(heading("Chains", "-"))
     out.append(para("""
 Each flop is counted under the mux that drives its clock, traced back through
-buffers, inverters and clock gates: a group mux, the SPI mux or, for the
+buffers, inverters, clock gates and the gates that select a test clock: a
+group mux, the SPI mux or, for the
 retiming flop, the ``tclk`` pad itself. The length counts every flop of the
 chain, retiming flop included. A chain shifts in one cycle per rising-edge
 flop, since the falling-edge MISO flop and the rising-edge flop behind it take
