@@ -4,7 +4,7 @@ dsr_chip,bench_throughput_mpixel_s,100
 dsr_chip,cell_area_um2,1.1233e+06
 dsr_chip,core_area_um2,7.17763e+06
 dsr_chip,die_area_um2,1.22641e+07
-dsr_chip,excepted_endpoints,25016
+dsr_chip,excepted_endpoints,25022
 dsr_chip,exceptions,20
 dsr_chip,hold_slack_ns,0.066984
 dsr_chip,latency_spread_clocks,0
