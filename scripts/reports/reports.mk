@@ -57,10 +57,11 @@ REPORTS_BAD_CHECKS := $(REPORTS_BAD)/checks
 reports_damage = $(2) $(1) > $(1).damaged && mv $(1).damaged $(1)
 
 .PHONY: reports-bad-links reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups \
-        reports-bad-timing-views reports-bad-timing-view-paths reports-bad-ir reports-bad-scan reports-bad-bist
+        reports-bad-timing-views reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-ir \
+        reports-bad-scan reports-bad-bist
 
 reports-bad: reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups reports-bad-timing-views \
-             reports-bad-timing-view-paths reports-bad-ir reports-bad-scan reports-bad-bist
+             reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-ir reports-bad-scan reports-bad-bist
 	@echo "reports-bad: every generator failed on its damaged input"
 
 reports-bad-links:
@@ -106,6 +107,13 @@ reports-bad-timing-view-paths: reports-bad-links
 	$(call reports_damage,$(REPORTS_BAD)/view-paths/slow.func.ports.rpt,sed '12s/^\(.\{30\}\).*/\1/')
 	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/view-paths)
 	grep "slow.func.ports.rpt:12: unparsed line" $(REPORTS_BAD)/timing.err
+
+# a clock line of the sign-off analysis without its source pin
+reports-bad-timing-clocks: reports-bad-links
+	$(call timing_mirror,$(SIGNOFF_RUN),$(REPORTS_BAD)/clocks)
+	$(call reports_damage,$(REPORTS_BAD)/clocks/timing/shift/slow_1p08V_125C/sta.tsv,sed '/^clock\ttclk_g3\t/s/\t[^\t]*$$//')
+	! $(call timing_bad,$(REPORTS_BAD)/clocks,$(REPORT_PATHS),$(VIEWS_CHECK))
+	grep "slow_1p08V_125C/sta.tsv: unparsed clock line" $(REPORTS_BAD)/timing.err
 
 # the shift IR log of a run that stopped before solving VSS
 reports-bad-ir: reports-bad-links

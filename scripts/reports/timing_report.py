@@ -237,7 +237,15 @@ def read_tsv(path):
             raise ReportError("%s: unparsed worst line %r" % (path, "\t".join(fields)))
     if set(worst) != {"max", "min"}:
         raise ReportError("%s lacks a worst line for max or min" % path)
-    return {"slacks": slacks, "worst": worst, "sdc": rows.get("sdc", []), "ports": rows.get("port", [])}
+    clocks = {}
+    for fields in rows.get("clock", []):
+        if len(fields) != 5 or not fields[1] or not fields[4]:
+            raise ReportError("%s: unparsed clock line %r" % (path, "\t".join(fields)))
+        clocks[fields[1]] = {"master": fields[3], "sources": fields[4].split()}
+    if not clocks:
+        raise ReportError("%s has no clock lines" % path)
+    return {"slacks": slacks, "worst": worst, "sdc": rows.get("sdc", []), "ports": rows.get("port", []),
+            "clocks": clocks}
 
 
 def side_summary(slacks, side, path):
@@ -377,7 +385,30 @@ def limit(path, macros, where):
     return "%s against %d stage%s of %.2f ns" % (cover, count, "" if count == 1 else "s", chain + access + pads)
 
 
-def compare_paths(own, view, side, where):
+def shared_trees(path, keys, clocks, where):
+    """Generated clocks whose latency one section gives in one line, each with the stages to its source pin that the
+    other section lists."""
+    trees = []
+    for section, other in (("arrival", "required"), ("required", "arrival")):
+        lines = getattr(path, section)
+        head = re.match(r"^clock (\S+) \((?:rise|fall) edge\)$", lines[0].get("text", ""))
+        if not head or not any(line.get("text") == "clock network delay (propagated)" for line in lines):
+            continue
+        if head.group(1) not in clocks:
+            raise ReportError("%s: the path's clock %s is not among the analysis' clocks" % (where, head.group(1)))
+        clock = clocks[head.group(1)]
+        if not clock["master"]:
+            continue
+        pins = [key for key in keys if key[0] == other and "pin" in keys[key]]
+        for position, key in enumerate(pins):
+            if key[1] in clock["sources"]:
+                trees.append({"clock": head.group(1), "pin": key[1], "keys": pins[:position + 1],
+                              "side": "capture" if other == "required" else "launch"})
+                break
+    return trees
+
+
+def compare_paths(own, view, side, where, clocks):
     """Slack change from the sign-off path to the views' path, by part, with the loads of each part."""
     sign = {"arrival": -1.0, "required": 1.0} if side == "max" else {"arrival": 1.0, "required": -1.0}
 
@@ -391,14 +422,32 @@ def compare_paths(own, view, side, where):
         return found
 
     before, after = keyed(own), keyed(view)
+
+    # A generated clock's latency line and the same stages listed on the other side are one tree, and the
+    # pessimism removal takes back what they share, so they are counted together as clock.
+    view_trees = shared_trees(view, after, clocks, where)
+    trees = [tree for tree in shared_trees(own, before, clocks, where) if tree in view_trees]
+    shared = {}
+    for tree in trees:
+        tree.update(stages=0.0, loads=[0.0, 0.0])
+        shared.update((key, tree) for key in tree["keys"])
+
     parts = {"pad": 0.0, "core": 0.0, "clock": 0.0, "other": 0.0, "path": 0.0}
     loads = {"pad": [], "core": [0.0, 0.0], "clock": []}
     others = set()
-    for key in set(before) | set(after):
+    for key in list(before) + [key for key in after if key not in before]:
         old, new = before.get(key), after.get(key)
         change = sign[key[0]] * ((new["delay"] if new else 0.0) - (old["delay"] if old else 0.0))
         if old is None or new is None:
             parts["path"] += change
+            continue
+        if key in shared:
+            tree = shared[key]
+            tree["stages"] += change
+            parts["clock"] += change
+            if not is_pad(old) and old["cap"] is not None and new["cap"] is not None:
+                tree["loads"][0] += old["cap"]
+                tree["loads"][1] += new["cap"]
             continue
         if "pin" not in old:
             if old["text"].startswith(("clock network delay", "clock source latency", "clock reconvergence")):
@@ -426,12 +475,12 @@ def compare_paths(own, view, side, where):
     if abs(total - (view.slack - own.slack)) > 0.002:
         raise ReportError("%s: the stage changes add up to %.4f ns, the paths' slacks differ by %.4f ns"
                           % (where, total, view.slack - own.slack))
-    return parts, loads, others
+    return parts, loads, others, trees
 
 
 def explain(facts):
     """Cause of one difference, from the parts and loads that the two paths show, and the unexplained rest."""
-    parts, loads, others = facts["parts"], facts["loads"], facts["others"]
+    parts, loads, others, trees = facts["parts"], facts["loads"], facts["others"], facts["trees"]
     causes = []
     rest = []
     unexplained = 0.0
@@ -463,6 +512,14 @@ def explain(facts):
         else:
             unexplained += parts["core"]
             rest.append("core stages, %+.3f ns, with loads %.2f times sign-off's" % (parts["core"], ratio))
+    latency = parts["clock"] - sum(tree["stages"] for tree in trees)
+    for tree in trees:
+        if abs(tree["stages"]) >= SMALL:
+            old, new = tree["loads"]
+            causes.append("clock latency of %s, %+.3f ns, which the %s clock takes back, %+.3f ns, in the same stages "
+                          "to the clock's source pin %s%s" % (
+                              tree["clock"], latency, tree["side"], tree["stages"], tree["pin"],
+                              ", whose loads are %.2f times sign-off's" % (new / old) if old else ""))
     if abs(parts["clock"]) >= SMALL:
         if loads["clock"]:
             causes.append("clock latency, %+.3f ns, from the clock port %s" % (parts["clock"], ", ".join(
@@ -837,6 +894,16 @@ of sign-off's parasitics would give (its SPEF scales capacitance by %s at the
 listed as unexplained.
 """ % (listed(["%.2f" % units[("signoff", corner)] for corner, _ in corners]),
        listed([role for _, role in corners]), listed(["%.2f" % units[("views", corner)] for corner, _ in corners]))))
+    out.append(prose("""
+A generated clock's latency line covers the stages from the master clock's pad
+to the clock's source pin, and the other clock of the path often lists the
+same stages one by one (a scan input timed against ``tclk_g3`` and captured by
+a ``tclk_g3`` register, for example). We count these shared stages with the
+clock latency, where they take back what the line and the pessimism removal
+move, so a change of the shared tree is not mistaken for one of the core
+stages. The cause then gives the latency's change, the shared stages' change
+and their loads against sign-off's.
+"""))
     flagged = []
     unexplained = 0
     for mode in modes:
@@ -874,11 +941,13 @@ listed as unexplained.
                         raise ReportError("%s: our session on the run gives %s %.6f ns, the run %.6f ns"
                                           % (where, view_port, session["ports"][(view_port, side)][0],
                                              run_side[view_port]))
-                    parts, loads, others = compare_paths(session["port_paths"][(view_port, side)],
-                                                         views[(mode, corner)]["port_paths"][(view_port, side)],
-                                                         side, where)
+                    parts, loads, others, trees = compare_paths(
+                        session["port_paths"][(view_port, side)],
+                        views[(mode, corner)]["port_paths"][(view_port, side)], side, where,
+                        analyses[(mode, corner)]["tsv"]["clocks"])
                     cause, open_ = explain({
-                        "parts": parts, "loads": loads, "others": others, "port": view_port, "own_port": run_port,
+                        "parts": parts, "loads": loads, "others": others, "trees": trees,
+                        "port": view_port, "own_port": run_port,
                         "shift": run_side[view_port] - run_side[run_port],
                         "pads_read": any(name.endswith(".pads.sdc") for name in session["inputs"]),
                         "own_scale": units[("signoff", corner)], "view_scale": units[("views", corner)]})
@@ -892,13 +961,15 @@ listed as unexplained.
         out.append(para("""
 %d differences exceed 50 ps, and %s. Each is given with its parts in ns of
 slack, a negative part being slack that the views lose.
-""" % (len(flagged), "none of them is unexplained" if not unexplained else "%d of them are unexplained" % unexplained)))
+""" % (len(flagged), "none of them is unexplained" if not unexplained else "%d of them %s unexplained"
+       % (unexplained, "is" if unexplained == 1 else "are"))))
         out.append(table(["Mode", "Corner", "Interface", "Check", "Difference (ns)", "Cause"], flagged,
                          title="Differences over 50 ps", widths=[6, 6, 8, 6, 8, 66]))
     else:
         out.append(para("No interface differs by more than 50 ps between the two analyses."))
     if unexplained:
-        print("timing_report: %d interface differences over 50 ps are unexplained" % unexplained, file=sys.stderr)
+        print("timing_report: %d interface difference%s over 50 ps unexplained"
+              % (unexplained, " is" if unexplained == 1 else "s are"), file=sys.stderr)
 
     # clocks
     out.append(heading("Clock tree", "-"))
