@@ -57,11 +57,12 @@ REPORTS_BAD_CHECKS := $(REPORTS_BAD)/checks
 reports_damage = $(2) $(1) > $(1).damaged && mv $(1).damaged $(1)
 
 .PHONY: reports-bad-links reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups \
-        reports-bad-timing-views reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-ir \
-        reports-bad-scan reports-bad-bist
+        reports-bad-timing-views reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
+        reports-bad-timing-name-map reports-bad-ir reports-bad-scan reports-bad-bist
 
 reports-bad: reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups reports-bad-timing-views \
-             reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-ir reports-bad-scan reports-bad-bist
+             reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
+             reports-bad-timing-name-map reports-bad-ir reports-bad-scan reports-bad-bist
 	@echo "reports-bad: every generator failed on its damaged input"
 
 reports-bad-links:
@@ -72,7 +73,11 @@ reports-bad-links:
 # The timing cases share the generator, so each one damages a mirror of its own.
 timing_mirror = rm -rf $(2) && cp -rs $(abspath $(1)) $(2)
 timing_bad = $(PYTHON) scripts/reports/timing_report.py --signoff $(1) --checks $(CHECKS_RUN) --paths $(2) \
-    --views $(3) --handoff $(HANDOFF_DIR) --out $(REPORTS_BAD)/timing.rst 2> $(REPORTS_BAD)/timing.err
+    --views $(3) --handoff $(or $(4),$(HANDOFF_DIR)) --out $(REPORTS_BAD)/timing.rst 2> $(REPORTS_BAD)/timing.err
+
+# The resistors of one net are cut from a SPEF, the net being found by its name in the name map.
+spef_cut = awk '$$2 == "$(1)" && !id { id = $$1 } $$1 == "*D_NET" { cut = $$2 == id } cut && $$1 == "*RES" { skip = 1 } \
+    $$1 == "*END" { skip = 0 } !skip'
 
 # a path report with one line cut short
 reports-bad-timing: reports-bad-links
@@ -114,6 +119,20 @@ reports-bad-timing-clocks: reports-bad-links
 	$(call reports_damage,$(REPORTS_BAD)/clocks/timing/shift/slow_1p08V_125C/sta.tsv,sed '/^clock\ttclk_g3\t/s/\t[^\t]*$$//')
 	! $(call timing_bad,$(REPORTS_BAD)/clocks,$(REPORT_PATHS),$(VIEWS_CHECK))
 	grep "slow_1p08V_125C/sta.tsv: unparsed clock line" $(REPORTS_BAD)/timing.err
+
+# a sign-off SPEF whose reset tree net into the typical reset path has lost its resistors
+reports-bad-timing-wires: reports-bad-links
+	$(call timing_mirror,$(SIGNOFF_RUN),$(REPORTS_BAD)/wires)
+	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/typ_1p20V_25C.spef,$(call spef_cut,reset_tree_3_8021))
+	! $(call timing_bad,$(REPORTS_BAD)/wires,$(REPORT_PATHS),$(VIEWS_CHECK))
+	grep "typ_1p20V_25C.spef: net reset_tree_3_8021 has no resistor path" $(REPORTS_BAD)/timing.err
+
+# a SPEF of the views without its name map
+reports-bad-timing-name-map: reports-bad-links
+	$(call timing_mirror,$(HANDOFF_DIR),$(REPORTS_BAD)/handoff)
+	$(call reports_damage,$(REPORTS_BAD)/handoff/dsr_chip_typical.spef,sed '/^\*NAME_MAP/d')
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/handoff/check-views,$(REPORTS_BAD)/handoff)
+	grep "dsr_chip_typical.spef has no \*NAME_MAP" $(REPORTS_BAD)/timing.err
 
 # the shift IR log of a run that stopped before solving VSS
 reports-bad-ir: reports-bad-links

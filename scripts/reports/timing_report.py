@@ -2,6 +2,7 @@
 """Timing report of a sign-off run: slack by mode and corner, worst paths, ports and clocks."""
 import argparse
 import fnmatch
+import heapq
 import os
 import re
 import sys
@@ -351,6 +352,123 @@ def spef_unit(path):
     raise ReportError("%s has no *C_UNIT line in its header" % path)
 
 
+def spef_name(text):
+    if "\\\\" in text:
+        return re.sub(r"\\(.)", r"\1", text)
+    return text.replace("\\", "")
+
+
+def node(line):
+    """A report line's pin as an instance and pin name, or a port with no pin."""
+    if line["cell"] in ("in", "out"):
+        return line["pin"], None
+    return line["pin"].rsplit("/", 1)[0], line["pin"].rsplit("/", 1)[1]
+
+
+def into(line):
+    return node(line)[0] if line["output"] else line["pin"]
+
+
+def spef_wires(path, wires):
+    """Resistance of each (driver, stage) wire from the driver's pin to the stage's input, from one pass over a
+    SPEF that keeps only the nets on those drivers."""
+    drivers = {node(driver) for driver, _ in wires}
+    loads = [node(stage) if not stage["output"] else (node(stage)[0], None) for _, stage in wires]
+    wanted = {name for name, _ in drivers} | {name for name, _ in loads}
+    names, ids = {}, {}
+    scale = None
+    mapped = mapping = False
+    found = {}
+    net = None
+    with open(need(path), errors="replace") as handle:
+        skip = False
+        for number_, line in enumerate(handle, 1):
+            if skip:
+                if line.startswith("*END"):
+                    skip = False
+                    net = None
+                continue
+            if mapping:
+                if line.startswith("*") and line[1:2].isdigit():
+                    index, name = line.split(None, 1)
+                    names[index] = spef_name(name.strip())
+                    continue
+                mapping = not line.startswith("*")
+            if line.startswith("*R_UNIT"):
+                match = re.match(r"^\*R_UNIT\s+(\S+)\s+(OHM|KOHM)\s*$", line)
+                if not match:
+                    raise ReportError("%s:%d: unparsed *R_UNIT line" % (path, number_))
+                scale = to_float(match.group(1), path) * (1.0 if match.group(2) == "OHM" else 1e3)
+            elif line.startswith("*NAME_MAP"):
+                mapped = mapping = True
+            elif line.startswith("*D_NET"):
+                if not ids:
+                    if not mapped or scale is None:
+                        raise ReportError("%s has no %s before its first net" % (
+                            path, "*NAME_MAP" if not mapped else "*R_UNIT"))
+                    ids = {name: index for index, name in names.items() if name in wanted}
+                    if wanted - set(ids):
+                        raise ReportError("%s: no *NAME_MAP entry for %s" % (path, sorted(wanted - set(ids))[0]))
+                fields = line.split()
+                net = {"name": names.get(fields[1], spef_name(fields[1])), "pins": set(), "res": [], "driver": None,
+                       "section": "*CONN"}
+            elif net is None:
+                continue
+            elif line.startswith("*END"):
+                if net["driver"] is not None:
+                    found[net["driver"]] = net
+                net = None
+            elif line.startswith(("*CONN", "*CAP", "*RES")):
+                net["section"] = line.split()[0]
+                skip = net["driver"] is None and net["section"] != "*CONN"
+            elif net["section"] == "*CONN" and line.startswith(("*I", "*P")):
+                pin = line.split()[1]
+                net["pins"].add(pin)
+                index, _, port = pin.partition(":")
+                name = names.get(index)
+                if (name, port or None) in drivers:
+                    net["driver"] = (name, port or None)
+                    net["node"] = pin
+            elif net["section"] == "*RES" and line.strip():
+                fields = line.split()
+                if len(fields) != 4:
+                    raise ReportError("%s:%d: unparsed resistor line %r" % (path, number_, line.rstrip()))
+                net["res"].append((fields[1], fields[2], to_float(fields[3], "%s:%d" % (path, number_)) * scale))
+    if not mapped:
+        raise ReportError("%s has no *NAME_MAP" % path)
+
+    # driver to stage, by the least resistance through the net's resistors
+    results = []
+    for (driver, _), (instance, pin) in zip(wires, loads):
+        if node(driver) not in found:
+            raise ReportError("%s has no net on the driver %s" % (path, driver["pin"]))
+        net = found[node(driver)]
+        targets = {name for name in net["pins"] if name == ids[instance] + (":" + pin if pin else "")
+                   or (pin is None and name.startswith(ids[instance] + ":"))}
+        if not targets:
+            raise ReportError("%s: net %s from %s does not reach %s" % (path, net["name"], driver["pin"], instance))
+        links = {}
+        for first, second, ohm in net["res"]:
+            links.setdefault(first, []).append((second, ohm))
+            links.setdefault(second, []).append((first, ohm))
+        distance = {net["node"]: 0.0}
+        queue = [(0.0, net["node"])]
+        while queue:
+            ohm, name = heapq.heappop(queue)
+            if ohm > distance[name]:
+                continue
+            for other, step in links.get(name, []):
+                if ohm + step < distance.get(other, float("inf")):
+                    distance[other] = ohm + step
+                    heapq.heappush(queue, (ohm + step, other))
+        reached = [distance[name] for name in targets if name in distance]
+        if not reached:
+            raise ReportError("%s: net %s has no resistor path from %s to %s"
+                              % (path, net["name"], driver["pin"], instance))
+        results.append({"net": net["name"], "ohm": min(reached)})
+    return results
+
+
 def limit(path, macros, where):
     """The largest contributor to a path's delay, or what a hold path has to cover."""
     facts = analyse(path, where)
@@ -415,10 +533,13 @@ def compare_paths(own, view, side, where, clocks):
     def keyed(path):
         found = {}
         for section, lines in (("arrival", path.arrival), ("required", path.required)):
+            driver = None
             for line in lines:
                 name = line.get("pin") or line["text"]
                 occurrence = sum(1 for key in found if key[:2] == (section, name))
-                found[(section, name, occurrence)] = line
+                found[(section, name, occurrence)] = dict(line, driver=driver)
+                if "pin" in line:
+                    driver = line
         return found
 
     before, after = keyed(own), keyed(view)
@@ -435,6 +556,7 @@ def compare_paths(own, view, side, where, clocks):
     parts = {"pad": 0.0, "core": 0.0, "clock": 0.0, "other": 0.0, "path": 0.0}
     loads = {"pad": [], "core": [0.0, 0.0], "clock": []}
     others = set()
+    stages = []
     for key in list(before) + [key for key in after if key not in before]:
         old, new = before.get(key), after.get(key)
         change = sign[key[0]] * ((new["delay"] if new else 0.0) - (old["delay"] if old else 0.0))
@@ -461,6 +583,13 @@ def compare_paths(own, view, side, where, clocks):
             continue
         part = "pad" if is_pad(old) else "core"
         parts[part] += change
+        if part == "core":
+            driver = old["driver"]
+            same_driver = driver and new["driver"] and driver["output"] and driver["pin"] == new["driver"]["pin"] \
+                and instance(driver["pin"]) != instance(old["pin"])
+            stages.append({"line": old, "change": change, "delay": (old["delay"], new["delay"]),
+                           "cap": (old["cap"], new["cap"]), "driver": driver if same_driver else None,
+                           "driver_cap": (driver["cap"], new["driver"]["cap"]) if same_driver else None})
         if old["cap"] is not None and new["cap"] is not None:
             port_net = old["cell"] == "in" or old["pin"].endswith("/pad")
             if part == "pad" and port_net and abs(new["cap"] - old["cap"]) >= 0.001 \
@@ -475,7 +604,31 @@ def compare_paths(own, view, side, where, clocks):
     if abs(total - (view.slack - own.slack)) > 0.002:
         raise ReportError("%s: the stage changes add up to %.4f ns, the paths' slacks differ by %.4f ns"
                           % (where, total, view.slack - own.slack))
-    return parts, loads, others, trees
+    return parts, loads, others, trees, stages
+
+
+def same_load(pair):
+    old, new = pair
+    if old is None or new is None:
+        return old is None and new is None
+    return old > 0 and abs(new / old - 1.0) < 0.01
+
+
+def resistive_stages(stages, wires):
+    """The core stages that changed at equal loads and whose wire resistance changed the same way as their delay,
+    each with the resistance in sign-off's SPEF and in the views'."""
+    even = [stage for stage in stages if abs(stage["change"]) >= SMALL and stage["driver"] is not None
+            and same_load(stage["cap"]) and same_load(stage["driver_cap"])]
+    if not even:
+        return []
+    own, view = wires([(stage["driver"], stage["line"]) for stage in even])
+    found = []
+    for stage, before, after in zip(even, own, view):
+        longer = stage["delay"][1] - stage["delay"][0]
+        grown = after["ohm"] - before["ohm"]
+        if before["ohm"] > 0 and abs(after["ohm"] / before["ohm"] - 1.0) >= 0.01 and longer * grown > 0:
+            found.append((stage, before, after))
+    return found
 
 
 def explain(facts):
@@ -510,8 +663,21 @@ def explain(facts):
             causes.append("different parasitics on the path's nets, %+.3f ns, whose loads are %.2f times "
                           "sign-off's" % (parts["core"], ratio))
         else:
-            unexplained += parts["core"]
-            rest.append("core stages, %+.3f ns, with loads %.2f times sign-off's" % (parts["core"], ratio))
+            resistive = resistive_stages(facts["stages"], facts["wires"])
+            wired = sum(stage["change"] for stage, _, _ in resistive)
+            if resistive:
+                single = len(resistive) == 1
+                causes.append("wire resistance, %+.3f ns, at equal loads, since sign-off's SPEF gives %s %s %s ohm "
+                              "from %s, against %s ohm in the views' SPEF" % (
+                                  wired, "the net" if single else "the nets",
+                                  listed(["%s into %s" % (before["net"], into(stage["line"]))
+                                          for stage, before, _ in resistive]),
+                                  listed([count(round(before["ohm"])) for _, before, _ in resistive]),
+                                  "its driver" if single else "their drivers",
+                                  listed([count(round(after["ohm"])) for _, _, after in resistive])))
+            if abs(parts["core"] - wired) >= SMALL:
+                unexplained += parts["core"] - wired
+                rest.append("core stages, %+.3f ns, with loads %.2f times sign-off's" % (parts["core"] - wired, ratio))
     latency = parts["clock"] - sum(tree["stages"] for tree in trees)
     for tree in trees:
         if abs(tree["stages"]) >= SMALL:
@@ -640,6 +806,8 @@ def main():
                 if abs(session["worst"][side] - theirs) > 2e-6:
                     raise ReportError("%s: worst %s slack %.6f ns, the sign-off run's %.6f ns"
                                       % (path, side, session["worst"][side], theirs))
+            if not any(os.path.basename(name) == corner + ".spef" for name in session["inputs"]):
+                raise ReportError("%s: the session read no %s.spef" % (path, corner))
             session["port_paths"] = indexed_paths(os.path.join(folder, "ports.rpt"), {
                 key: (value[0], value[3]) for key, value in session["ports"].items()}, path)
             session["group_paths"] = indexed_paths(os.path.join(folder, "groups.rpt"), {
@@ -903,7 +1071,16 @@ clock latency, where they take back what the line and the pessimism removal
 move, so a change of the shared tree is not mistaken for one of the core
 stages. The cause then gives the latency's change, the shared stages' change
 and their loads against sign-off's.
-"""))
+
+Where the core stages' summed loads agree within 1%%, we look at each core
+stage that changes by %d ps or more while its own load and the load of the
+net into it agree within 1%%. A stage's delay holds the wire into it, so we
+take that net from the pin listed before the stage and read it from both
+SPEFs, as the least resistance from the driver's pin to the stage's input
+pin through the net's resistors. The stage is explained by wire resistance
+when the two resistances differ by 1%% or more and in the same direction as
+its delay. A rest of the core stages of %d ps or more stays unexplained.
+""" % (round(SMALL * 1000), round(SMALL * 1000))))
     flagged = []
     unexplained = 0
     for mode in modes:
@@ -941,12 +1118,15 @@ and their loads against sign-off's.
                         raise ReportError("%s: our session on the run gives %s %.6f ns, the run %.6f ns"
                                           % (where, view_port, session["ports"][(view_port, side)][0],
                                              run_side[view_port]))
-                    parts, loads, others, trees = compare_paths(
+                    parts, loads, others, trees, stages = compare_paths(
                         session["port_paths"][(view_port, side)],
                         views[(mode, corner)]["port_paths"][(view_port, side)], side, where,
                         analyses[(mode, corner)]["tsv"]["clocks"])
                     cause, open_ = explain({
-                        "parts": parts, "loads": loads, "others": others, "trees": trees,
+                        "parts": parts, "loads": loads, "others": others, "trees": trees, "stages": stages,
+                        "wires": lambda wires, corner=corner, role=role: (
+                            spef_wires(signoff.path("parasitics", corner + ".spef"), wires),
+                            spef_wires(os.path.join(handoff, "dsr_chip_%s.spef" % role), wires)),
                         "port": view_port, "own_port": run_port,
                         "shift": run_side[view_port] - run_side[run_port],
                         "pads_read": any(name.endswith(".pads.sdc") for name in session["inputs"]),
