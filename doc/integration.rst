@@ -130,7 +130,12 @@ so it may be tighter than the chip. The netlist leaves out the bond pads and
 the corner and filler cells of the pad ring, which hold no logic, have no
 timing view and are not in the extraction. The extraction uses one set of
 rules for every corner, so the three SPEF files hold the same wires, and the
-corner lies in the Liberty that reads them.
+corner lies in the Liberty that reads them. Each via has the resistance of
+the technology LEF (20 ohm on Via1 to Via4), as in sign-off's extraction.
+The platform's RC settings, which the layout stages keep in the database,
+give a via 2 ohm, and a SPEF written with them held about half the
+resistance of a net with many vias (a reset tree net had 1,629 ohm in all
+against sign-off's 3,285).
 
 The SPEF counts the metal of each pad and bond pad on its port net, 0.389 pF
 on every one of the 44 signal ports. Sign-off's own extraction leaves the
