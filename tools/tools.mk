@@ -72,8 +72,11 @@ equiv-final:
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(SYNTH_DIR)/equiv_final
 	@grep -h -i -E "^(result|verdict|status)|equivalent|not equivalent|undecided" $(SYNTH_DIR)/equiv_final/eqcheck.log | tail -5
 
-# Seen to fail: the same proof on a copy with one gate changed
+# Seen to fail: the same proof on a copy with one gate changed. A failed
+# proof is not enough, since exit 2 also ends a time-out or a search that
+# finds no trace, so the checker's verdict must be a refutation.
 .PHONY: equiv-final-bad
 equiv-final-bad:
 	$(PYTHON) tests/checks/make_bad_equiv.py $(FLOW_DIR)/final.v $(SYNTH_DIR)/equiv_bad.v
 	! $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(SYNTH_DIR)/equiv_bad.v EQUIV_DIR=$(SYNTH_DIR)/equiv_bad
+	$(PYTHON) tools/eqcheck_refuted.py $(SYNTH_DIR)/equiv_bad
