@@ -183,12 +183,15 @@ check-timed: checks-snapshot $(addprefix check-,$(TIMED_TESTS)) $(TIMED_OUT)/cel
 	done; exit $$status
 
 # One scan chain link of the fast SDF whose capturing flop gets its clock
-# 3 ns late, so that it takes the bit of its own shift edge
+# late by the amount that puts a falling SI inside its hold window. The run
+# must fail, and its verdict must name a hold violation in that flop.
 check-timed-bad: checks-snapshot $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf
 	@mkdir -p $(CHECKS_BAD)
-	$(PYTHON) tests/checks/make_bad_sdf.py $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf $(CHECKS_BAD)/late_clock.sdf
-	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed TIMED_TESTS=scan TIMED_CORNERS=fast \
-	    TIMED_SCAN_SDF=$(CHECKS_BAD)/late_clock.sdf TIMED_OUT=$(CHECKS_BAD)/timed
+	$(PYTHON) tests/checks/make_bad_sdf.py write $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf $(CHECKS_BAD)/late_clock.sdf \
+	    --record $(CHECKS_BAD)/late_clock.json
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed TIMED_TESTS=scan TIMED_CORNERS=fast \
+	    TIMED_SCAN_SDF=$(CHECKS_BAD)/late_clock.sdf TIMED_OUT=$(CHECKS_BAD)/timed | tee $(CHECKS_BAD)/timed.log
+	$(PYTHON) tests/checks/make_bad_sdf.py confirm $(CHECKS_BAD)/late_clock.json $(CHECKS_BAD)/timed.log
 
 # Bad inputs
 # Each check runs once on an input made to fail it, and this target passes

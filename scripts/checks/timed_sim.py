@@ -72,6 +72,18 @@ def simulator_findings(text, args):
     return violations, unapplied
 
 
+def violation_summary(violations):
+    """The checks, the instances and the first of the simulator's timing check violations."""
+    kinds = sorted({kind for kind, _, _ in violations})
+    instances = sorted({instance for _, instance, _ in violations})
+    named = ", ".join(instances[:3])
+    if len(instances) > 3:
+        named += " and %d more" % (len(instances) - 3)
+    return "%d timing check violations (%s) in instance%s %s, first in %s at tick %s" \
+        % (len(violations), " ".join(kinds), "s" if len(instances) > 1 else "", named, violations[0][1],
+           violations[0][2])
+
+
 def lines_of(text, pattern):
     return {match[0]: match[1:] for match in re.findall(pattern, text, re.M)}
 
@@ -105,9 +117,7 @@ def judge_scan(args):
     if shift_sdf is None or shift_sdf != capture_sdf:
         problems.append("the shift and capture SDF differ or are missing")
     if violations:
-        kinds = sorted({kind for kind, _, _ in violations})
-        problems.append("%d timing check violations (%s), first in %s at %s"
-                        % (len(violations), " ".join(kinds), violations[0][1], violations[0][2]))
+        problems.append(violation_summary(violations))
     if unapplied:
         problems.append("%d SDF entries not applied" % unapplied)
     if float(settle.group(1)) <= 0:
@@ -168,9 +178,7 @@ def judge_bist(args):
         return 1
 
     if violations:
-        kinds = sorted({kind for kind, _, _ in violations})
-        problems.append("%d timing check violations (%s), first in %s at %s"
-                        % (len(violations), " ".join(kinds), violations[0][1], violations[0][2]))
+        problems.append(violation_summary(violations))
     if unapplied:
         problems.append("%d SDF entries not applied" % unapplied)
     if float(settle.group(1)) <= 0:
