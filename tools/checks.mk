@@ -14,4 +14,5 @@ checks_simulate_kit = $(CHECKS_SIM) -nospecify -f $(1) --top tb > $(2) 2>&1
 CHECKS_SIM_TIMED = poppy sim --threads 1 --timescale 1ns/1ps +neg_tchk
 checks_simulate_timed = $(CHECKS_SIM_TIMED) -sdf_mtm $(if $(filter fast,$(3)),min,max) -f $(1) --top tb > $(2) 2>&1
 # the simulator's reports of a failed timing check and of SDF entries it could not apply
+# It prints at most 100 failures of one check statement over all instances of a model.
 CHECKS_SIM_FINDINGS = --violation 'timing check (\S+) failed in (\S+) at tick (\d+)' --unapplied '(\d+) entries were not applied'
