@@ -255,8 +255,11 @@ These are the known limits of the design and of its verification.
   the final netlist, without delays and with the routed delays at the slow
   and fast corners. The timed runs carry no on-chip variation, and the
   typical corner and the scan test after the BIST run only without delays.
-* The equivalence of the routed netlist is seen to fail on a copy with one
-  NAND2 made a NOR2 only as an undecided proof, not with a counterexample.
+* The equivalence of the routed netlist is seen to refute a copy in which
+  one output port shows its register inverted, with a trace from reset. A
+  gate changed deep in the datapath, whose registers have no reset, such as
+  a NAND2 in the analyzer's adders, ends undecided (exit 2) instead, so a
+  fault there is seen only as a failed proof.
 * 736 captured scan bits, the read data registers of the 13 SRAMs, are
   unknown unless the BIST runs before the scan test, and are masked
   otherwise (``doc/reports/scan.rst``).

@@ -67,8 +67,12 @@ the functional paths between groups change ``D`` near the edge, which the
 hold false path of the shift constraints allows because ``D`` is not
 sampled. A first run with the kit's models as they are, at the slow corner,
 reported 200 violations of the ``D`` checks, whose notifiers set the flops
-to X, and 1,504 bits came out wrong. The run therefore reads a copy of the
-models whose ``D`` checks hold only while ``SCE`` is low. ``SCD``, ``SCE``, reset and clock keep their checks. That
+to X, and 1,504 bits came out wrong. The simulator reports at most 100
+failures of each check statement of a model, over all its instances, and
+says nothing of the rest, so 200 from the two ``D`` statements is a floor.
+The run therefore reads a copy of the models whose ``D`` checks hold only
+while ``SCE`` is low. ``SCD`` (the scan input ``SI``), ``SCE``, reset and
+clock keep their checks, which carry no condition in the kit's models. That
 makes the scan run the timing test of the exception (design review, row R4).
 
 The SRAM models condition their checks on the reference edge only, while
@@ -154,22 +158,41 @@ uncertainty.
 Bad input
 ---------
 
-``make check-timed-bad``, part of ``make checks-bad``, delays the clock wire
-of one flop in the middle of chain 0 by 3 ns in a copy of the fast SDF, so
-that the flop takes the bit that its neighbour launches on the same edge,
-which is the failure that a hold check guards against. The target passes only
-when the scan run fails:
+``make check-timed-bad``, part of ``make checks-bad``, makes the clock of
+one scan flop of chain 0 late in a copy of the fast SDF, by the amount that
+puts a falling ``SI`` inside the flop's hold window. The link is the first
+from the middle of the chain whose two flops rise on one clock net and whose
+launching flop drives ``SI`` directly, so it is picked from the netlist and
+not by name. The lateness is worked out from the copy's own clock wires,
+clock-to-output delay, ``SI`` wire and hold limits. The target passes only
+when the scan run fails and its verdict names a hold violation in that flop.
+On the release 1.1 layout it printed:
 
 .. code-block:: text
 
-   bad SDF: clock of u_core.u_rescreen.level_base[2][2]$_DFF_P_ (chain 0, after u_core.u_rescreen.threshold_base[2][2]$_DFF_P_) 3.0 ns late
-   FAIL timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.594 ns after tclk, 0 timing check violations, in 139 s: 42 flush and 328 capture bits wrong; unload bits differ from the zero-delay run in chains 0,1,2, first chain 0 at unload cycle 1; unknown-bit mask differs from the zero-delay run: 22 bits only here, 22 only there
+   bad SDF: clock of u_core.u_rescreen.level_base[2][2]$_DFF_P_ (chain 0, after u_core.u_rescreen.threshold_base[2][2]$_DFF_P_) 0.2505 ns late, so that a fall of SI comes 0.0993 ns ahead of the edge, inside the hold window from 0.0943 to 0.1044 ns ahead
+   FAIL timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (1077 X), scan_out settled 4.902 ns after tclk, 100 timing check violations, in 230 s: 100 timing check violations ($hold) in instance tb.dut.u_core.u_rescreen.level_base[2][2]$_DFF_P_, first in tb.dut.u_core.u_rescreen.level_base[2][2]$_DFF_P_ at tick 2461391; 21 flush and 136 capture bits wrong; unload bits differ from the zero-delay run in chains 0,1,2, first chain 0 at unload cycle 1; unknown-bit mask differs from the zero-delay run: 341 bits only here, 0 only there
+   check-timed-bad: the timed scan run failed on $hold violations in u_core.u_rescreen.level_base[2][2]$_DFF_P_
 
-The flop sees the new bit ahead of its late clock, so no timing check
-fires, and the check fails on the flush and the unload bits. The flop is
-picked from the chain that the netlist gives, not by name. The first run
-above shows that the judge also counts timing check violations, and a log
-with a violation added by hand failed the judge as well.
+Each failure sets the flop to X through its notifier, and the X bits travel
+down the chain and, in the capture, into the logic that the flop drives.
+The count of 100 is the simulator's limit for one statement, and the last
+report came at 36 us, so later failures went unreported.
+
+The earlier bad case made the same clock 3 ns late. The flop then took the
+bit that its neighbour launched on the same edge, and the run failed on 42
+flush and 328 capture bits, but no check fired. At the fast corner the
+limits of ``SI`` are 0.133 ns of setup and -0.104 ns (rising) and
+-0.094 ns (falling) of hold, so the check refuses a change only from 0.094
+to 0.133 ns ahead of the clock edge. A testbench of one scan flop with
+these limits and the run's simulator options showed a falling ``SI``
+failing the hold check from 0.095 to 0.104 ns ahead and the setup check
+from 0.105 to 0.132 ns, and a rising ``SI`` failing only the setup check.
+With the clock 3 ns late the new bit came 2.85 ns ahead of the edge, which
+the flop's checks take for a clean set-up. A check sees only the pins of
+its own flop, so a race far beyond its window shows only as wrong bits.
+A shorter data path cannot reach the window either, because ``SI``
+changes about 0.15 ns after the launching edge.
 
 Not covered
 -----------
@@ -181,6 +204,7 @@ Not covered
   the BIST run first.
 * Functional races on ``D`` in shift are not seen, by design of the
   exception. The capture edge checks ``D``.
-* The bad case fails on the unload bits and not on a timing check message.
-  That the judge counts violations was seen on the first runs and on a log
-  with a violation added by hand, not through a make target.
+* The bad case makes one hold window fail on one link at the fast corner.
+  No setup failure at the slow corner is made.
+* Violation counts of 100 or more for one check statement are floors,
+  since the simulator stops reporting there.
