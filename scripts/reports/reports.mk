@@ -120,19 +120,19 @@ reports-bad-timing-clocks: reports-bad-links
 	! $(call timing_bad,$(REPORTS_BAD)/clocks,$(REPORT_PATHS),$(VIEWS_CHECK))
 	grep "slow_1p08V_125C/sta.tsv: unparsed clock line" $(REPORTS_BAD)/timing.err
 
-# a sign-off SPEF whose reset tree net into the typical reset path has lost its resistors
+# a sign-off SPEF whose reset tree net on the slow capture reset path has lost its resistors
 reports-bad-timing-wires: reports-bad-links
 	$(call timing_mirror,$(SIGNOFF_RUN),$(REPORTS_BAD)/wires)
-	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/typ_1p20V_25C.spef,$(call spef_cut,reset_tree_3_8021))
+	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef,$(call spef_cut,reset_tree_3_8021))
 	! $(call timing_bad,$(REPORTS_BAD)/wires,$(REPORT_PATHS),$(VIEWS_CHECK))
-	grep "typ_1p20V_25C.spef: net reset_tree_3_8021 has no resistor path" $(REPORTS_BAD)/timing.err
+	grep "slow_1p08V_125C.spef: net reset_tree_3_8021 has no resistor path" $(REPORTS_BAD)/timing.err
 
 # a SPEF of the views without its name map
 reports-bad-timing-name-map: reports-bad-links
 	$(call timing_mirror,$(HANDOFF_DIR),$(REPORTS_BAD)/handoff)
-	$(call reports_damage,$(REPORTS_BAD)/handoff/dsr_chip_typical.spef,sed '/^\*NAME_MAP/d')
+	$(call reports_damage,$(REPORTS_BAD)/handoff/dsr_chip_slow.spef,sed '/^\*NAME_MAP/d')
 	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/handoff/check-views,$(REPORTS_BAD)/handoff)
-	grep "dsr_chip_typical.spef has no \*NAME_MAP" $(REPORTS_BAD)/timing.err
+	grep "dsr_chip_slow.spef has no \*NAME_MAP" $(REPORTS_BAD)/timing.err
 
 # the shift IR log of a run that stopped before solving VSS
 reports-bad-ir: reports-bad-links

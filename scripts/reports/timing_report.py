@@ -651,6 +651,11 @@ def explain(facts):
         else:
             unexplained += parts["pad"]
             rest.append("pad stages without a change of load")
+    # Both SPEFs are read for every wire into a core stage of the path, so that a net missing from either fails
+    # the report whatever the cause turns out to be.
+    stage_wires = [(stage["driver"], stage["line"]) for stage in facts["stages"] if stage["driver"] is not None]
+    if stage_wires:
+        facts["wires"](stage_wires)
     if abs(parts["core"]) >= SMALL:
         old, new = loads["core"]
         ratio = new / old if old else 0.0
