@@ -1,34 +1,27 @@
-Release 1.1: the first release-bar run
-======================================
+Release 1.1
+===========
 
-Release 1.1 is to be release 1.0's layout with one ECO stage on the routed
+Release 1.1 is release 1.0's layout with one ECO stage on the routed
 database, with the RTL, the outline and every earlier layout stage of
-release 1.0. Its first release-bar run judged commit 5074eb0. A clean clone
-of it was placed beside the locked limits, with ``build/`` an empty folder
-outside the clone, and ran::
+release 1.0. It is commit 582a6c7, signed off by sign-off run a8b33b6a. A clean
+clone of the commit was placed beside the locked limits, with ``build/`` an
+empty folder outside the clone, and ran::
 
     make signoff THREADS=8 SIGNOFF_FLAGS=--release
 
 The one command synthesized the RTL, ran every layout stage and the ECO,
 wrote the GDS with seal ring and fill, the layout picture and the hand-off
 views, and ran the sign-off command with the project's own checks and the
-equivalence of the routed netlist beside it. It took 2 h 50 min (170
-minutes) and ended with exit code 2, because the sign-off command ended in
-SIGNOFF FAIL on one item: its ``record`` check found 25,022 endpoints under
-the exceptions, where ``runs/signoff.csv`` still held release 1.0's 25,016,
-and that figure must match exactly. The slack and power figures had been
-recorded for the ECO layout before the run, and this one had not. Every
-other check of the sign-off command passed, and so did every own check and
-the equivalence. Release 1.1 is therefore not signed off by this run, and it
-is not tagged. The figure has since been recorded from the same layout
-(``signoff run --only exceptions --record``), and the release run has to be
-made again on the commit that records it.
+equivalence of the routed netlist beside it. It took 2 h 30 min (150 minutes) and ended with
+exit code 0, in SIGNOFF PASS. Two earlier release-bar runs did not sign the
+release off, and the last section says why.
 
 The routed DEF of the stage before the ECO (``build/flow/route_repair.def``)
 has the MD5 of release 1.0's routed DEF, ff0462aa79006d87cea837ad88df5fcf,
 so the ECO starts from the released layout. These are the run's SHA-256
 checksums (``make checksums``), which a second GDS build from the same DEF
-repeated byte for byte (``make check-gds-repeat``):
+repeated byte for byte (``make check-gds-repeat``). The first release-bar
+run gave the same bytes.
 
 .. code-block:: text
 
@@ -122,7 +115,7 @@ These are the lines of the slow corner after the ECO:
    * - Hand-off views
      - -0.282 ns
      - -0.282 ns
-     - +0.040 ns
+     - +0.032 ns
    * - The ECO stage's own timing
      - 
      - -0.281 ns
@@ -130,7 +123,9 @@ These are the lines of the slow corner after the ECO:
 
 Sign-off scales the capacitance of its extraction by 1.12 at the slow
 corner, and the views and the flow take it as extracted, which is why
-sign-off reads the path 17 ps slower than the views.
+sign-off reads the path 9 ps slower than the views. The views' figures of
+release 1.0 come from its SPEF, whose vias had the platform's resistance
+(below), and the views of release 1.1 read +0.040 ns with that SPEF.
 
 Antennas
 --------
@@ -156,44 +151,74 @@ and no new DRC marker came with the diodes (sign-off ``drc`` below). Of the
 38 bridges, 2 came from the router's own cure in the first detailed route
 of the stage and 36 from the margin step.
 
+Hand-off views
+--------------
+
+The views' SPEF is written by the flow's extraction, from the database of
+the layout stages. The platform's RC settings give each via 2 ohm there,
+where the technology LEF and sign-off's extraction give 20 (22 on contacts,
+4 and 2.2 on the top vias), so a SPEF written as it was held about half the
+resistance of a net with many vias. The reset tree net ``reset_tree_3_8021``
+had 1,629 ohm against sign-off's 3,285, and that was the cause of the
+largest difference between the two analyses (capture, typical corner,
+reset, +0.257 ns). The hand-off session now sets each cut layer's
+resistance from the LEF before it extracts (``flow/handoff.tcl``), and the
+same net reads 3,285 ohm in both. The layout stages, the ECO stage
+included, still extract with 2 ohm, which sign-off does not read.
+
+.. list-table:: Worst slack through the hand-off views, release 1.1 layout
+   :header-rows: 1
+
+   * - Figure
+     - Vias at 2 ohm
+     - Vias from the LEF
+     - Sign-off
+   * - Setup, slow, func and bist (``spi_miso``)
+     - +0.040 ns
+     - +0.032 ns
+     - +0.023 ns
+   * - Hold, fast, capture
+     - +0.079 ns
+     - +0.065 ns
+     - +0.067 ns
+
 Sign-off
 --------
 
-The sign-off command ended in SIGNOFF FAIL at the release bars: 29 checks
-passed, ``record`` failed on the figure above, and ``frozen``, ``rebuilt``,
-``levels`` and ``faults`` had nothing to judge. ``lock`` compared the
-project's copy of the locked limits with the locked ones and passed, and
-``goals`` held the die area to the outline. LVS took 5,834 s and DRC with
-density 9,236 s. These are the lines of the checks that this record names;
-all of them are in the summary file.
+The sign-off command ended in SIGNOFF PASS at the release bars: 30
+checks passed, and ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
+nothing to judge. ``lock`` compared the project's copy of the locked limits
+with the locked ones and passed, ``goals`` held the die area to the outline,
+and ``record`` found every figure of ``runs/signoff.csv``. LVS took 5,197 s
+and DRC with density 8,000 s. These are the lines of the checks that this
+record names; all of them are in the summary file.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  equiv        6 of 6 items passed, 186 s
-   PASS  antenna      1 of 1 items passed, 387 s
-   PASS  bench        15 of 15 items passed, 401 s
-   PASS  electrical   37 of 37 items passed, 594 s
-   PASS  slack        78 of 78 items passed, 614 s
-   PASS  power        4 of 4 items passed, 1428 s
-   PASS  exceptions   3 of 3 items passed, 1918 s
-   PASS  clocks       38 of 38 items passed, 1921 s
-   PASS  sdc          40 of 40 items passed, 2122 s
-   PASS  ir           2 of 2 items passed, 3715 s
-   PASS  mutants      2 of 2 items passed, 3765 s
-   PASS  rtl          7 of 7 items passed, 3881 s
-   PASS  lvs          26 of 26 items passed, 5834 s
-   PASS  drc          3 of 3 items passed, 9236 s
+   PASS  antenna      1 of 1 items passed, 289 s
+   PASS  equiv        6 of 6 items passed, 322 s
+   PASS  bench        15 of 15 items passed, 339 s
+   PASS  electrical   37 of 37 items passed, 527 s
+   PASS  slack        78 of 78 items passed, 539 s
+   PASS  exceptions   3 of 3 items passed, 1648 s
+   PASS  clocks       38 of 38 items passed, 1652 s
+   PASS  sdc          40 of 40 items passed, 1864 s
+   PASS  power        4 of 4 items passed, 3117 s
+   PASS  mutants      2 of 2 items passed, 3492 s
+   PASS  ir           2 of 2 items passed, 3572 s
+   PASS  rtl          7 of 7 items passed, 3587 s
+   PASS  lvs          26 of 26 items passed, 5197 s
+   PASS  drc          3 of 3 items passed, 8000 s
    PASS  goals        4 of 4 items passed, 0 s
-   FAIL  record       17 of 18 items passed, 0 s
-           fail excepted_endpoints: 25022, recorded as 25016 (within 0.02)
-   SIGNOFF FAIL dsr_chip (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsr_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Own checks
 ----------
 
 Every own check passed beside the sign-off command (``build/checks.log`` of
-the run), the new timed runs and the antenna margin included:
+the run), the timed runs and the antenna margin included:
 
 .. code-block:: text
 
@@ -203,10 +228,10 @@ the run), the new timed runs and the antenna margin included:
    PASS clock_tree: insertion, group skew and shift stagger within plan at three corners
    PASS ir_shift: core shift load 52.4 mW, worst drop at 1.25 times: VDD 7.7 mV 0.64%, VSS 6.3 mV 0.53% (limit 2.0% of 1.2 V)
    PASS scan_shift: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 captured bits unloaded (736 X, 736 of them SRAM read data), 0 flush and 0 capture errors
-   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.847 ns after tclk, 0 timing check violations, in 242 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.632 ns after the SCLK fall, 0 timing check violations, in 118 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.902 ns after tclk, 0 timing check violations, in 230 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.767 ns after the SCLK fall, 0 timing check violations, in 85 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan slow: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 10.847 ns after tclk, 0 timing check violations, in 189 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.632 ns after the SCLK fall, 0 timing check violations, in 86 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast: 8 chains, shift cycles 1178/1178/1178/1178/1177/1176/1177/1177, 9411 unloaded bits (736 X), scan_out settled 4.902 ns after tclk, 0 timing check violations, in 186 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.767 ns after the SCLK fall, 0 timing check violations, in 76 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
    PASS antenna: 0 markers of Ant.b and Ant.d over 1867927 gates, none over 0.9 of a limit, 0 of 5 other rules, 17 output pad nets under the limits
    equivalence of the routed netlist with the RTL (make equiv-final): proved, exit code 0
 
@@ -214,14 +239,15 @@ The equivalence is a full proof of the routed netlist after the ECO against
 the RTL with ``scan_en`` at 0 and the 13 macros compared at their pins, with
 the registers free rather than paired one to one, so it covers the MISO
 flop's new master with its inverted output and the clock that the new gate
-makes. The scan checks traced
-every chain through the flop's inverted output and the new clock gate.
+makes. The scan checks traced every chain through the flop's inverted
+output and the new clock gate.
 
 Runs after the sign-off run
 ---------------------------
 
 In the same clone, on the same layout, each of these ran after or beside the
-sign-off command and gave the result that it must:
+sign-off command and gave the result that it must, but for the one case of
+``make reports-bad`` that the table names:
 
 .. list-table::
    :header-rows: 1
@@ -241,11 +267,11 @@ sign-off command and gave the result that it must:
    * - ``make check-views``
      - PASS: every view loads, every net of each SPEF is annotated, no cell
        drives nothing, and every mode and corner meets setup and hold
-       (worst setup +0.040 ns at slow func and bist, ``spi_miso``; worst
-       hold +0.079 ns at fast capture)
+       (worst setup +0.032 ns at slow func and bist, ``spi_miso``; worst
+       hold +0.065 ns at fast capture)
    * - ``make check-views-bad``
      - fails on the copy with a tightened ``vout_pix[0]`` budget
-       (-3.728 ns) and an added buffer that drives nothing
+       (-3.726 ns) and an added buffer that drives nothing
    * - ``make check-gds-repeat``, ``make check-gds-repeat-bad``
      - the GDS written again from the routed DEF on 2 threads has the same
        bytes; the run's time in place of the fixed one, and a DEF with one
@@ -253,30 +279,37 @@ sign-off command and gave the result that it must:
    * - ``make checksums``
      - the SHA-256 lines above
    * - ``make checks-bad``
-     - every own check fails on its bad input: the scan check on a netlist without a lockup latch and on one with a
+     - every own check fails on its bad input: the scan check on a netlist
+       without a lockup latch (596 capture bits wrong) and on one with a
        floating data net, the reset check on a flop without reset
        (``vout_valid`` unknown for 200 cycles), utilization on half the rows
        (105.0%), the BIST with a stuck bit in a CL1 model (``BIST_RESULT``
        0x0400 after the same 10,257 cycles), the shift IR drop fed from one
        west pad (VDD 2.22%, VSS 2.44%), the antenna check on a long wire
-       (14 markers), the timed scan run with one clock wire 3 ns late (42
-       flush and 328 capture bits wrong) and the equivalence with one NAND2
-       made a NOR2. That last one ended undecided (exit 2, no relation
-       between the registers found) rather than with a counterexample, so it
-       shows only that the proof does not pass a changed netlist. The
-       target took 21 min
+       (14 markers), the timed scan run at the fast corner with one chain
+       link's capture clock 0.2505 ns late (100 hold violations reported in
+       ``u_core.u_rescreen.level_base[2][2]$_DFF_P_``, 1,077 unknown bits
+       against 736), and the equivalence with the buffer between the
+       ``irq`` register and its pad made an inverter, refuted at ``irq`` in
+       frame 1. The target took 10 min on 2 threads
    * - ``make pinout``
-     - the same pinout, with the new DEF's checksum in its header
+     - the same pinout as the first release-bar run
    * - ``bash .ci/run`` in a clean clone with an empty HOME
-     - 6 of 6 steps passed
+     - 6 of 6 steps passed in 603 s
    * - ``make report-paths``, ``make reports``, ``make reports-bad``
-     - the twelve sessions on the run's inputs reached its worst slacks; the
-       reports in ``doc/reports/`` were written from this run, the scan
-       report after its clock tracer learnt the ECO's gates (commit
-       94f9070), and every generator failed on its damaged input. The
-       timing report flags 30 differences over 50 ps between sign-off and
-       the views, 2 of them unexplained (shift at slow, scan-in hold,
-       -0.068 ns; capture at typical, reset setup, +0.257 ns)
+     - the twelve sessions on the run's inputs reached its worst slacks, the
+       reports in ``doc/reports/`` were written from this run, and every
+       generator failed on its damaged input. The timing report flags 10
+       differences over 50 ps between sign-off and the views and explains
+       every one (30, 2 of them unexplained, with the views' vias at 2 ohm).
+       At the release commit ``make reports-bad`` failed on one case: with
+       the via fix no flagged row needed the wire rule, so the generator
+       read no SPEF, and the copy with a reset tree net's resistors cut
+       passed. The generator of the next commit reads both SPEFs for every
+       wire into a core stage of a flagged path, and its bad cases damage
+       the slow corner's SPEFs, on whose reset path that net lies. With it
+       ``make reports-bad`` passed in the same clone, and it wrote the
+       committed reports from this run's folders
 
 Figures against release 1.0
 ---------------------------
@@ -300,8 +333,8 @@ figures are not those of the same analysis.
        with it, and the ECO recovers 0.324 ns of ``spi_miso``
    * - ``spi_miso`` through the hand-off views, slow
      - -0.282 ns
-     - +0.040 ns
-     - the ECO
+     - +0.032 ns
+     - the ECO, and the vias' resistance in the views' SPEF
    * - Hold slack, worst mode and corner (sign-off)
      - +0.079 ns
      - +0.067 ns
@@ -352,19 +385,41 @@ figures are not those of the same analysis.
      - 0, clean
      - 
 
+Earlier release-bar runs
+------------------------
+
+The first release-bar run judged commit 5074eb0 on the same layout (sign-off
+run 2d44e128, 170 minutes). It ended in SIGNOFF FAIL on one item: its
+``record`` check found 25,022 endpoints under the exceptions, where
+``runs/signoff.csv`` still held release 1.0's 25,016, and that figure must
+match exactly. The other 29 checks passed, and so did every own check and
+the equivalence. The figure was then recorded from the same layout
+(``signoff run --only exceptions --record``). Its check lines are in
+``runs/release-1.1-first-summary.txt``.
+
+A second run, of commit 3ca52fe, was stopped after 70 minutes, when the
+via resistance of the views' SPEF was found (above). The 22 sign-off checks
+that had ended by then had passed, DRC and LVS not among them. The fix
+touches only the hand-off session, which sign-off does not read, but the
+release commit had to carry it.
+
 Not run or not judged
 ---------------------
 
-* The release run of the commit that records the excepted-endpoint figure
-  has not been made yet, so release 1.1 is not signed off.
-* Two differences over 50 ps between sign-off and the views stand
-  unexplained in the timing report, and its cause text for a typical-corner
-  row names a capacitance scale of 1.12, which is sign-off's at the slow
-  corner, so the generator's corner labels in that table need a check.
-* The equivalence's bad case ends undecided (exit 2) and not with a
-  counterexample.
-* The timed scan and BIST runs carry no on-chip variation, the typical
-  corner is run only without delays, and the scan test after the BIST only
-  without delays (``runs/sdf-simulation.rst``).
+* At the release commit one bad case of the timing report's generator did
+  not fail, since the release run gave it no row that reads the SPEFs. The
+  commit after the release mends the generator and the case (above).
 * The layout stages before the ECO read the constraints of release 1.0,
   without the pad loads. Sign-off and the ECO stage read them.
+* The layout stages, the ECO stage included, extract with the platform's
+  via resistance of 2 ohm. Sign-off and the hand-off SPEF use the LEF's.
+* The timed scan and BIST runs carry no on-chip variation, the typical
+  corner is run only without delays, and the scan test after the BIST only
+  without delays (``runs/sdf-simulation.rst``). The timed run's bad case
+  aims at a hold window of about 10 ps at the fast corner, and the slow
+  corner has no bad case of its own.
+* The equivalence refutes a copy in which an output port shows its register
+  inverted. A gate changed deep in the datapath, whose registers have no
+  reset, ends undecided (exit 2).
+* The simulator reports at most 100 failures of each timing check statement
+  of a model, so a count of 100 in a bad case is a floor.
