@@ -208,7 +208,7 @@ tightened output budget and an added buffer that drives nothing.
 The check also prints the worst slack of each corner and mode as the views
 give it. On release 1.1 every mode and corner meets setup and hold and every
 port budget through the views. The closest is ``spi_miso`` at the slow
-corner in func and bist, with +0.040 ns, where sign-off gives +0.023 ns.
+corner in func and bist, with +0.032 ns, where sign-off gives +0.023 ns.
 Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
 flop was clocked through the SPI clock mux and an inverter, and it drove the
 pad through two inverters. The ECO stage of the layout
@@ -255,6 +255,12 @@ These are the known limits of the design and of its verification.
   the final netlist, without delays and with the routed delays at the slow
   and fast corners. The timed runs carry no on-chip variation, and the
   typical corner and the scan test after the BIST run only without delays.
+* The layout stages, the ECO stage included, extract the routed wires with
+  the platform's via resistance of 2 ohm, so their own timing is optimistic
+  on nets with many vias. Sign-off and the hand-off SPEF use the technology
+  LEF's 20 ohm. With that and sign-off's capacitance scale of 1.12 at the
+  slow corner, the ECO stage read ``spi_miso`` at +0.048 ns where sign-off
+  reads +0.023 ns.
 * The equivalence of the routed netlist is seen to refute a copy in which
   one output port shows its register inverted, with a trace from reset. A
   gate changed deep in the datapath, whose registers have no reset, such as

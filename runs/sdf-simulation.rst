@@ -185,7 +185,8 @@ flush and 328 capture bits, but no check fired. At the fast corner the
 limits of ``SI`` are 0.133 ns of setup and -0.104 ns (rising) and
 -0.094 ns (falling) of hold, so the check refuses a change only from 0.094
 to 0.133 ns ahead of the clock edge. A testbench of one scan flop with
-these limits and the run's simulator options showed a falling ``SI``
+these limits and the run's simulator options, which the repository does not
+keep, showed a falling ``SI``
 failing the hold check from 0.095 to 0.104 ns ahead and the setup check
 from 0.105 to 0.132 ns, and a rising ``SI`` failing only the setup check.
 With the clock 3 ns late the new bit came 2.85 ns ahead of the edge, which
