@@ -3,6 +3,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
+# Speed grade in MHz whose constraints synthesis and the layout stages read
+# (constraints/dsr_chip.grade.sdc). One layout is signed off at both grades,
+# and it is built at the faster one.
+GRADE ?= 110
+export DSR_GRADE := $(GRADE)
+
 include tools/tools.mk
 include tools/structure.mk
 include flow/flow.mk

@@ -6,15 +6,16 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en 0 selects the functional D inputs, and tclk rests low while PCLK captures.
 set_case_analysis 0 [get_ports {scan_en tclk}]
 
-# PCLK
-create_clock -name pclk -period 10.0 [get_ports vin_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks pclk]
+# PCLK, at the period and setup uncertainty of the speed grade
+source constraints/dsr_chip.grade.sdc
+create_clock -name pclk -period $pclk_period [get_ports vin_clk]
+set_clock_uncertainty -setup $pclk_setup_uncertainty [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Forwarded PCLK
 # vout_clk is PCLK leaving through its own pad, so the video outputs are timed against its edge at the port.
 create_generated_clock -name vout_clk -source [get_ports vin_clk] -master_clock pclk -divide_by 1 [get_ports vout_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks vout_clk]
+set_clock_uncertainty -setup $pclk_setup_uncertainty [get_clocks vout_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks vout_clk]
 
 # Video in

@@ -4,15 +4,16 @@
 # test_mode, scan_en, tclk and scan_in are tied low on the board in functional use.
 set_case_analysis 0 [get_ports {test_mode scan_en tclk scan_in[*]}]
 
-# PCLK
-create_clock -name pclk -period 10.0 [get_ports vin_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks pclk]
+# PCLK, at the period and setup uncertainty of the speed grade
+source constraints/dsr_chip.grade.sdc
+create_clock -name pclk -period $pclk_period [get_ports vin_clk]
+set_clock_uncertainty -setup $pclk_setup_uncertainty [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Forwarded PCLK
 # vout_clk is PCLK leaving through its own pad, so the video outputs are timed against its edge at the port.
 create_generated_clock -name vout_clk -source [get_ports vin_clk] -master_clock pclk -divide_by 1 [get_ports vout_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks vout_clk]
+set_clock_uncertainty -setup $pclk_setup_uncertainty [get_clocks vout_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks vout_clk]
 
 # SCLK
@@ -49,10 +50,10 @@ set_output_delay -clock pclk -min 0.0 [get_ports scan_out[*]]
 # SCLK and PCLK are unrelated. Each held word and toggle stays still for two
 # PCLK cycles behind a two-flop synchronizer, so every crossing is bounded to
 # one PCLK period and has no hold check.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks pclk]
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks sclk] -to [get_clocks pclk]
 # The acknowledge toggle and the read data come back the same way.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk]
+set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks sclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks sclk]
 
 # Reset and interrupt

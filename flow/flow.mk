@@ -2,8 +2,8 @@
 
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
-FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.func.sdc
-TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
+FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.func.sdc
+TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
 FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route hold_shift hold_capture route_repair final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
@@ -29,7 +29,7 @@ flow_inputs.final := $(FLOW_DIR)/route_repair.odb $(FLOW_SDC) constraints/dsr_ch
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(flow_inputs.$(1)) FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(PYTHON) scripts/stamp.py $$@ --text "$$$$($(firstword $(PNR)) --version)" \
+	@$(PYTHON) scripts/stamp.py $$@ --text "$$$$($(firstword $(PNR)) --version) grade $(GRADE)" \
 	    flow/setup.tcl flow/$(1).tcl $(flow_inputs.$(1))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp

@@ -13,18 +13,22 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.func.sdc", "constraints/dsr_chip.pads.sdc"]
+vars = { DSR_GRADE = "100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.shift.sdc", "constraints/dsr_chip.pads.sdc"]
+vars = { DSR_GRADE = "100" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.capture.sdc", "constraints/dsr_chip.pads.sdc"]
+vars = { DSR_GRADE = "100" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.bist.sdc", "constraints/dsr_chip.pads.sdc"]
+vars = { DSR_GRADE = "100" }
 
 # DRC as at a release: a die of over 10,000 cells leaves out the kit's extra
 # rules, which alone take over an hour on this one.
