@@ -15,13 +15,13 @@ KERNEL_SETS ?=
 SYNTH_PARAMETERS := $(if $(KERNEL_SETS),KERNEL_SETS=$(KERNEL_SETS))
 SYNTH_DIR ?= build/synth
 RTL ?= $(wildcard rtl/*.sv)
-SYNTH_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.func.sdc
+SYNTH_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.func.sdc
 SYNTH_INPUTS := $(RTL) tools/synth.tcl $(SYNTH_SDC)
 
 # The stamp changes only with the contents of the inputs, so the netlist is
 # rebuilt after a real change and never for a new checkout or a touched file.
 $(SYNTH_DIR)/dsr_chip.stamp: FORCE
-	@$(PYTHON) scripts/stamp.py $@ --text "$(SYNTH_PARAMETERS)" --text "$$($(SYNTH) --version)" $(SYNTH_INPUTS)
+	@$(PYTHON) scripts/stamp.py $@ --text "$(SYNTH_PARAMETERS) grade $(GRADE)" --text "$$($(SYNTH) --version)" $(SYNTH_INPUTS)
 
 $(SYNTH_DIR)/dsr_chip.v: $(SYNTH_DIR)/dsr_chip.stamp
 	@mkdir -p $(SYNTH_DIR)
