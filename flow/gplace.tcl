@@ -115,6 +115,77 @@ foreach macro [$block getInsts] {
   puts "pins: [$macro getName] has $packed pin registers beside its pins"
 }
 
+# Video I/O registers
+# The first registers behind the video input pads and the registers that
+# drive the video output pads stand just inside the core edge beside their
+# own pads, and are held there through global placement. Left to the placer,
+# the input registers sat 1.4 mm into the band.
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && [string match CORE* [[$inst getMaster] getType]]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+
+# Finds the free site nearest a point for a cell, over the rows within
+# 300 um of its height, and fixes the cell there.
+proc place_near {inst x y} {
+  upvar occupied occupied
+  set width [[$inst getMaster] getWidth]
+  set px [dbu $x]
+  set py [dbu $y]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    if {$dy > [dbu 300.0]} {
+      continue
+    }
+    set step [[$row getSite] getWidth]
+    set spans [expr {[dict exists $occupied [$box yMin]] ? [dict get $occupied [$box yMin]] : {}}]
+    set starts [list [expr {$px - $width / 2}]]
+    foreach span $spans {
+      lappend starts [expr {[lindex $span 1] + $step - 1}] [expr {[lindex $span 0] - $width}]
+    }
+    foreach start $starts {
+      set start [expr {min(max($start, [$box xMin]), [$box xMax] - $width)}]
+      set start [expr {[$box xMin] + (($start - [$box xMin]) / $step) * $step}]
+      set free 1
+      foreach span $spans {
+        if {$start < [lindex $span 1] && [lindex $span 0] < $start + $width} {
+          set free 0
+          break
+        }
+      }
+      set cost [expr {abs($start + $width / 2 - $px) + $dy}]
+      if {$free && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $start [$box yMin]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no free site near $x $y for [$inst getName]"
+  }
+  lassign $best cost start row_y
+  place_in_row $inst [um $start] [um [expr {$row_y + 1}]]
+  dict lappend occupied $row_y [list $start [expr {$start + $width}]]
+  return [um $cost]
+}
+
+set core_box [$block getCoreArea]
+foreach {side pairs} [list west [video_in_registers] east [video_out_registers]] {
+  set edge [um [expr {$side eq "west" ? [$core_box xMin] : [$core_box xMax]}]]
+  set farthest 0.0
+  foreach {pad flop} $pairs {
+    set distance [place_near $flop $edge [lindex [inst_center $pad] 1]]
+    set farthest [expr {max($farthest, $distance)}]
+    lappend pinned $flop
+  }
+  puts [format "video: %d %s registers beside their pads, at most %.0f um off" \
+    [expr {[llength $pairs] / 2}] $side $farthest]
+}
+
 # The tclk delay line is a chain of buffers in function, which the timing
 # driven placer's buffer removal took out (six of each tap's seven cells), so
 # its cells are held before placement.

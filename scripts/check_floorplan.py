@@ -17,6 +17,8 @@ HALO_PINS = 6.0
 TOP_SIGNAL_LAYER = "Metal5"
 CHAINS = 8
 PAD_GAP = 1.0
+IO_REGISTER_DISTANCE = 150.0
+IO_OUTPUT_STAGES = 1
 
 NORTH_ROW = ["lb0", "lb1", "lb2", "ts0", "ts1", "ts2"]
 SOUTH_ROW = ["lb5", "lb4", "lb3", "cl0", "cl1", "er0", "er1"]
@@ -274,6 +276,61 @@ def check_pads(design, report):
         report(f"{side} pads", not problems, "; ".join(problems) or f"{len(order)} pads in order")
 
 
+def pad_distance(design, inst, pad):
+    x0, y0, x1, y1 = design.box(inst)
+    cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+    px0, py0, px1, py1 = design.box(pad)
+    return ((max(px0 - cx, 0.0, cx - px1)) ** 2 + (max(py0 - cy, 0.0, cy - py1)) ** 2) ** 0.5
+
+
+def check_io_registers(design, report):
+    problems = []
+    flop = re.compile(r"sg13g2_s?df")
+    inputs = sorted(inst for inst in design.components if re.fullmatch(r"u_pad_vin_(data\d|valid|lsync|psync)", inst))
+    outputs = sorted(inst for inst in design.components if re.fullmatch(r"u_pad_vout_(pix\d|tag|valid|lsync|psync)", inst))
+    if len(inputs) != 11 or len(outputs) != 6:
+        problems.append(f"{len(inputs)} video input and {len(outputs)} video output pads, not 11 and 6")
+    farthest = 0.0
+    for pad in inputs:
+        registers = []
+        front = [design.net(pad, "p2c")]
+        for _ in range(4):
+            following = []
+            for net in front:
+                for inst, pin in design.loads(net):
+                    master = design.components[inst]["master"]
+                    if flop.match(master):
+                        if pin == "D":
+                            registers.append(inst)
+                    elif design.master(inst)["class"] == "CORE" and design.output(inst):
+                        following.append(design.output(inst))
+            front = following
+        if not registers:
+            problems.append(f"no register behind {pad}")
+        for register in registers:
+            distance = pad_distance(design, register, pad)
+            farthest = max(farthest, distance)
+            if distance > IO_REGISTER_DISTANCE:
+                problems.append(f"{register} {distance:.0f} um from {pad}")
+    for pad in outputs:
+        stages = 0
+        source = design.driver(design.net(pad, "c2p"))
+        while source and re.match(r"sg13g2_(buf|inv|dlygate)", design.components[source[0]]["master"]):
+            stages += 1
+            source = design.driver(design.net(source[0], "A"))
+        if not source or not flop.match(design.components[source[0]]["master"]):
+            problems.append(f"no register drives {pad}")
+            continue
+        distance = pad_distance(design, source[0], pad)
+        farthest = max(farthest, distance)
+        if distance > IO_REGISTER_DISTANCE:
+            problems.append(f"{source[0]} {distance:.0f} um from {pad}")
+        if stages > IO_OUTPUT_STAGES:
+            problems.append(f"{stages} cells between {source[0]} and {pad}")
+    report("video registers", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "") or
+           f"every video I/O register within {farthest:.0f} um of its pad, at most {IO_OUTPUT_STAGES} cell to an output pad")
+
+
 def check_layers(design, report, flow_dir):
     problems = []
     settings = 0
@@ -435,7 +492,7 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
         results.append(passed)
 
-    checks = (check_utilization, check_macros, check_keepouts, check_pads, check_scan,
+    checks = (check_utilization, check_macros, check_keepouts, check_pads, check_io_registers, check_scan,
               lambda design, report: check_layers(design, report, arguments.flow))
     for check in checks:
         try:
