@@ -62,6 +62,14 @@ foreach mux $muxes {
     }
   }
 }
+
+# The vout_clk branch buffer leaves the east root too. It joins the tree
+# below, beside the output registers, and as a sink here it would only take
+# a leaf's place.
+set branch [$block findInst vout_clk_branch_buf]
+set branch_in [$branch findITerm A]
+$branch setDoNotTouch 0
+$branch_in disconnect
 clock_tree_synthesis -clk_nets $group_roots -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -buf_list $tree_cells
 foreach {iterm root} $spi_taps {
   $iterm connect $root
@@ -97,27 +105,68 @@ while {[llength [net_loads $old_net]] == 0} {
 puts "cts: MISO clock inverter on the SPI mux, $removed tree buffers removed"
 set_propagated_clock [all_clocks]
 
-# vout_clk leaves from the leaf net of the output registers, so that the
-# forwarded clock and the video outputs share the east tree down to the
-# leaves.
-set vout_flop NULL
-foreach inst [$block getInsts] {
-  if {[string match {u_core.u_video_out.vout_valid$_DFF_*} [$inst getName]]} {
-    set vout_flop $inst
-    break
+# Output register leaf
+# The output registers get a leaf buffer of their own, hung on the tree net
+# above the leaf that holds most of them, and vout_clk leaves from that same
+# net. The video data then leaves after the clock by that last tree level
+# and the registers' clock to Q.
+set output_flops [dict values [video_out_registers]]
+set parents [dict create]
+foreach flop $output_flops {
+  set leaf_buffer [[net_driver [[$flop findITerm CLK] getNet]] getInst]
+  dict lappend parents [[[$leaf_buffer findITerm A] getNet] getName] $leaf_buffer
+}
+set parent ""
+dict for {name buffers} $parents {
+  set net [$block findNet $name]
+  if {[llength [net_loads $net]] + 2 <= 8 && ($parent eq "" || [llength $buffers] > [llength [dict get $parents [$parent getName]]])} {
+    set parent $net
   }
 }
-if {$vout_flop eq "NULL"} {
-  error "no vout_valid output register"
+if {$parent eq ""} {
+  error "cts: no tree net above the output registers has room for their leaf and the vout_clk branch"
 }
-set leaf [[$vout_flop findITerm CLK] getNet]
-set branch [$block findInst vout_clk_branch_buf]
-set branch_in [$branch findITerm A]
-$branch setDoNotTouch 0
-$branch_in disconnect
-$branch_in connect $leaf
+set leaf_master [[lindex [dict get $parents [$parent getName]] 0] getMaster]
+set vout_leaf [odb::dbInst_create $block $leaf_master vout_leaf_buf]
+set vout_leaf_net [odb::dbNet_create $block vout_leaf]
+[$vout_leaf findITerm A] connect $parent
+[$vout_leaf findITerm X] connect $vout_leaf_net
+set old_leaves {}
+set xs {}
+set ys {}
+foreach flop $output_flops {
+  set clock_pin [$flop findITerm CLK]
+  lappend old_leaves [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $vout_leaf_net
+  lassign [inst_center $flop] x y
+  lappend xs $x
+  lappend ys $y
+}
+set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - 10.0}]
+set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+place_in_row $vout_leaf $x $y PLACED
+$branch_in connect $parent
 $branch setDoNotTouch 1
-puts "cts: vout_clk branch on [$leaf getName], [llength [net_loads $leaf]] loads"
+
+# Leaves that the output registers left empty go, with any tree buffer above
+# them that fed nothing else.
+set removed 0
+foreach net [lsort -unique $old_leaves] {
+  while {[llength [net_loads $net]] == 0} {
+    set driver [[net_driver $net] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+}
+puts "cts: output registers on [$vout_leaf getName] ([$leaf_master getName]) under [$parent getName],\
+  vout_clk branch beside it, $removed empty tree buffers removed"
 
 # Mean clock arrival of a group's registers, late, at one corner. Every
 # fifth flop is sampled, which is close enough for the mean.
@@ -196,6 +245,80 @@ detailed_placement
 estimate_clock_routes
 foreach scene {slow fast} {
   puts "cts: $scene group means [lmap mux $muxes {format %.3f [group_mean $mux $scene]}] ns"
+}
+
+# Video output offset
+# The data must reach the pads at least 0.45 ns after vout_clk at the fast
+# corner, which leaves output hold after the pads' own variation. Each
+# output that the fast corner finds under 0.5 ns gets delay cells on its
+# data, the smallest first. The offsets are read at the pads' outside pins
+# because the 16 mA pad falls 0.3 ns sooner than it rises into the board
+# load at the fast corner, so the falling data edge is the one held against
+# the rising clock.
+proc pad_arrival {pad scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 [get_pins $pad/pad]}
+  if {![regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late]} {
+    error "cts: no PCLK arrival at $pad/pad"
+  }
+  if {![regexp {\(pclk \^\) r \S+ f ([-0-9.]+):([-0-9.]+)} $text -> fall_early fall_late]} {
+    set fall_early $rise_early
+    set fall_late $rise_late
+  }
+  return [list $rise_early $rise_late $fall_early $fall_late]
+}
+
+proc video_offset {pad corner} {
+  set clock [pad_arrival u_pad_vout_clk $corner]
+  set data [pad_arrival [$pad getName] $corner]
+  if {$corner eq "fast"} {
+    return [expr {min([lindex $data 0], [lindex $data 2]) - [lindex $clock 0]}]
+  }
+  return [expr {max([lindex $data 1], [lindex $data 3]) - [lindex $clock 1]}]
+}
+
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set video_outputs [video_out_registers]
+for {set round 1} {$round <= 8} {incr round} {
+  set short 0
+  foreach {pad flop} $video_outputs {
+    if {[video_offset $pad fast] >= 0.5} {
+      continue
+    }
+    incr short
+    set pin [$pad findITerm c2p]
+    set driver [[net_driver [$pin getNet]] getInst]
+    set size [lsearch $delay_cells [[$driver getMaster] getName]]
+    if {$size >= 0 && $size < [llength $delay_cells] - 1} {
+      $driver setDoNotTouch 0
+      $driver swapMaster [$db findMaster [lindex $delay_cells [expr {$size + 1}]]]
+      $driver setDoNotTouch 1
+    } else {
+      set old_net [$pin getNet]
+      $old_net setDoNotTouch 0
+      insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins [$pad getName]/c2p] \
+        -location [inst_center $flop] -buffer_name video_out_delay -net_name video_out_delay
+      foreach object [list $old_net [[net_driver [$pin getNet]] getInst] [$pin getNet]] {
+        $object setDoNotTouch 1
+      }
+    }
+  }
+  if {$short == 0} {
+    break
+  }
+  estimate_clock_routes
+}
+
+detailed_placement
+estimate_clock_routes
+foreach {pad flop} $video_outputs {
+  set cells {}
+  set driver [[net_driver [[$pad findITerm c2p] getNet]] getInst]
+  while {$driver ne $flop} {
+    set cells [linsert $cells 0 [[$driver getMaster] getName]]
+    set driver [[net_driver [[$driver findITerm A] getNet]] getInst]
+  }
+  puts [format "cts: %s data after vout_clk %.3f ns fast, %.3f ns slow, delay cells {%s}" \
+    [$pad getName] [video_offset $pad fast] [video_offset $pad slow] $cells]
 }
 
 report_clock_latency -digits 3 > $reports/cts_latency.rpt

@@ -8,6 +8,28 @@ set_parasitics
 set_layout_dont_use
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Video output nets
+# Before the tree the forwarded vout_clk has no latency at its port, so the
+# setup repairs here see every video output short by the clock's insertion
+# and string inverters onto its net. Each output register's net to its pad
+# is kept from the repairs, and the clock tree stage sets the delay on it.
+# The scan link out of the register moves to a buffer of its own, where
+# shift hold can still be repaired.
+foreach {pad flop} [video_out_registers] {
+  set q_net [[$flop findITerm Q] getNet]
+  set others {}
+  foreach iterm [net_loads $q_net] {
+    if {[$iterm getInst] ne $pad} {
+      lappend others [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $others] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $others -location [inst_center $flop] \
+      -buffer_name video_scan_link -net_name video_scan_link
+  }
+  $q_net setDoNotTouch 1
+}
+
 # Reset tree
 # The chip reset leaves its bypass mux for 3,900 registers across the die.
 # Left to the placer and the repairs, that net became a chain of some fifty

@@ -63,8 +63,9 @@ foreach iterm [net_loads $pclk] {
 }
 puts "trunk: $count buffers, [format %.1f $step] um apart; $others other PCLK loads moved to group 2's tap"
 
-# vout_clk leaves through a buffer of its own beside the east pad, fed from
-# the east group's mux.
+# vout_clk leaves through a buffer of its own beside the east pad. It hangs
+# on the east group's mux until the tree stage moves it to the tree net above
+# the output registers.
 set vout_pad [$block findInst u_pad_vout_clk]
 set vout_net [pad_net u_pad_vout_clk c2p]
 set branch [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] vout_clk_branch_buf]
