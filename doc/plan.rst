@@ -245,6 +245,16 @@ repair, which gave this outline, fixed at RTL freeze:
 The south row is 311 um shorter than the north row, which leaves a gap
 between ``CL1`` and ``ER0``.
 
+The video I/O registers stand at their pads. The first register behind each
+video input pad (``in_data``, ``in_valid``, ``in_lsync`` and ``in_psync`` of
+the video input, eleven flops) and the register that drives each video output
+pad (six flops of the video output) are found from the pad nets and fixed on
+the free site nearest the pad, just inside the core edge, before global
+placement. The pads of ``vin_lsync`` and ``vin_psync`` lie beside ``LB0``, so
+their registers take the top row of the band, about 100 um off. The floorplan
+check holds every one of them within 150 um of its pad, with at most one cell
+between an output register and its pad.
+
 Clocks
 ------
 
@@ -253,7 +263,7 @@ so its distribution is designed rather than left to the tree builder. A trunk
 of ``sg13g2_buf_16`` buffers, about one every 500 um, runs east along the band
 on Metal5 with double width and spacing. Each of the four clock groups has its
 mux at its own trunk tap, and its tree is built below the mux. ``vout_clk``
-is taken from the east group's tree beside the output registers.
+is taken from the east group's tree, one level above the output registers.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +293,34 @@ The trunk ends at the east group's tap, about 4.1 mm from the west edge,
 since buffers east of it would clock nothing. On the layout of commit
 f8ed7e3 the own clock check measures 3.07 ns of insertion from the pad pin
 and 0.27 ns between the group means at the slow corner.
+
+The input registers hang on the west group's tree like their neighbours,
+and the hold delay of the video inputs sits on the input paths. They get no
+early branch of PCLK, because sign-off holds every register on a port path
+within 0.5 ns of PCLK's mean arrival, and in capture the video, SPI and scan
+inputs and the MISO flop share that mean.
+
+The output registers have a leaf buffer of their own, hung on the east tree
+net above their old leaves, and ``vout_clk`` leaves from that same net through
+a ``buf_8`` beside its pad. The data therefore leaves after the clock by the
+last tree level and the registers' clock to Q, and delay cells go on the data
+where hold at the fast corner needs them. Clock and data pass through the same
+16 mA pad into the same 10 pF, but the pad falls about 0.3 ns sooner than it
+rises at the fast corner, so the falling data edge is held against the rising
+clock and most of the offset there must come from delay cells. The clock tree
+stage adds them, smallest first, until the fast-corner offset at the pads
+reaches 0.5 ns on its own estimate. The nets from the output registers to
+their pads are kept from the repairs of later stages. Their scan links leave
+through buffers of their own, so that shift hold can still be repaired there.
+
+The targets for the offset of data after clock at the pads are at least
+0.45 ns at the fast corner (about 0.18 ns of output hold) and 1.1 to 1.5 ns at
+the slow corner (1.8 to 2.3 ns of setup). The slow-corner range is missed, and
+delay cells alone cannot meet it together with the fast one. Every cell on the data costs about 2.5 times its
+fast-corner delay at the slow corner, and the pad's 0.3 ns between fall and
+rise at the fast corner has no counterpart in the setup check, so 0.45 ns on
+the falling edge at the fast corner comes with about 2 ns at the slow corner.
+Hold is kept, and setup at the slow corner is about 1.2 ns.
 
 The falling-edge MISO flop has 7 ns from its clock edge to the host's strobe
 in the functional mode, and its 16 mA pad takes 4.5 ns of that into the
