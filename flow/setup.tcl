@@ -297,45 +297,8 @@ proc spi_flops {{edge both}} {
   return $flops
 }
 
-# Video I/O registers, each with its pad: the first registers behind each
-# video input pad, through the gates between, and the register that drives
-# each video output pad, through its buffers and delay cells.
-proc video_in_registers {} {
-  set pairs {}
-  foreach pad [[ord::get_db_block] getInsts] {
-    if {![regexp {^u_pad_vin_(data\d|valid|lsync|psync)$} [$pad getName]]} {
-      continue
-    }
-    set found 0
-    set front [list [[$pad findITerm p2c] getNet]]
-    for {set depth 0} {$depth < 4 && [llength $front] > 0} {incr depth} {
-      set next {}
-      foreach net $front {
-        foreach iterm [net_loads $net] {
-          set inst [$iterm getInst]
-          set master [$inst getMaster]
-          if {[regexp {^sg13g2_s?df} [$master getName]]} {
-            if {[[$iterm getMTerm] getName] eq "D"} {
-              lappend pairs $pad $inst
-              incr found
-            }
-          } elseif {[string match CORE* [$master getType]] && ![$master isSequential]} {
-            set out [output_net $inst]
-            if {$out ne "NULL"} {
-              lappend next $out
-            }
-          }
-        }
-      }
-      set front $next
-    }
-    if {$found == 0} {
-      error "no register behind [$pad getName]"
-    }
-  }
-  return $pairs
-}
-
+# Registers driving the video output pads, each after its pad, through the
+# buffers and delay cells between
 proc video_out_registers {} {
   set pairs {}
   foreach pad [[ord::get_db_block] getInsts] {
