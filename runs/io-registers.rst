@@ -9,6 +9,10 @@ three threads, and timed with::
 
     signoff run signoff/dsr_chip_110.toml --only slack,clocks -j 3
 
+The layout after the change was built before the last edits to the scripts'
+comments and before the input register search moved into the global
+placement stage, which change no command.
+
 The final stage of the flow stops on both, because the antenna gate list of
 release 1.1 names places where the new layouts have no cell
 (``eco: no cell at the antenna gate 2457.805 881.755``). The routed databases
