@@ -12,8 +12,6 @@ file mkdir $build
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set_thread_count 8
-
 # technology and cells
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
