@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
 load_constraints
-read_sdc $root/constraints/dsr_chip.pads.sdc
 set_propagated_clock [all_clocks]
 set_parasitics
 set_layout_dont_use

@@ -4,6 +4,9 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
 FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.func.sdc
 TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
+# Every stage reads its mode as sign-off does, with the pad loads last.
+STAGE_SDC := $(FLOW_SDC) constraints/dsr_chip.pads.sdc
+STAGE_TEST_SDC := $(TEST_SDC) constraints/dsr_chip.pads.sdc
 FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route hold_shift hold_capture route_repair final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
@@ -15,16 +18,16 @@ flow_inputs.floorplan := $(FLOW_NETLIST)
 flow_inputs.scan := $(FLOW_DIR)/floorplan.odb
 flow_inputs.power := $(FLOW_DIR)/scan.odb
 flow_inputs.trunk := $(FLOW_DIR)/power.odb
-flow_inputs.gplace := $(FLOW_DIR)/trunk.odb $(FLOW_SDC)
+flow_inputs.gplace := $(FLOW_DIR)/trunk.odb $(STAGE_SDC)
 flow_inputs.stitch := $(FLOW_DIR)/gplace.odb
-flow_inputs.place := $(FLOW_DIR)/stitch.odb $(FLOW_SDC)
-flow_inputs.cts := $(FLOW_DIR)/place.odb $(FLOW_SDC)
-flow_inputs.repair := $(FLOW_DIR)/cts.odb $(FLOW_SDC)
-flow_inputs.route := $(FLOW_DIR)/repair.odb $(FLOW_SDC)
-flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(TEST_SDC)
-flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(TEST_SDC)
-flow_inputs.route_repair := $(FLOW_DIR)/hold_capture.odb $(FLOW_SDC)
-flow_inputs.final := $(FLOW_DIR)/route_repair.odb $(FLOW_SDC) constraints/dsr_chip.pads.sdc
+flow_inputs.place := $(FLOW_DIR)/stitch.odb $(STAGE_SDC)
+flow_inputs.cts := $(FLOW_DIR)/place.odb $(STAGE_SDC)
+flow_inputs.repair := $(FLOW_DIR)/cts.odb $(STAGE_SDC)
+flow_inputs.route := $(FLOW_DIR)/repair.odb $(STAGE_SDC)
+flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(STAGE_TEST_SDC)
+flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(STAGE_TEST_SDC)
+flow_inputs.route_repair := $(FLOW_DIR)/hold_capture.odb $(STAGE_SDC)
+flow_inputs.final := $(FLOW_DIR)/route_repair.odb $(STAGE_SDC)
 
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(flow_inputs.$(1)) FORCE

@@ -60,9 +60,48 @@ proc save_stage {name} {
   write_def $build/$name.def
 }
 
+# Via resistances
+# The platform's RC settings give Via1 to Via4 2 ohm and the top vias a tenth
+# of their resistance, which the database keeps. Sign-off and the hand-off
+# views take each cut layer's resistance from the technology LEF (20 ohm on
+# Via1 to Via4), so every estimate and extraction here does too: the timer's
+# via values for estimates, and the database's cut layers for the extraction.
+proc lef_via_resistances {} {
+  global platform
+  set lef [open $platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set ohms {}
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
+        dict set ohms $layer $value
+      }
+    }
+  }
+  close $lef
+  if {[dict size $ohms] != 7} {
+    error "cut layer resistances in the technology LEF: $ohms"
+  }
+  return $ohms
+}
+
+proc set_via_resistances {} {
+  set unit [sta::unit_scale resistance]
+  dict for {layer ohms} [lef_via_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set_layer_rc -via $layer -resistance [expr {$ohms / $unit}]
+  }
+}
+
 proc set_parasitics {} {
   global platform
   source $platform/setRC.tcl
+  set_via_resistances
 }
 
 # The bond pads' abstracts carry their pin on every layer from Metal2 to
@@ -85,6 +124,7 @@ proc extract_routed {} {
       }
     }
   }
+  set_via_resistances
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   foreach {iterm net} $moved {
     $iterm connect $net
@@ -246,10 +286,13 @@ proc report_timing_summary {stage} {
   }
 }
 
-proc load_constraints {} {
+# A mode's constraints in sign-off's order: board and derates, the mode with
+# its speed grade (DSR_GRADE), then the metal of the pads on the port nets
+proc load_constraints {{mode func}} {
   global root
-  read_sdc $root/constraints/dsr_chip.common.sdc
-  read_sdc $root/constraints/dsr_chip.func.sdc
+  foreach part [list common $mode pads] {
+    read_sdc $root/constraints/dsr_chip.$part.sdc
+  }
 }
 
 # Cells left out of placement repair, as in synthesis

@@ -4,8 +4,7 @@ source [file dirname [info script]]/setup.tcl
 load_stage $previous
 
 set ::clock_tree_built 1
-read_sdc $root/constraints/dsr_chip.common.sdc
-read_sdc $root/constraints/dsr_chip.$mode.sdc
+load_constraints $mode
 set_propagated_clock [all_clocks]
 
 set_parasitics
