@@ -58,6 +58,24 @@ $(FLOW_DIR)/final.signoff.odb: $(FLOW_DIR)/final.def flow/export.tcl
 	EXPORT_DEF=$< EXPORT_ODB=$@ openroad -exit -no_splash flow/export.tcl > $(FLOW_DIR)/export.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/export.log; exit 1; }
 
+# Worst slack of every mode and corner on a routed database, each in a
+# session of its own with sign-off's files (make timing-modes)
+TIMING_STAGE ?= final
+TIMING_MODES := func shift capture bist
+TIMING_CORNERS := slow fast
+TIMING_DIR := $(FLOW_DIR)/timing/$(TIMING_STAGE)
+TIMING_SDC := $(sort $(STAGE_SDC) $(STAGE_TEST_SDC) constraints/dsr_chip.bist.sdc)
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).txt))
+
+$(TIMING_DIR)/%.txt: $(FLOW_DIR)/$(TIMING_STAGE).odb flow/timing_modes.tcl flow/setup.tcl $(TIMING_SDC)
+	@mkdir -p $(TIMING_DIR)
+	TIMING_STAGE=$(TIMING_STAGE) TIMING_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(PNR) flow/timing_modes.tcl > $(TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+
+.PHONY: timing-modes
+timing-modes: $(TIMING_REPORTS)
+	@cat $^ | tee $(TIMING_DIR)/summary.txt
+
 # CI runs the flow through global placement and holds it to its checks.
 .PHONY: ci-flow floorplan-check floorplan-check-ci
 ci-flow: $(FLOW_DIR)/gplace.odb
