@@ -98,10 +98,31 @@ proc set_via_resistances {} {
   }
 }
 
+# Wire estimates
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. The estimates take the platform's values with the same
+# scale at each corner, because a weak driver on a long net slows by that 12%
+# at sign-off, which repair on unscaled estimates did not see.
+set signoff_cap_scale {slow 1.12 fast 0.88}
+
 proc set_parasitics {} {
-  global platform
+  global platform corners signoff_cap_scale
   source $platform/setRC.tcl
   set_via_resistances
+
+  set rc [open $platform/setRC.tcl]
+  set text [read $rc]
+  close $rc
+  foreach corner $corners {
+    set scale [dict get $signoff_cap_scale $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {line layer ohms farads} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$option
+    }
+    foreach {line kind ohms farads} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$option
+    }
+  }
 }
 
 # The bond pads' abstracts carry their pin on every layer from Metal2 to
