@@ -19,8 +19,11 @@ estimate_parasitics -placement
 report_timing_summary repair_before
 repair_design
 
-# Setup aims 0.2 ns past zero for the routed wires to come, hold 0.05 ns.
-repair_timing -setup -setup_margin 0.2 -skip_pin_swap
+# Setup aims 0.3 ns past zero, because on the 110 MHz layout the scaled
+# placement estimate read up to 0.27 ns above sign-off's routed figure. Hold
+# aims 0.05 ns, since the estimate reads register hold 0.08 ns below the
+# routed wires.
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
 
 # The SRAM data inputs want 1.0 ns of hold at the slow corner, which buffers
 # alone would pad with thousands of cells, so hold repair may use the delay
