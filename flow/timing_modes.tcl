@@ -8,8 +8,8 @@ load_stage $stage
 
 # Sign-off times each mode and corner in a session of its own, since with
 # several corners loaded a generated clock's latency mixes them. This session
-# reads exactly the files that sign-off reads for the mode, and extracts with
-# the technology LEF's via resistances.
+# reads exactly the files that sign-off reads for the mode. The extraction
+# takes the LEF's via resistances but not sign-off's capacitance scale.
 set ::clock_tree_built 1
 load_constraints $mode
 set_propagated_clock [all_clocks]
@@ -37,8 +37,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 4 > $reports/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap input_pins fanout} -digits 4 > $reports/${name}_hold.rpt
-report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
+report_checks -path_delay max -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
   > $reports/${name}_setup_ends.rpt
-report_checks -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
+report_checks -path_delay min -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack -format end -digits 4 \
   > $reports/${name}_hold_ends.rpt
 report_clock_latency -digits 4 > $reports/${name}_latency.rpt
