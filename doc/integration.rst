@@ -132,10 +132,9 @@ timing view and are not in the extraction. The extraction uses one set of
 rules for every corner, so the three SPEF files hold the same wires, and the
 corner lies in the Liberty that reads them. Each via has the resistance of
 the technology LEF (20 ohm on Via1 to Via4), as in sign-off's extraction.
-The platform's RC settings, which the layout stages keep in the database,
-give a via 2 ohm, and a SPEF written with them held about half the
-resistance of a net with many vias (a reset tree net had 1,629 ohm in all
-against sign-off's 3,285).
+The platform's RC settings give a via 2 ohm, and a SPEF written with them
+held about half the resistance of a net with many vias (a reset tree net had
+1,629 ohm in all against sign-off's 3,285).
 
 The SPEF counts the metal of each pad and bond pad on its port net, 0.389 pF
 on every one of the 44 signal ports. Sign-off's own extraction leaves the
@@ -255,12 +254,11 @@ These are the known limits of the design and of its verification.
   the final netlist, without delays and with the routed delays at the slow
   and fast corners. The timed runs carry no on-chip variation, and the
   typical corner and the scan test after the BIST run only without delays.
-* The layout stages, the ECO stage included, extract the routed wires with
-  the platform's via resistance of 2 ohm, so their own timing is optimistic
-  on nets with many vias. Sign-off and the hand-off SPEF use the technology
-  LEF's 20 ohm. With that and sign-off's capacitance scale of 1.12 at the
-  slow corner, the ECO stage read ``spi_miso`` at +0.048 ns where sign-off
-  reads +0.023 ns.
+* The layout stages extract the routed wires with the technology LEF's via
+  resistances, as sign-off does, but without its capacitance scale of 1.12 at
+  the slow corner and 0.88 at the fast one. Their estimates take the scale.
+  After routing, a path of weak cells on long nets can read up to 0.54 ns
+  better in the flow than at sign-off (``runs/flow-timing.rst``).
 * The equivalence of the routed netlist is seen to refute a copy in which
   one output port shows its register inverted, with a trace from reset. A
   gate changed deep in the datapath, whose registers have no reset, such as
