@@ -179,7 +179,8 @@ mode reads the functional constraints and gives the same figures as func.
 Before the fix the stages read the slow functional setup 0.75 ns better than
 sign-off. Nearly all of that is the pad loads: ``spi_miso`` leaves its flop
 through the 16 mA pad, whose output pin carried 10 pF in the stages and
-10.389 pF at sign-off, and the SCLK input pad had no load at all. With the
+10.389 pF at sign-off, and the ``spi_sclk`` port, whose edge launches it,
+carried none of its pad's 0.389 pF. With the
 same files and vias every worst figure of the fixed run lies within 50 ps of
 sign-off's (the largest gap is 44 ps, shift slow setup on ``spi_miso``). The
 worst figures hide larger gaps at single endpoints, which follow.
