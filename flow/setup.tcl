@@ -12,8 +12,6 @@ file mkdir $build
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-set_thread_count 8
-
 # technology and cells
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
@@ -62,9 +60,69 @@ proc save_stage {name} {
   write_def $build/$name.def
 }
 
-proc set_parasitics {} {
+# Via resistances
+# The platform's RC settings give Via1 to Via4 2 ohm and the top vias a tenth
+# of their resistance, which the database keeps. Sign-off and the hand-off
+# views take each cut layer's resistance from the technology LEF (20 ohm on
+# Via1 to Via4), so every estimate and extraction here does too: the timer's
+# via values for estimates, and the database's cut layers for the extraction.
+proc lef_via_resistances {} {
   global platform
+  set lef [open $platform/lef/sg13g2_tech.lef]
+  set layer ""
+  set ohms {}
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+    } elseif {[regexp {^END\s} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
+        dict set ohms $layer $value
+      }
+    }
+  }
+  close $lef
+  if {[dict size $ohms] != 7} {
+    error "cut layer resistances in the technology LEF: $ohms"
+  }
+  return $ohms
+}
+
+proc set_via_resistances {} {
+  set unit [sta::unit_scale resistance]
+  dict for {layer ohms} [lef_via_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    set_layer_rc -via $layer -resistance [expr {$ohms / $unit}]
+  }
+}
+
+# Wire estimates
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and by
+# 0.88 at the fast one. The estimates take the platform's values with the same
+# scale at each corner, because a weak driver on a long net slows by that 12%
+# at sign-off, which repair on unscaled estimates did not see.
+set signoff_cap_scale {slow 1.12 fast 0.88}
+
+proc set_parasitics {} {
+  global platform corners signoff_cap_scale
   source $platform/setRC.tcl
+  set_via_resistances
+
+  set rc [open $platform/setRC.tcl]
+  set text [read $rc]
+  close $rc
+  foreach corner $corners {
+    set scale [dict get $signoff_cap_scale $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach {line layer ohms farads} [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$option
+    }
+    foreach {line kind ohms farads} [regexp -all -inline -line {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_wire_rc -$kind -resistance $ohms -capacitance [expr {$farads * $scale}] {*}$option
+    }
+  }
 }
 
 # The bond pads' abstracts carry their pin on every layer from Metal2 to
@@ -87,6 +145,7 @@ proc extract_routed {} {
       }
     }
   }
+  set_via_resistances
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   foreach {iterm net} $moved {
     $iterm connect $net
@@ -248,10 +307,13 @@ proc report_timing_summary {stage} {
   }
 }
 
-proc load_constraints {} {
+# A mode's constraints in sign-off's order: board and derates, the mode with
+# its speed grade (DSR_GRADE), then the metal of the pads on the port nets
+proc load_constraints {{mode func}} {
   global root
-  read_sdc $root/constraints/dsr_chip.common.sdc
-  read_sdc $root/constraints/dsr_chip.func.sdc
+  foreach part [list common $mode pads] {
+    read_sdc $root/constraints/dsr_chip.$part.sdc
+  }
 }
 
 # Cells left out of placement repair, as in synthesis
