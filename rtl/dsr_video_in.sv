@@ -275,18 +275,34 @@ module dsr_video_in (
   logic [2:0]  next_base;
   logic [2:0]  next_hi;
   logic [3:0]  next_off;
+
+  // Page of a flush slot
+  // A flush slot starts only from a queued page or from the page that this
+  // row cuts, so its page is taken from the registers here. Entry 0 of the
+  // list gives the same page whenever go_flush is high, but it also waits on
+  // this cycle's row rules (push_cut, and push_end with its compare of
+  // page_rows and page_lines). Through it the slot start and its row
+  // reached the classifier in 34 stages (page_rows to read_default,
+  // +0.89 ns at 110 MHz after placement).
+  logic [12:0] flush_w;
+  logic [13:0] flush_h;
+  logic [2:0]  flush_newer;
   logic [14:0] flush_row;
 
+  assign flush_w     = queue_valid[0] ? queue_w[0] : page_w;
+  assign flush_h     = queue_valid[0] ? queue_h[0] : page_rows;
+  assign flush_newer = queue_valid[0] ? queue_newer[0] : 3'd0;
+  assign flush_row   = {1'b0, flush_h} + 15'(head_k) - 15'd3;
+
   always_comb begin
-    flush_row = {1'b0, list_h[0]} + 15'(head_k) - 15'd3;
     if (go_flush) begin
-      next_w    = list_w[0];
+      next_w    = flush_w;
       next_y    = flush_row[13:0];
       next_out  = ~flush_row[14];
       next_top  = (flush_row == '0);
       next_base = 3'd5 - 3'(head_k);
-      next_hi   = (list_h[0] >= 14'd7) ? 3'd6 : list_h[0][2:0] - 3'd1;
-      next_off  = {1'b0, list_newer[0]} + 4'd1;
+      next_hi   = (flush_h >= 14'd7) ? 3'd6 : flush_h[2:0] - 3'd1;
+      next_off  = {1'b0, flush_newer} + 4'd1;
     end else begin
       next_w    = row_w;
       next_y    = row_index - 14'd3;
