@@ -39,17 +39,22 @@ module dsr_classifier (
     return sums[16*i +: 16];
   endfunction
 
-  // Stage 1: pairs, and whether any sum reaches the screen level
+  // Stage 1: pairs
   logic [15:0] best1 [6];
   logic [3:0]  class1 [6];
-  logic        screen1;
+  logic [15:0] screen_level;
   logic [8:0]  tile1;
   logic        odd1;
   logic        valid1;
-  logic [11:0] reaches;
 
-  for (genvar i = 0; i < 12; i++) begin : g_level
-    assign reaches[i] = $signed(sum_of(tile_sums, i)) >= $signed({1'b0, cfg_screen_level});
+  // The level is registered again here, beside the sums. Its register in
+  // dsr_regs was placed 1.5 mm away, and that wire took 4.6 ns of the path
+  // into stage 1 (18 stages, +1.27 ns at 110 MHz after placement). The copy
+  // holds the level that stage 1 used to read, and stage 2 tests the six
+  // pair maxima against it. The larger of a pair reaches the level exactly
+  // when one of the pair does, so screen2 is the same as before.
+  always_ff @(posedge clk) begin
+    screen_level <= {1'b0, cfg_screen_level};
   end
 
   always_ff @(posedge clk) begin
@@ -62,18 +67,22 @@ module dsr_classifier (
         class1[p] <= class_of(2*p);
       end
     end
-    screen1 <= |reaches;
     tile1   <= tile_done_index;
     odd1    <= tile_done_odd;
   end
 
-  // Stage 2: pairs of pairs
+  // Stage 2: pairs of pairs, and whether any sum reaches the screen level
   logic [15:0] best2 [3];
   logic [3:0]  class2 [3];
   logic        screen2;
   logic [8:0]  tile2;
   logic        odd2;
   logic        valid2;
+  logic [5:0]  reaches;
+
+  for (genvar p = 0; p < 6; p++) begin : g_level
+    assign reaches[p] = $signed(best1[p]) >= $signed(screen_level);
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -85,7 +94,7 @@ module dsr_classifier (
         class2[p] <= class1[2*p];
       end
     end
-    screen2 <= screen1;
+    screen2 <= |reaches;
     tile2   <= tile1;
     odd2    <= odd1;
   end
