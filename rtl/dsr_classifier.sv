@@ -187,42 +187,55 @@ module dsr_classifier (
   end
 
   // Read sequence, one tile every 16 cycles from the cycle after slot_start
+  // A row of W pixels reads W / 16 whole tiles (reads_left) and then one
+  // partial tile if W mod 16 is not 0 (read_partial). Rounding W up to
+  // whole tiles put a 9-bit carry chain at the end of the slot start logic
+  // of the video input (head_k to reads_left, 37 stages, +1.47 ns at
+  // 110 MHz after placement), so the partial tile is kept as a flag.
   logic [8:0] reads_left;
+  logic       read_partial;
+  logic       reads_pending;
   logic [3:0] read_phase;
   logic [8:0] read_tile;
   logic       read_default;
   logic       read_cl1;
   logic       read_slot;
-  logic [13:0] width_round;
 
-  assign width_round = 14'(slot_width) + 14'd15;
-  assign read_slot   = reads_left != 9'd0 && read_phase == 4'd0;
-  assign read_now    = read_slot && !read_default;
+  assign reads_pending = reads_left != 9'd0 || read_partial;
+  assign read_slot     = reads_pending && read_phase == 4'd0;
+  assign read_now      = read_slot && !read_default;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_left   <= '0;
+      read_partial <= 1'b0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= 1'b0;
       read_cl1     <= 1'b0;
     end else if (soft_reset) begin
       reads_left   <= '0;
+      read_partial <= 1'b0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= 1'b0;
       read_cl1     <= 1'b0;
     end else if (slot_start) begin
-      reads_left   <= width_round[12:4];
+      reads_left   <= slot_width[12:4];
+      read_partial <= slot_width[3:0] != 4'd0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= slot_y[13:4] == 10'd0;
       read_cl1     <= !slot_y[4];
-    end else if (reads_left != 9'd0) begin
+    end else if (reads_pending) begin
       read_phase <= read_phase + 4'd1;
       if (read_phase == 4'd0) begin
-        reads_left <= reads_left - 9'd1;
-        read_tile  <= read_tile + 9'd1;
+        read_tile <= read_tile + 9'd1;
+        if (reads_left != 9'd0) begin
+          reads_left <= reads_left - 9'd1;
+        end else begin
+          read_partial <= 1'b0;
+        end
       end
     end
   end
