@@ -42,7 +42,7 @@ module dsr_classifier (
   // Stage 1: pairs
   logic [15:0] best1 [6];
   logic [3:0]  class1 [6];
-  logic [15:0] screen_level;
+  logic [14:0] screen_level;
   logic [8:0]  tile1;
   logic        odd1;
   logic        valid1;
@@ -54,7 +54,7 @@ module dsr_classifier (
   // pair maxima against it. The larger of a pair reaches the level exactly
   // when one of the pair does, so screen2 is the same as before.
   always_ff @(posedge clk) begin
-    screen_level <= {1'b0, cfg_screen_level};
+    screen_level <= cfg_screen_level;
   end
 
   always_ff @(posedge clk) begin
@@ -81,7 +81,7 @@ module dsr_classifier (
   logic [5:0]  reaches;
 
   for (genvar p = 0; p < 6; p++) begin : g_level
-    assign reaches[p] = $signed(best1[p]) >= $signed(screen_level);
+    assign reaches[p] = $signed(best1[p]) >= $signed({1'b0, screen_level});
   end
 
   always_ff @(posedge clk) begin
