@@ -362,27 +362,68 @@ Budgets
    :header-rows: 1
 
    * - Path
-     - Budget at the slow corner with 5% OCV
+     - Budget at the slow corner with 5% OCV, 100 MHz
+     - 110 MHz grade
    * - register to register
      - 10 ns less 0.3 ns setup uncertainty
+     - 9.0909 ns less 0.273 ns setup uncertainty
    * - SRAM read
      - 7.35 ns clock to data, captured in the flops at the pins
+     - the same, with at most 0.6 ns of wire
    * - diffusion loop
      - one cycle, about 9 ns of logic
+     - one cycle, about 8.2 ns of logic
    * - ``vin_*``
      - input delay 4.5 ns against ``vin_clk`` at its pad, minimum 0, with the
        hold delay on the input paths
+     - the same
    * - ``vout_*``
      - output delay 5.0 ns against ``vout_clk``, minimum 0, 10 pF board load
+     - the same
    * - ``spi_*``
      - 40 ns each way against ``sclk``
+     - the same
    * - ``scan_in*``, ``scan_out*``
      - 20 ns each way against the shift clock
+     - the same
    * - ``spi_*``, ``scan_in*`` in capture
      - input delay 2 ns against PCLK, ``spi_miso`` strobed at the next falling
        edge, since the SPI inputs carry the hold delay of the SPI clock
+     - the same
    * - PCLK insertion
      - 3.2 ns planned against 3.5 ns
+     - the same
+
+At 110 MHz an SRAM read has 9.0909 - 0.273 - 7.35 = 1.47 ns left for wire,
+setup and clock skew, which is why its capture register must stay at the
+macro pins. The macro's own delay also grows with its load. On the placed
+layout of commit 51b8e45 the worst read (``LB4``) has 7.72 ns from clock to
+data with 37 fF on the pin, 8 ps of wire and +0.73 ns of slack with ideal
+clocks. The diffusion loop there is 26 stages from ``error_reg`` back to
+itself, with the data at 6.56 ns and +1.90 ns of slack.
+
+Three register paths into the classifier were cut for the 110 MHz grade,
+each at its cause, and none of them changes a cycle of the function. The
+classifier keeps its own copy of ``SCREEN_LEVEL``, because the register file
+was placed 1.5 mm away and its wire took 4.6 ns of the path into the screen
+flag. The copy is one cycle later than the register, so the screen test moves
+from the first round of compares to the second and takes the six pair maxima
+of that round. The larger of a pair reaches the level exactly when one of
+the pair does, so the screen flag is the same in the same cycle. A flush slot
+now takes its page straight from the queue head, or from the page that the
+row cuts when the queue is empty. The flush list entry that it used before
+holds the same page whenever a flush slot starts, but also waits on the row
+rules of the cycle. The class reads count whole tiles and keep a partial last
+tile as a flag, instead of rounding the row width up to whole tiles with a
+carry chain in the slot start cycle. The classifier still reads one class
+word per 16 pixels from the cycle after the slot starts.
+
+On the placed layout at 110 MHz, with ideal clocks at the slow corner, the
+worst path from the video input into the classifier went from +0.89 ns
+(``page_rows`` to ``read_default``, 34 stages) to +2.14 ns (into
+``read_partial``), and the screen flag from +1.27 ns to +1.98 ns. The synthesis run record (Classifier paths at
+the 110 MHz grade) has the figures of each path. The classifier's own third
+round of compares into its write queue, at +1.35 ns, is now its worst input.
 
 The size was estimated at about 32,000 standard cells. Synthesis of the
 frozen RTL at six kernel sets, the setting nearest the estimate, measures

@@ -16,3 +16,4 @@ port budgets from the pad pin,final,-0.099,-0.099,0.116,not read,0,not read,not 
 reset tree by place and delay line beside the muxes,final,-0.111,-0.111,0.093,not read,0,not read,not read
 reset tree under a root buffer and balance on global routes,final,0.473,0.000,0.091,7,0,1.125,52.6
 test_mode buffer,final,0.507,0.000,0.092,8,0,1.124,52.6
+classifier paths cut at 110 MHz (commit 51b8e45),place,-1.137,-6.810,-0.712,2,not run,not read,51

@@ -599,3 +599,71 @@ their place saved 748 logic cells in a trial, but only if the macro keeps its
 output through a write, which its behavioural model does and its data sheet
 was not checked for. Both trials passed the ``screens``, ``lines``,
 ``workload`` and ``pages`` runs of the testbench, and neither copy is kept.
+
+Classifier paths at the 110 MHz grade
+=====================================
+
+At 9.0909 ns the synthesis estimate of commit 326c1f0 put the latest path
+from ``page_rows`` in the video input to ``read_default`` in the classifier,
+34 cells and +0.041 ns, with ``page_open`` to ``reads_left`` next at
++0.083 ns. On the placed layout of the same commit, with ideal clocks at the
+slow corner, the paths into the classifier were the worst register paths
+after the SRAM reads:
+
+.. code-block:: text
+
+   u_core.u_video_in.page_rows[1] -> u_core.u_classifier.read_default    +0.888 ns
+   u_core.u_regs.cfg_screen_level[7] -> u_core.u_classifier.screen1      +1.267 ns
+
+The first path went from ``page_rows`` through the compare that closes a
+page (``page_rows + 1 == page_lines``), into entry 0 of the flush list and
+through the flush row adder to the slot start, and the classifier then
+rounded the row width up to whole tiles with a 9-bit carry chain. The flush
+list entry is only read when a flush slot starts, and then it always holds
+the queue head or the page cut in that cycle, so the video input now takes
+those from the registers. The classifier counts whole tiles and keeps the
+partial tile as a flag. The second path was mostly wire, 4.6 ns of buffers
+over the 1.5 mm from the register file, so the classifier now keeps its own
+copy of the level and tests the pair maxima of its second round against it.
+The implementation plan (Budgets) explains why each function is unchanged.
+
+.. list-table:: Placed, slow corner, 110 MHz, ideal clocks
+   :header-rows: 1
+
+   * - Path
+     - Commit 326c1f0
+     - Commit 51b8e45
+   * - into ``read_default``
+     - +0.89 ns
+     - +2.34 ns
+   * - into ``read_tile``
+     - +1.16 ns
+     - +2.21 ns
+   * - into ``reads_left``
+     - +1.47 ns
+     - +2.30 ns
+   * - into ``read_partial``
+     - not present
+     - +2.14 ns
+   * - into the screen flag
+     - +1.27 ns
+     - +1.98 ns
+   * - worst into the classifier
+     - +0.89 ns
+     - +1.35 ns (its own third round into ``head_word``)
+
+``make synth`` of commit 51b8e45 gives 49,576 cells, of which 2,064 are
+buffers and 2 ties, so 47,510 logic cells and 9,426 flops. Commit 326c1f0
+gave 46,952 logic cells at the same grade and release 1.1 46,900. The
+classifier went from 1,620 to 1,559 logic cells and the video input from
+3,271 to 3,461. The rest of the difference lies in units whose RTL did not
+change. The filter alone moved by 234 cells between commit 6b5493d and
+commit 51b8e45, which differ only in one constant flop of the classifier,
+so counts at this grade move by a few hundred cells with any change that
+shifts the latest path.
+
+The pins' behaviour was compared run by run. Every run of the testbench, at
+9.0909 and at 10 ns, gave the same trace of every output pin, edge for edge,
+with the RTL of commit 326c1f0 and of commit 51b8e45. The equivalence
+checker proved the placed netlist equal to the RTL. Routing, the clock tree
+and sign-off timing were not run for this change.
