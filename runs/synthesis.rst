@@ -665,5 +665,12 @@ shifts the latest path.
 The pins' behaviour was compared run by run. Every run of the testbench, at
 9.0909 and at 10 ns, gave the same trace of every output pin, edge for edge,
 with the RTL of commit 326c1f0 and of commit 51b8e45. The equivalence
-checker proved the placed netlist equal to the RTL. Routing, the clock tree
-and sign-off timing were not run for this change.
+checker proved both the synthesized and the placed netlist equal to the RTL,
+and the mutant proofs of the testbench still close. The sign-off checks
+lock, design, bench, coverage and mutants pass at both grades (lines 97.1%,
+branches 95.4%, mutants 27 of 30 and 19 of 20). One survivor is new: bit 2
+of ``best1`` stuck at 1 in the screen compare, which changes the class only
+of a tile whose largest sum lies just under ``SCREEN_LEVEL``, and no run of
+the testbench has such a tile. The testbench is locked, so it has no test
+for it yet. Routing, the clock tree and sign-off timing were not run for
+this change.
