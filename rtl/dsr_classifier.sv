@@ -39,17 +39,22 @@ module dsr_classifier (
     return sums[16*i +: 16];
   endfunction
 
-  // Stage 1: pairs, and whether any sum reaches the screen level
+  // Stage 1: pairs
   logic [15:0] best1 [6];
   logic [3:0]  class1 [6];
-  logic        screen1;
+  logic [14:0] screen_level;
   logic [8:0]  tile1;
   logic        odd1;
   logic        valid1;
-  logic [11:0] reaches;
 
-  for (genvar i = 0; i < 12; i++) begin : g_level
-    assign reaches[i] = $signed(sum_of(tile_sums, i)) >= $signed({1'b0, cfg_screen_level});
+  // The level is registered again here, beside the sums. Its register in
+  // dsr_regs was placed 1.5 mm away, and that wire took 4.6 ns of the path
+  // into stage 1 (18 stages, +1.27 ns at 110 MHz after placement). The copy
+  // holds the level that stage 1 used to read, and stage 2 tests the six
+  // pair maxima against it. The larger of a pair reaches the level exactly
+  // when one of the pair does, so screen2 is the same as before.
+  always_ff @(posedge clk) begin
+    screen_level <= cfg_screen_level;
   end
 
   always_ff @(posedge clk) begin
@@ -62,18 +67,22 @@ module dsr_classifier (
         class1[p] <= class_of(2*p);
       end
     end
-    screen1 <= |reaches;
     tile1   <= tile_done_index;
     odd1    <= tile_done_odd;
   end
 
-  // Stage 2: pairs of pairs
+  // Stage 2: pairs of pairs, and whether any sum reaches the screen level
   logic [15:0] best2 [3];
   logic [3:0]  class2 [3];
   logic        screen2;
   logic [8:0]  tile2;
   logic        odd2;
   logic        valid2;
+  logic [5:0]  reaches;
+
+  for (genvar p = 0; p < 6; p++) begin : g_level
+    assign reaches[p] = $signed(best1[p]) >= $signed({1'b0, screen_level});
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 3; p++) begin
@@ -85,7 +94,7 @@ module dsr_classifier (
         class2[p] <= class1[2*p];
       end
     end
-    screen2 <= screen1;
+    screen2 <= |reaches;
     tile2   <= tile1;
     odd2    <= odd1;
   end
@@ -178,42 +187,55 @@ module dsr_classifier (
   end
 
   // Read sequence, one tile every 16 cycles from the cycle after slot_start
+  // A row of W pixels reads W / 16 whole tiles (reads_left) and then one
+  // partial tile if W mod 16 is not 0 (read_partial). Rounding W up to
+  // whole tiles put a 9-bit carry chain at the end of the slot start logic
+  // of the video input (head_k to reads_left, 37 stages, +1.47 ns at
+  // 110 MHz after placement), so the partial tile is kept as a flag.
   logic [8:0] reads_left;
+  logic       read_partial;
+  logic       reads_pending;
   logic [3:0] read_phase;
   logic [8:0] read_tile;
   logic       read_default;
   logic       read_cl1;
   logic       read_slot;
-  logic [13:0] width_round;
 
-  assign width_round = 14'(slot_width) + 14'd15;
-  assign read_slot   = reads_left != 9'd0 && read_phase == 4'd0;
-  assign read_now    = read_slot && !read_default;
+  assign reads_pending = reads_left != 9'd0 || read_partial;
+  assign read_slot     = reads_pending && read_phase == 4'd0;
+  assign read_now      = read_slot && !read_default;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads_left   <= '0;
+      read_partial <= 1'b0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= 1'b0;
       read_cl1     <= 1'b0;
     end else if (soft_reset) begin
       reads_left   <= '0;
+      read_partial <= 1'b0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= 1'b0;
       read_cl1     <= 1'b0;
     end else if (slot_start) begin
-      reads_left   <= width_round[12:4];
+      reads_left   <= slot_width[12:4];
+      read_partial <= slot_width[3:0] != 4'd0;
       read_phase   <= '0;
       read_tile    <= '0;
       read_default <= slot_y[13:4] == 10'd0;
       read_cl1     <= !slot_y[4];
-    end else if (reads_left != 9'd0) begin
+    end else if (reads_pending) begin
       read_phase <= read_phase + 4'd1;
       if (read_phase == 4'd0) begin
-        reads_left <= reads_left - 9'd1;
-        read_tile  <= read_tile + 9'd1;
+        read_tile <= read_tile + 9'd1;
+        if (reads_left != 9'd0) begin
+          reads_left <= reads_left - 9'd1;
+        end else begin
+          read_partial <= 1'b0;
+        end
       end
     end
   end
