@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
 FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.func.sdc
 TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
-FLOW_STAGES := floorplan scan power trunk gplace stitch place cts repair route hold_shift hold_capture route_repair final
+FLOW_STAGES := floorplan scan power trunk gplace stitch place cts miso repair route hold_shift hold_capture route_repair final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
 
@@ -19,7 +19,8 @@ flow_inputs.gplace := $(FLOW_DIR)/trunk.odb $(FLOW_SDC)
 flow_inputs.stitch := $(FLOW_DIR)/gplace.odb
 flow_inputs.place := $(FLOW_DIR)/stitch.odb $(FLOW_SDC)
 flow_inputs.cts := $(FLOW_DIR)/place.odb $(FLOW_SDC)
-flow_inputs.repair := $(FLOW_DIR)/cts.odb $(FLOW_SDC)
+flow_inputs.miso := $(FLOW_DIR)/cts.odb $(FLOW_SDC) constraints/dsr_chip.pads.sdc
+flow_inputs.repair := $(FLOW_DIR)/miso.odb $(FLOW_SDC)
 flow_inputs.route := $(FLOW_DIR)/repair.odb $(FLOW_SDC)
 flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(TEST_SDC)
 flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(TEST_SDC)

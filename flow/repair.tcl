@@ -1,7 +1,7 @@
 # Timing repair behind the clock tree, functional mode, slow and fast corners
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
-load_stage cts
+load_stage miso
 
 set block [ord::get_db_block]
 
