@@ -4,7 +4,7 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= $(SYNTH_DIR)/dsr_chip.v
 FLOW_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.func.sdc
 TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc constraints/dsr_chip.shift.sdc constraints/dsr_chip.capture.sdc
-FLOW_STAGES := floorplan scan power trunk gplace stitch place cts miso repair route hold_shift hold_capture route_repair final
+FLOW_STAGES := floorplan scan power trunk gplace stitch place cts miso repair route hold_shift hold_capture route_repair antenna final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
 
@@ -25,7 +25,8 @@ flow_inputs.route := $(FLOW_DIR)/repair.odb $(FLOW_SDC)
 flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(TEST_SDC)
 flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(TEST_SDC)
 flow_inputs.route_repair := $(FLOW_DIR)/hold_capture.odb $(FLOW_SDC)
-flow_inputs.final := $(FLOW_DIR)/route_repair.odb $(FLOW_SDC) constraints/dsr_chip.pads.sdc
+flow_inputs.antenna := $(FLOW_DIR)/route_repair.odb $(FLOW_SDC) constraints/dsr_chip.pads.sdc
+flow_inputs.final := $(FLOW_DIR)/antenna.odb $(FLOW_SDC) constraints/dsr_chip.pads.sdc
 
 define flow_stage
 $(FLOW_DIR)/$(1).stamp: $(flow_inputs.$(1)) FORCE
