@@ -116,7 +116,10 @@ if {$sclk_pin eq "A0"} {
   set sclk_enable $select_net
   set test_enable $select_n
 }
-set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] miso_test_gate]
+# In capture the MISO flop launches on the falling PCLK edge and the tester
+# strobes the next one, so the test gate gets the drive for its long wire
+# to the clock gate.
+set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] miso_test_gate]
 set test_clock [odb::dbNet_create $block miso_test_clock]
 [$test_gate findITerm A] connect $test_net
 [$test_gate findITerm B] connect $test_enable
