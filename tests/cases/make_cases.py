@@ -379,6 +379,31 @@ def random_tile(kind, rng):
     return np.clip(pixels + rng.integers(-20, 21, (16, 16)), 0, 255)
 
 
+def level_tile(pixels, row, column, target, registers):
+    """Puts a 135 degree screen into one tile whose largest sum is sum 9, equal to target."""
+    y, x = np.mgrid[0:16, 0:16]
+    sign = np.array([1, 1, 1, -1, -1, 1, -1])[(x - y) % 7]
+    order = np.arange(256).reshape(16, 16)
+    top, left = 16 * row, 16 * column
+
+    # A tile's sums depend only on pixels within 3 of it, so the 3 x 3 tiles
+    # around it give them exactly, as long as it is not at the page edge.
+    def sums(amplitude, count):
+        pixels[top:top + 16, left:left + 16] = 128 + sign * (amplitude + (order < count))
+        area = pixels[top - 16:top + 32, left - 16:left + 32]
+        return model.analyze(model.pad_page(area), registers).tile_sums[1][:, 1]
+
+    # Coarse amplitude, then one pixel more at a time
+    amplitude = 1
+    while sums(amplitude + 1, 0)[9] <= target:
+        amplitude += 1
+    for count in range(256):
+        tile = sums(amplitude, count)
+        if tile[9] == target and int(np.argmax(tile)) == 9:
+            return
+    raise AssertionError("no screen in tile (%d, %d) reaches %d" % (row, column, target))
+
+
 def kernels():
     width, height = 100, 64
     rng = np.random.default_rng(20)
@@ -393,7 +418,8 @@ def kernels():
         if 0 <= taps[0] + 2 * sum(taps[1:]) <= 2048:
             random_sets.append(taps)
     class_map = [0, 0, 0, 0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5, 1]
-    case.kernels(kernels=random_sets, class_map=class_map, default_set=4, screen_level=300)
+    level = 300
+    case.kernels(kernels=random_sets, class_map=class_map, default_set=4, screen_level=level)
     case.page_size(width, height)
 
     tiles = (width + 15) // 16
@@ -401,12 +427,24 @@ def kernels():
     for r in range(height // 16):
         for t in range(tiles):
             pixels[16 * r:16 * r + 16, 16 * t:16 * t + 16] = random_tile(int(rng.integers(0, 7)), rng)
+
+    # Tiles 2 and 4 of tile row 1 peak in sum 9, one below the level and at
+    # it. Every value from 296 to 299 has bit 2 clear, so a level compare that
+    # reads bit 2 of a pair maximum as 1 turns tile 2 from class 0 (set 0)
+    # into class 7 (set 4), and tile row 2 is filtered differently.
+    level_tile(pixels, 1, 2, level - 1, case.registers)
+    level_tile(pixels, 1, 4, level, case.registers)
     for y in range(height):
         case.row(y * width, y == 0, [int(v) for v in pixels[y, :width]])
     _, _, _, results = case.build()
     result = results[0]
     report_classes("kernels", results)
     print("  kernels sets by tile row %s" % result.analysis.sets.tolist())
+    for column, target in ((2, level - 1), (4, level)):
+        sums = result.analysis.tile_sums[1][:, column]
+        if int(np.argmax(sums)) != 9 or sums[9] != target:
+            raise AssertionError("kernels tile (1, %d) sums %s" % (column, sums.tolist()))
+        print("  kernels tile (1, %d) sums %s" % (column, sums.tolist()))
     inside = ((result.filtered > 0) & (result.filtered < 255)).mean()
     print("  kernels filtered pixels inside 1..254: %.2f" % inside)
 
