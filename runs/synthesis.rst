@@ -668,9 +668,17 @@ with the RTL of commit 326c1f0 and of commit 51b8e45. The equivalence
 checker proved both the synthesized and the placed netlist equal to the RTL,
 and the mutant proofs of the testbench still close. The sign-off checks
 lock, design, bench, coverage and mutants pass at both grades (lines 97.1%,
-branches 95.4%, mutants 27 of 30 and 19 of 20). One survivor is new: bit 2
-of ``best1`` stuck at 1 in the screen compare, which changes the class only
-of a tile whose largest sum lies just under ``SCREEN_LEVEL``, and no run of
-the testbench has such a tile. The testbench is locked, so it has no test
-for it yet. Routing, the clock tree and sign-off timing were not run for
-this change.
+branches 95.4%, mutants 27 of 30 and 19 of 20). One survivor was new: bit 2
+of ``best1`` stuck at 1 in the screen compare (pair 4, sums 8 and 9), which
+changes the class only of a tile whose largest sum lies just under
+``SCREEN_LEVEL`` with bit 2 clear. No case had such a tile, and the screens
+case cannot have one at its level of 96, since 92 to 95 all have bit 2 set.
+Commit 397285b places two screens in the kernels case (level 300) whose sum
+9 peaks at 299 and at exactly 300, tuned with the reference model. The
+``screens`` run now catches the mutant with 161 output errors in tile row 2
+of that case. With it, ``signoff run --only
+lock,design,bench,coverage,mutants`` passes at both grades with mutants 28
+of 30 and 19 of 20, the same draw and no other verdict changed, and lines
+and branches as before. The simulation time of the runs was 17.0 s at
+110 MHz and 13.2 s at 100 MHz. Routing, the clock tree and sign-off timing
+were not run for this change.
