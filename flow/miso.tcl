@@ -34,6 +34,31 @@ if {$sclk_pin eq ""} {
 set test_net [[$mux findITerm [expr {$sclk_pin eq "A0" ? "A1" : "A0"}]] getNet]
 set select_net [[$mux findITerm S] getNet]
 
+# The SPI mux reads its test clock at the group root, behind the delay cells
+# that balance the group against the others. In capture the MISO flop takes
+# that clock from the group mux instead, ahead of those cells: its path runs
+# from the falling edge through the 16 mA pad's 4.5 ns into the board load to
+# the next falling edge, and at 110 MHz it misses by the balance delay. The
+# flop is listed as clocked apart for pin timing.
+set group_net $test_net
+while {1} {
+  set driver [net_driver $group_net]
+  if {$driver eq "NULL"} {
+    error "miso: the SPI mux's test clock does not come from a group clock mux"
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_mux2} $master] && $inst in [group_muxes]} {
+    break
+  }
+  if {![regexp {^sg13g2_buf} $master]} {
+    error "miso: $master [$inst getName] lies between the group clock mux and the SPI mux"
+  }
+  set group_net [[$inst findITerm A] getNet]
+}
+set group_mux $inst
+puts "miso: test clock from [$group_mux getName] on [$group_net getName], ahead of the group root [$test_net getName]"
+
 set pad_in [pad_net u_pad_spi_miso c2p]
 set out_chain {}
 set net $pad_in
@@ -115,12 +140,11 @@ if {$sclk_pin eq "A0"} {
   set sclk_enable $select_net
   set test_enable $select_n
 }
-# In capture the MISO flop launches on the falling PCLK edge and the tester
-# strobes the next one, so the test gate gets the drive for its long wire
-# to the clock gate.
+# The test gate sits beside the group mux and drives the long wire to the
+# clock gate beside the flop.
 set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] miso_test_gate]
 set test_clock [odb::dbNet_create $block miso_test_clock]
-[$test_gate findITerm A] connect $test_net
+[$test_gate findITerm A] connect $group_net
 [$test_gate findITerm B] connect $test_enable
 [$test_gate findITerm X] connect $test_clock
 set clock_gate [odb::dbInst_create $block [$db findMaster sg13g2_a21oi_2] miso_clock_gate]
@@ -228,13 +252,15 @@ $pad_inverter_in connect $drive_net
 puts "miso: $flop_name now [$new_master getName], pad driven by [$pad_inverter getName] from Q_N, [llength $removed] cells removed"
 
 # Placement
-# The clock gate sits beside the flop and the test clock's cells beside the
-# mux. Only the new cells and the wider flop move to legal sites.
+# The clock gate sits beside the flop, the select's inverter beside the SPI
+# mux and the test gate beside the group mux. Only the new cells and the
+# wider flop move to legal sites.
 lassign [inst_center $miso_flop] flop_x flop_y
 lassign [inst_center $mux] mux_x mux_y
+lassign [inst_center $group_mux] group_x group_y
 set sites [list $clock_gate [expr {$flop_x - 8}] $flop_y \
              $select_inverter [expr {$mux_x + 6}] [expr {$mux_y + 3.78}] \
-             $test_gate [expr {$mux_x + 12}] [expr {$mux_y + 3.78}] \
+             $test_gate [expr {$group_x + 8}] [expr {$group_y + 3.78}] \
              $branch_buffer $branch_x $branch_y]
 if {$pad_inverter ne $last} {
   lappend sites $pad_inverter [expr {$flop_x + 8}] $flop_y

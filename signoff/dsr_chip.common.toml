@@ -152,3 +152,11 @@ name = ["u_pad_vout_clk/pad", "u_pad_vout_pix0/pad", "u_pad_vout_pix1/pad", "u_p
         "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad",
         "u_pad_scan_out4/pad", "u_pad_scan_out5/pad", "u_pad_scan_out6/pad", "u_pad_scan_out7/pad"]
 reason = "the 16 mA output pad's Liberty capacitance limit (2.1 pF) lies below the 10 pF board load, which its delay tables cover up to 15 pF"
+
+# The falling-edge MISO flop takes its capture clock from the group 2 mux,
+# ahead of the delay cells that balance group 2 against the other groups, so
+# that spi_miso reaches its pad through the 16 mA driver within one PCLK
+# period in capture. In func and bist it runs on SCLK alone.
+[[timing.offset]]
+name = ["u_core.u_spi.spi_miso$_DFF_NP0_"]
+reason = "clocked ahead of the group 2 root in capture for the spi_miso pin timing"
