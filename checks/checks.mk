@@ -14,9 +14,21 @@ CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_K
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
-        check-timed check-timed-bad
+        check-bist-110 check-timed check-timed-bad check-grades-bad
 
-checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-clocks check-ir check-timed
+checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-bist-110 check-clocks check-ir \
+        check-timed
+
+# Speed grades
+# One layout is checked at both grades. The BIST and the timing simulations
+# run at each grade's PCLK period, which the testbenches take from the grade
+# constraints. The other checks give the same figures at both grades: the
+# zero-delay scan test pulses PCLK once, the clock check reads arrivals and
+# the shift IR check runs on tclk. Their constraints, and the SDF of the
+# timing simulations, are read at the 100 MHz grade, since delays and
+# arrivals do not depend on the period.
+CHECKS_GRADES := 100 110
+CHECKS_SDC_GRADE := 100
 
 # Snapshot
 # The flow may be rerun while the checks read its results, so they read
@@ -84,7 +96,7 @@ $(CLOCKS_OUT)/netlist.v: $(CHECKS_SNAPSHOT)/final.v scripts/checks/netlist.py
 CLOCKS_SESSIONS := $(foreach corner,slow typ fast,$(foreach mode,func shift,$(CLOCKS_OUT)/$(corner)_$(mode).log))
 $(CLOCKS_SESSIONS): $(CLOCKS_OUT)/%.log: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v FORCE
 	-CHECKS_ROOT=$(CURDIR) CHECKS_CORNER=$(firstword $(subst _, ,$*)) CHECKS_MODE=$(lastword $(subst _, ,$*)) \
-	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef \
+	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef DSR_GRADE=$(CHECKS_SDC_GRADE) \
 	    sta -no_splash -exit scripts/checks/clock_tree.tcl > $@ 2>&1
 
 check-clocks: checks-snapshot
@@ -109,24 +121,34 @@ check-ir: checks-snapshot $(IR_DEF) $(CLOCKS_OUT)/final.spef $(CHECKS_DIR)/sim/l
 	    > $(IR_OUT)/ir.log 2>&1
 	$(PYTHON) scripts/checks/ir_shift.py $(IR_OUT)/ir.log
 
-# 6. March BIST over the SPI
+# 6. March BIST over the SPI, at each grade
 BIST_OUT ?= $(CHECKS_DIR)/bist
+BIST_OUT_110 ?= $(CHECKS_DIR)/bist_110
 BIST_STUCK ?=
-BIST_SRAM_MODELS = $(if $(BIST_STUCK),$(filter-out %512x16_c2_bm_bist.v,$(CHECKS_SRAM_MODELS)) $(BIST_OUT)/stuck_macro.v,$(CHECKS_SRAM_MODELS))
-check-bist: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
-	@mkdir -p $(BIST_OUT)
-	$(PYTHON) scripts/checks/bist_run.py prepare --out $(BIST_OUT) $(if $(BIST_STUCK),--stuck $(BIST_STUCK) \
-	    --stuck-model $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v)
-	printf '%s\n' $(CHECKS_DIR)/sim/cells.v $(BIST_SRAM_MODELS) $(CHECKS_DIR)/sim/logic.v $(BIST_OUT)/tb_bist.sv > $(BIST_OUT)/files.f
-	-$(call checks_simulate,$(BIST_OUT)/files.f,$(BIST_OUT)/sim.log)
-	$(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log
+BIST_SRAM_MODELS = $(if $(BIST_STUCK),$(filter-out %512x16_c2_bm_bist.v,$(CHECKS_SRAM_MODELS)) $(1)/stuck_macro.v,$(CHECKS_SRAM_MODELS))
 
-# 8. Scan shift and capture and the BIST with the routed delays
+# $(call bist_check,FOLDER,GRADE)
+define bist_check
+	@mkdir -p $(1)
+	$(PYTHON) scripts/checks/bist_run.py prepare --out $(1) --grade $(2) $(if $(BIST_STUCK),--stuck $(BIST_STUCK) \
+	    --stuck-model $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v)
+	printf '%s\n' $(CHECKS_DIR)/sim/cells.v $(call BIST_SRAM_MODELS,$(1)) $(CHECKS_DIR)/sim/logic.v $(1)/tb_bist.sv > $(1)/files.f
+	-$(call checks_simulate,$(1)/files.f,$(1)/sim.log)
+	$(PYTHON) scripts/checks/bist_run.py judge $(1)/sim.log --grade $(2)
+endef
+
+check-bist: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
+	$(call bist_check,$(BIST_OUT),100)
+
+check-bist-110: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
+	$(call bist_check,$(BIST_OUT_110),110)
+
+# 8. Scan shift and capture and the BIST with the routed delays, at each grade
 # SDF of each corner in each mode's constraints, one session each. The
 # simulations read a copy of the kit's models whose scan flops check D only
 # while SCE is low, and a copy of the SDF in which the macros' checks carry no
-# condition. Each run is judged against the zero-delay run of its test, and a
-# run that is not done within TIMED_LIMIT seconds fails.
+# condition. Each run is judged against the zero-delay run of its test at its
+# grade, and a run that is not done within TIMED_LIMIT seconds fails.
 SDF_DIR := $(CHECKS_DIR)/sdf
 SDF_SESSIONS := $(foreach corner,slow fast,$(foreach mode,shift capture bist,$(SDF_DIR)/$(corner)_$(mode).sdf))
 $(SDF_SESSIONS): $(SDF_DIR)/%.sdf: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v scripts/checks/write_sdf.tcl \
@@ -134,7 +156,7 @@ $(SDF_SESSIONS): $(SDF_DIR)/%.sdf: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlis
 	@mkdir -p $(@D)
 	rm -f $@ $@.part
 	CHECKS_ROOT=$(CURDIR) CHECKS_CORNER=$(firstword $(subst _, ,$*)) CHECKS_MODE=$(lastword $(subst _, ,$*)) \
-	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef CHECKS_SDF=$@.part \
+	    CHECKS_NETLIST=$(CLOCKS_OUT)/netlist.v CHECKS_SPEF=$(CLOCKS_OUT)/final.spef CHECKS_SDF=$@.part DSR_GRADE=$(CHECKS_SDC_GRADE) \
 	    sta -no_splash -threads 1 -exit scripts/checks/write_sdf.tcl > $(SDF_DIR)/$*.log 2>&1; \
 	    grep -q "^SDF .* written" $(SDF_DIR)/$*.log && test -s $@.part || { tail -20 $(SDF_DIR)/$*.log; exit 1; }
 	mv $@.part $@
@@ -142,13 +164,19 @@ $(SDF_SESSIONS): $(SDF_DIR)/%.sdf: $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlis
 TIMED_OUT ?= $(CHECKS_DIR)/timed
 TIMED_CORNERS ?= slow fast
 TIMED_TESTS ?= scan bist
+TIMED_GRADES ?= $(CHECKS_GRADES)
 # an SDF that replaces the corner's own in the scan runs, for the bad case
 TIMED_SCAN_SDF ?=
 TIMED_LIMIT ?= 1200
 TIMED_NETLIST := $(CLOCKS_OUT)/netlist.v
 TIMED_MODELS = $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(TIMED_OUT)/cells.v \
                $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v $(CHECKS_SRAM_MODELS)
-TIMED_RUNS = $(foreach test,$(TIMED_TESTS),$(foreach corner,$(TIMED_CORNERS),$(TIMED_OUT)/$(test)_$(corner)/sim.log))
+TIMED_RUNS = $(foreach test,$(TIMED_TESTS),$(foreach corner,$(TIMED_CORNERS),$(foreach grade,$(TIMED_GRADES),\
+    $(TIMED_OUT)/$(test)_$(corner)_$(grade)/sim.log)))
+# corner and grade of a run folder's stem, such as slow_110
+timed_corner = $(word 1,$(subst _, ,$(1)))
+timed_grade = $(word 2,$(subst _, ,$(1)))
+timed_reference = $(if $(filter 100,$(1)),$(BIST_OUT),$(BIST_OUT_$(1)))
 
 $(TIMED_OUT)/cells.v: $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v scripts/checks/timed_sim.py
 	@mkdir -p $(@D)
@@ -156,31 +184,35 @@ $(TIMED_OUT)/cells.v: $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v scri
 
 $(TIMED_OUT)/scan_%/sim.log: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/checks/timed_sim.py sdf $(or $(TIMED_SCAN_SDF),$(SDF_DIR)/$*_shift.sdf) -o $(@D)/chip.sdf
-	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(TIMED_NETLIST) --out $(@D) --sdf $(@D)/chip.sdf > $(@D)/chains.log
+	$(PYTHON) scripts/checks/timed_sim.py sdf $(or $(TIMED_SCAN_SDF),$(SDF_DIR)/$(call timed_corner,$*)_shift.sdf) -o $(@D)/chip.sdf
+	$(PYTHON) scripts/checks/scan_shift.py prepare --netlist $(TIMED_NETLIST) --out $(@D) --sdf $(@D)/chip.sdf \
+	    --grade $(call timed_grade,$*) > $(@D)/chains.log
 	printf '%s\n' $(TIMED_MODELS) $(TIMED_NETLIST) $(@D)/tb_scan.sv > $(@D)/files.f
-	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$*); \
+	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$(call timed_corner,$*)); \
 	    echo "TIMED wall $$(( $$(date +%s) - start )) s" >> $@
 
 $(TIMED_OUT)/bist_%/sim.log: FORCE
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/checks/timed_sim.py sdf $(SDF_DIR)/$*_bist.sdf -o $(@D)/chip.sdf
-	$(PYTHON) scripts/checks/bist_run.py prepare --out $(@D) --sdf $(@D)/chip.sdf
+	$(PYTHON) scripts/checks/timed_sim.py sdf $(SDF_DIR)/$(call timed_corner,$*)_bist.sdf -o $(@D)/chip.sdf
+	$(PYTHON) scripts/checks/bist_run.py prepare --out $(@D) --sdf $(@D)/chip.sdf --grade $(call timed_grade,$*)
 	printf '%s\n' $(TIMED_MODELS) $(TIMED_NETLIST) $(@D)/tb_bist.sv > $(@D)/files.f
-	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$*); \
+	-start=$$(date +%s); timeout $(TIMED_LIMIT) $(call checks_simulate_timed,$(@D)/files.f,$@,$(call timed_corner,$*)); \
 	    echo "TIMED wall $$(( $$(date +%s) - start )) s" >> $@
 
-check-timed: checks-snapshot $(addprefix check-,$(TIMED_TESTS)) $(TIMED_OUT)/cells.v $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v
+TIMED_BIST_CHECKS = $(if $(filter bist,$(TIMED_TESTS)),$(foreach grade,$(TIMED_GRADES),$(if $(filter 100,$(grade)),check-bist,check-bist-$(grade))))
+check-timed: checks-snapshot $(filter check-scan,$(addprefix check-,$(TIMED_TESTS))) $(TIMED_BIST_CHECKS) $(TIMED_OUT)/cells.v \
+             $(CLOCKS_OUT)/final.spef $(CLOCKS_OUT)/netlist.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(SDF_SESSIONS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j $(CHECKS_THREADS) $(TIMED_RUNS)
 	status=0; \
-	for corner in $(TIMED_CORNERS); do \
-	    $(if $(filter scan,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-scan $(TIMED_OUT)/scan_$$corner/sim.log \
-	        --reference $(SCAN_OUT)/sim.log --mask $(SCAN_OUT)/unknown.txt --corner $$corner \
+	$(foreach grade,$(TIMED_GRADES),for corner in $(TIMED_CORNERS); do \
+	    $(if $(filter scan,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-scan $(TIMED_OUT)/scan_$${corner}_$(grade)/sim.log \
+	        --reference $(SCAN_OUT)/sim.log --mask $(SCAN_OUT)/unknown.txt --corner $$corner --grade $(grade) \
 	        --same-sdf $(SDF_DIR)/$${corner}_shift.sdf $(SDF_DIR)/$${corner}_capture.sdf $(CHECKS_SIM_FINDINGS) || status=1;) \
-	    $(if $(filter bist,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_$$corner/sim.log \
-	        --reference $(BIST_OUT)/sim.log --corner $$corner $(CHECKS_SIM_FINDINGS) || status=1;) \
-	done; exit $$status
+	    $(if $(filter bist,$(TIMED_TESTS)),$(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_$${corner}_$(grade)/sim.log \
+	        --reference $(call timed_reference,$(grade))/sim.log --corner $$corner --grade $(grade) $(CHECKS_SIM_FINDINGS) \
+	        || status=1;) \
+	done;) exit $$status
 
 # One scan chain link of the fast SDF whose capturing flop gets its clock
 # late by the amount that puts a falling SI inside its hold window. The run
@@ -190,6 +222,7 @@ check-timed-bad: checks-snapshot $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.s
 	$(PYTHON) tests/checks/make_bad_sdf.py write $(CLOCKS_OUT)/netlist.v $(SDF_DIR)/fast_shift.sdf $(CHECKS_BAD)/late_clock.sdf \
 	    --record $(CHECKS_BAD)/late_clock.json
 	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed TIMED_TESTS=scan TIMED_CORNERS=fast \
+	    TIMED_GRADES=100 \
 	    TIMED_SCAN_SDF=$(CHECKS_BAD)/late_clock.sdf TIMED_OUT=$(CHECKS_BAD)/timed | tee $(CHECKS_BAD)/timed.log
 	$(PYTHON) tests/checks/make_bad_sdf.py confirm $(CHECKS_BAD)/late_clock.json $(CHECKS_BAD)/timed.log
 
@@ -215,7 +248,19 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-antenna ANTENNA_GDS=$(CHECKS_BAD)/long_wire.gds \
 	    ANTENNA_DEF=$(CHECKS_BAD)/long_wire.def ANTENNA_OUT=$(CHECKS_BAD)/antenna ANTENNA_CORE_BOX=90,250,2000,2000
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-grades-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
+
+# The BIST and the timed BIST of the 100 MHz grade, judged as runs of the
+# 110 MHz grade, must fail on their PCLK period.
+check-grades-bad:
+	@mkdir -p $(CHECKS_BAD)
+	! $(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log --grade 110 | tee $(CHECKS_BAD)/grade_bist.log
+	grep -q "^FAIL bist_run 110 MHz: .*PCLK ran at 10.0000 ns, not at the grade's 9.0909 ns" $(CHECKS_BAD)/grade_bist.log
+	! $(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_fast_100/sim.log --reference $(BIST_OUT_110)/sim.log \
+	    --corner fast --grade 110 $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/grade_timed.log
+	grep -q "^FAIL timed_bist fast 110 MHz: .*the run: PCLK ran at 10.0000 ns" $(CHECKS_BAD)/grade_timed.log
+	@echo "check-grades-bad: the BIST and the timed BIST failed on the PCLK period of the other grade"
 
 # 7. Antennas with the strict form of the kit's antenna deck, written at run
 # time. A net counts as protected on a layer only where a diffusion is joined

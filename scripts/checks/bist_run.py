@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import grade
 import netlist
 
 CONTROL, STATUS, IRQ_MASK, BIST_RESULT, ID = 0x150, 0x158, 0x159, 0x15A, 0x15B
@@ -69,7 +70,18 @@ def spi_tasks(timed=False):
     return lines
 
 
-def testbench(path, stuck, sdf=None):
+def pclk_lines(period, start):
+    """A free-running PCLK whose edges are placed from the start time, so that a period of no whole number of
+    picoseconds does not drift against SCLK."""
+    lines = ["  realtime pclk_edge = %g;" % start]
+    lines.append("  initial forever begin")
+    lines.append("    pclk_edge = pclk_edge + %.6f;" % (period / 2))
+    lines.append("    #(pclk_edge - $realtime) vin_clk = ~vin_clk;")
+    lines.append("  end")
+    return lines
+
+
+def testbench(path, stuck, sdf=None, period=10.0):
     lines = netlist.testbench_header()
     if stuck:
         inst, bit = stuck
@@ -82,23 +94,21 @@ def testbench(path, stuck, sdf=None):
         lines.append("  realtime fall_time = 0, settle = 0;")
         lines.append("  always @(spi_miso) if (!spi_cs_n && $realtime - fall_time > settle) settle = $realtime - fall_time;")
     lines.append("")
-    lines.append("  // PCLK at 100 MHz; SCLK edges stay 2.5 ns away from PCLK edges")
-    if sdf:
-        # With delays the netlist takes some nanoseconds to settle from X,
-        # so PCLK starts 100 ns late, in the same phase, and the reset is
-        # held for as many PCLK edges as without delays.
-        lines.append("  initial begin")
-        lines.append("    #100;")
-        lines.append("    forever #5 vin_clk = ~vin_clk;")
-        lines.append("  end")
-    else:
-        lines.append("  always #5 vin_clk = ~vin_clk;")
+    # Every frame starts 2 ns after a PCLK edge and lasts a multiple of 50 ns,
+    # a whole number of PCLK half periods at both grades, so SCLK edges stay
+    # 2 ns or more away from PCLK edges.
+    lines.append("  // PCLK at %g ns, SCLK at 10 MHz" % period)
+    # With delays the netlist takes some nanoseconds to settle from X, so
+    # PCLK starts 100 ns late, in the same phase, and the reset is held for
+    # as many PCLK edges as without delays.
+    lines.extend(pclk_lines(period, 100 if sdf else 0))
     lines.append("  initial pclk_cycles = 0;")
     lines.append("  always @(posedge vin_clk) pclk_cycles = pclk_cycles + 1;")
     lines.append("")
     lines.extend(spi_tasks(timed=bool(sdf)))
     lines.append("  initial begin")
     lines.append("    finished = -1;")
+    lines.append("    $display(\"BIST pclk period %%0.4f ns\", %.4f);" % period)
     lines.append("    // rst_n falls after time 0, so that every asynchronous clear sees an edge")
     lines.append("    #1 rst_n = 0;")
     lines.append("    #%d rst_n = 1;" % (201 if sdf else 101))
@@ -118,6 +128,8 @@ def testbench(path, stuck, sdf=None):
     lines.append("    join_any")
     lines.append("    disable fork;")
     lines.append("    $display(\"BIST irq %0d cycles after the start landed\", finished < 0 ? -1 : finished - landed);")
+    lines.append("    @(posedge vin_clk);")
+    lines.append("    #2;")
     lines.append("    read(10'h%03x, word);" % STATUS)
     lines.append("    $display(\"BIST status %h\", word);")
     lines.append("    read(10'h%03x, word);" % BIST_RESULT)
@@ -154,7 +166,7 @@ def prepare(args):
         inst, bit = args.stuck.split(":")
         stuck = (inst, int(bit))
         stuck_model(args.stuck_model, os.path.join(args.out, "stuck_macro.v"))
-    testbench(os.path.join(args.out, "tb_bist.sv"), stuck, args.sdf)
+    testbench(os.path.join(args.out, "tb_bist.sv"), stuck, args.sdf, grade.period(args.grade))
     return 0
 
 
@@ -164,10 +176,14 @@ def judge(args):
     cycles = re.search(r"^BIST irq (-?\d+) cycles", text, re.M)
     status = re.search(r"^BIST status ([0-9a-fxz]+)", text, re.M)
     result = re.search(r"^BIST result ([0-9a-fxz]+)", text, re.M)
+    period = re.search(r"^BIST pclk period ([\d.]+) ns", text, re.M)
     problems = []
-    if not (ident and cycles and status and result and re.search(r"^BIST done", text, re.M)):
-        print("FAIL bist_run: simulation incomplete")
+    name = "bist_run %s MHz" % args.grade
+    if not (ident and cycles and status and result and period and re.search(r"^BIST done", text, re.M)):
+        print("FAIL %s: simulation incomplete" % name)
         return 1
+    if abs(float(period.group(1)) - grade.period(args.grade)) > 1e-4:
+        problems.append("PCLK ran at %s ns, not at the grade's %g ns" % (period.group(1), grade.period(args.grade)))
     if ident.group(1)[:3] != "d52":
         problems.append("ID read %s over the SPI, not 0xD52x" % ident.group(1))
     count = int(cycles.group(1))
@@ -185,12 +201,12 @@ def judge(args):
         failed = [MACROS[bit].upper() for bit in range(len(MACROS)) if value >> bit & 1]
         if value:
             problems.append("BIST_RESULT 0x%04x, failing %s" % (value, " ".join(failed)))
-    figure = "BIST_RESULT 0x%s, %s PCLK cycles from the start to the BIST_DONE interrupt (limit %d)" % (
-        result.group(1), count if count >= 0 else "no", LIMIT_CYCLES)
+    figure = "BIST_RESULT 0x%s, %s PCLK cycles at %s ns from the start to the BIST_DONE interrupt (limit %d)" % (
+        result.group(1), count if count >= 0 else "no", period.group(1), LIMIT_CYCLES)
     if problems:
-        print("FAIL bist_run: %s: %s" % (figure, "; ".join(problems)))
+        print("FAIL %s: %s: %s" % (name, figure, "; ".join(problems)))
         return 1
-    print("PASS bist_run: " + figure)
+    print("PASS %s: %s" % (name, figure))
     return 0
 
 
@@ -202,8 +218,10 @@ def main():
     step.add_argument("--stuck", help="MACRO:BIT, such as cl1:5, read as 0 in that macro")
     step.add_argument("--stuck-model", help="the kit's model of that macro's type")
     step.add_argument("--sdf", help="annotate this SDF and drive the SPI with the timing of the functional constraints")
+    step.add_argument("--grade", default="100", help="speed grade in MHz, whose PCLK period the run takes")
     step = sub.add_parser("judge")
     step.add_argument("log")
+    step.add_argument("--grade", default="100", help="speed grade in MHz that the run must have taken")
     args = parser.parse_args()
     return prepare(args) if args.step == "prepare" else judge(args)
 

@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist
 import bist_run
+import grade
 
 SHIFT_EXTRA = 80
 CAPTURE_DUMP = "capture.vcd"
@@ -17,7 +18,7 @@ CAPTURE_DUMP = "capture.vcd"
 EXPLAINED = ("SRAM read data",)
 
 
-def testbench(chains, design, out, bist_first=False, sdf=None):
+def testbench(chains, design, out, bist_first=False, sdf=None, period=10.0):
     out_dir = os.path.dirname(out)
     longest = max(sum(1 for _, falling, _ in chain if not falling) for chain in chains)
     cycles = longest + SHIFT_EXTRA
@@ -113,9 +114,10 @@ def testbench(chains, design, out, bist_first=False, sdf=None):
     lines.append("    shift(CYCLES, 0);")
     lines.append("    #10 scan_en = 0;")
     if sdf:
-        # PCLK pulse of the capture constraints' 10 ns period
+        # PCLK pulse of the grade's period, high for half of it
+        lines.append("    $display(\"SCAN pclk period %.4f ns\");" % period)
         lines.append("    #10 vin_clk = 1;")
-        lines.append("    #5 vin_clk = 0;")
+        lines.append("    #%.6f vin_clk = 0;" % (period / 2))
         lines.append("    #10 scan_en = 1;")
         lines.append("    #10 sample_captured;")
     else:
@@ -219,7 +221,7 @@ def prepare(args):
             handle.write("- %s unstitched\n" % flop)
         for flop in unenabled:
             handle.write("- %s not enabled by scan_en\n" % flop)
-    testbench(chains, design, os.path.join(args.out, "tb_scan.sv"), args.bist_first, args.sdf)
+    testbench(chains, design, os.path.join(args.out, "tb_scan.sv"), args.bist_first, args.sdf, grade.period(args.grade))
     for index, chain in enumerate(chains):
         print("scan: chain %d, %d flops, %d shift cycles, %d flops of the RTL"
               % (index, len(chain), sum(1 for _, falling, _ in chain if not falling),
@@ -490,6 +492,7 @@ def main():
     step.add_argument("--out", required=True)
     step.add_argument("--bist-first", action="store_true", help="run the memory BIST in functional mode before the scan test")
     step.add_argument("--sdf", help="annotate this SDF and drive the pins with the timing of the scan constraints")
+    step.add_argument("--grade", default="100", help="speed grade in MHz, whose PCLK period the timed capture pulse takes")
     step = sub.add_parser("judge")
     step.add_argument("log")
     step.add_argument("--netlist", required=True, help="the simulated netlist, for tracing unknown captured bits")

@@ -5,6 +5,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import grade
+
 MACRO = "RM_IHPSG13"
 
 
@@ -84,6 +87,17 @@ def violation_summary(violations):
            violations[0][2])
 
 
+def grade_period(text, test, args):
+    """The problem, if any, with the PCLK period that the run printed against its grade's."""
+    found = re.search(r"^%s pclk period ([\d.]+) ns" % test, text, re.M)
+    expected = grade.period(args.grade)
+    if not found:
+        return "no PCLK period in the log"
+    if abs(float(found.group(1)) - expected) > 1e-4:
+        return "PCLK ran at %s ns, not at the grade's %g ns" % (found.group(1), expected)
+    return None
+
+
 def lines_of(text, pattern):
     return {match[0]: match[1:] for match in re.findall(pattern, text, re.M)}
 
@@ -94,6 +108,7 @@ def wall(text):
 
 
 def judge_scan(args):
+    where = "%s %s MHz" % (args.corner, args.grade)
     timed = open(args.log, errors="replace").read() if os.path.exists(args.log) else ""
     reference = open(args.reference, errors="replace").read() if os.path.exists(args.reference) else ""
     problems = []
@@ -105,11 +120,14 @@ def judge_scan(args):
     settle = re.search(r"^SCAN scan_out settled ([\d.]+) ns", timed, re.M)
     if len(unloaded) != 8 or len(flush) != 8 or len(capture) != 8 or not settle \
             or not re.search(r"^SCAN done errors", timed, re.M):
-        print("FAIL timed_scan %s: simulation incomplete" % args.corner)
+        print("FAIL timed_scan %s: simulation incomplete" % where)
         return 1
     if len(expected) != 8:
-        print("FAIL timed_scan %s: no unloaded bits of the zero-delay run in %s" % (args.corner, args.reference))
+        print("FAIL timed_scan %s: no unloaded bits of the zero-delay run in %s" % (where, args.reference))
         return 1
+    period = grade_period(timed, "SCAN", args)
+    if period:
+        problems.append(period)
 
     # The run annotates the shift SDF through the capture as well, which
     # holds while no constraint of the two modes changes a delay.
@@ -154,13 +172,14 @@ def judge_scan(args):
              "after tclk, %d timing check violations, %s" % (lengths, bits, len(mask), settle.group(1), len(violations),
                                                    wall(timed))
     if problems:
-        print("FAIL timed_scan %s: %s: %s" % (args.corner, figure, "; ".join(problems)))
+        print("FAIL timed_scan %s: %s: %s" % (where, figure, "; ".join(problems)))
         return 1
-    print("PASS timed_scan %s: %s; unload bits and unknown-bit mask as in the zero-delay run" % (args.corner, figure))
+    print("PASS timed_scan %s: %s; unload bits and unknown-bit mask as in the zero-delay run" % (where, figure))
     return 0
 
 
 def judge_bist(args):
+    where = "%s %s MHz" % (args.corner, args.grade)
     timed = open(args.log, errors="replace").read() if os.path.exists(args.log) else ""
     reference = open(args.reference, errors="replace").read() if os.path.exists(args.reference) else ""
     problems = []
@@ -171,11 +190,15 @@ def judge_bist(args):
     expected = dict(re.findall(pattern, reference, re.M))
     settle = re.search(r"^BIST spi_miso settled ([\d.]+) ns", timed, re.M)
     if any(field not in values for field in fields) or not settle or not re.search(r"^BIST done", timed, re.M):
-        print("FAIL timed_bist %s: simulation incomplete" % args.corner)
+        print("FAIL timed_bist %s: simulation incomplete" % where)
         return 1
     if any(field not in expected for field in fields):
-        print("FAIL timed_bist %s: zero-delay run incomplete in %s" % (args.corner, args.reference))
+        print("FAIL timed_bist %s: zero-delay run incomplete in %s" % (where, args.reference))
         return 1
+    for log, text in (("the run", timed), ("the zero-delay run", reference)):
+        period = grade_period(text, "BIST", args)
+        if period:
+            problems.append("%s: %s" % (log, period))
 
     if violations:
         problems.append(violation_summary(violations))
@@ -193,9 +216,9 @@ def judge_bist(args):
              "the SCLK fall, %d timing check violations, %s" % (values["result"], values["irq"], values["id"],
                                                                 settle.group(1), len(violations), wall(timed))
     if problems:
-        print("FAIL timed_bist %s: %s: %s" % (args.corner, figure, "; ".join(problems)))
+        print("FAIL timed_bist %s: %s: %s" % (where, figure, "; ".join(problems)))
         return 1
-    print("PASS timed_bist %s: %s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run" % (args.corner, figure))
+    print("PASS timed_bist %s: %s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run" % (where, figure))
     return 0
 
 
@@ -213,6 +236,7 @@ def main():
         step.add_argument("log")
         step.add_argument("--reference", required=True, help="log of the zero-delay run")
         step.add_argument("--corner", required=True)
+        step.add_argument("--grade", default="100", help="speed grade in MHz that the run must have taken")
         step.add_argument("--violation", required=True,
                           help="pattern of the simulator's report of a failed timing check: check, instance, time")
         step.add_argument("--unapplied", required=True, help="pattern of its count of SDF entries it did not apply")

@@ -34,7 +34,7 @@ def read_run(folder):
     testbench = read_text(os.path.join(folder, "tb_bist.sv"))
     stuck = MODEL_PARAMETER.findall(testbench)
     figures["stuck"] = (stuck[0][0], int(stuck[0][1])) if stuck else None
-    pclk = re.search(r"always #(\d+(?:\.\d+)?) vin_clk = ~vin_clk;", testbench)
+    pclk = re.search(r"pclk_edge = pclk_edge \+ (\d+(?:\.\d+)?);", testbench)
     sclk = re.search(r"#(\d+(?:\.\d+)?) spi_sclk = 1;", testbench)
     if not pclk or not sclk:
         raise ReportError("%s: no PCLK or SCLK timing found" % os.path.join(folder, "tb_bist.sv"))
@@ -66,13 +66,16 @@ def main():
 
     checks = ChecksRun(args.checks)
     good = read_run(checks.path("bist"))
+    faster = read_run(checks.path("bist_110"))
     bad = read_run(checks.path("bad", "bist"))
     if good["stuck"] is not None:
         raise ReportError("the run in %s holds a faulty macro model" % checks.path("bist"))
     if bad["stuck"] is None:
         raise ReportError("the run in %s holds no faulty macro model" % checks.path("bad", "bist"))
-    if good["cycles"] < 0:
-        raise ReportError("the BIST of %s never raised its interrupt" % checks.path("bist"))
+    for folder, run in (("bist", good), ("bist_110", faster)):
+        if run["stuck"] is not None or run["cycles"] < 0:
+            raise ReportError("the run in %s holds a faulty macro model or never raised its interrupt"
+                              % checks.path(folder))
     macros = macro_count(checks.path("sim", "logic.v"))
     if sorted(macros) != sorted(bist_run.MACROS):
         raise ReportError("the netlist's macros %s differ from the BIST's %s" % (sorted(macros), bist_run.MACROS))
@@ -88,27 +91,31 @@ differs from the expected word sets the macro's bit in ``BIST_RESULT``, and
 ``BIST_DONE`` is set at the end. The project's BIST check runs this on the
 final netlist through the pins only. It reads ``ID`` over the SPI, unmasks
 ``BIST_DONE`` in ``IRQ_MASK``, writes ``BIST_START``, waits for ``irq`` and
-reads ``STATUS`` and ``BIST_RESULT``, with PCLK at %s MHz and SCLK at %s MHz.
-The cycle count runs from the PCLK edge at which the start write lands to the
-interrupt. The faulty case runs the same on a model of one macro whose read
-data bit is held at 0, made by the check's bad-input target.
-""" % (len(macros), number(good["pclk_mhz"], 0), number(good["sclk_mhz"], 0))))
+reads ``STATUS`` and ``BIST_RESULT``, with PCLK at %s MHz or %s MHz, one run
+for each speed grade, and SCLK at %s MHz. The cycle count runs from the PCLK
+edge at which the start write lands to the interrupt. The faulty case runs the
+same at %s MHz on a model of one macro whose read data bit is held at 0, made
+by the check's bad-input target.
+""" % (len(macros), number(good["pclk_mhz"], 0), number(faster["pclk_mhz"], 0), number(good["sclk_mhz"], 0),
+       number(bad["pclk_mhz"], 0))))
     out.append(sources("bist_report.py", checks))
 
     out.append(heading("Runs", "-"))
     rows = []
-    for label, run in (("final netlist", good), ("``%s`` bit %d of the read data held at 0" % (stuck_macro.upper(),
-                                                                                               stuck_bit), bad)):
-        rows.append([label, hexadecimal(run["id"]), count(run["cycles"]) if run["cycles"] >= 0 else "no interrupt",
+    for label, run in (("final netlist", good), ("final netlist", faster),
+                       ("``%s`` bit %d of the read data held at 0" % (stuck_macro.upper(), stuck_bit), bad)):
+        rows.append([label, number(run["pclk_mhz"], 0), hexadecimal(run["id"]), count(run["cycles"]) if run["cycles"] >= 0 else "no interrupt",
                      hexadecimal(run["status"]), "yes" if run["status"] & bist_run.BIST_DONE else "no",
                      hexadecimal(run["result"]), ", ".join(name.upper() for name in run["failing"]) or "none"])
-    out.append(table(["Macro models", "ID", "PCLK cycles", "STATUS", "BIST_DONE", "BIST_RESULT", "Failing macros"],
+    out.append(table(["Macro models", "PCLK (MHz)", "ID", "PCLK cycles", "STATUS", "BIST_DONE", "BIST_RESULT", "Failing macros"],
                      rows, title="BIST runs (%s)" % checks.name))
 
     verdict = []
-    verdict.append("On the final netlist the BIST tested all %d macros in one run of %s PCLK cycles, against the "
-                   "specification's limit of %s, and ``BIST_RESULT`` read %s."
-                   % (len(macros), count(good["cycles"]), count(bist_run.LIMIT_CYCLES), hexadecimal(good["result"])))
+    verdict.append("On the final netlist the BIST tested all %d macros in one run of %s PCLK cycles at %s MHz "
+                   "and %s at %s MHz, against the specification's limit of %s, and ``BIST_RESULT`` read %s and %s."
+                   % (len(macros), count(good["cycles"]), number(good["pclk_mhz"], 0), count(faster["cycles"]),
+                      number(faster["pclk_mhz"], 0), count(bist_run.LIMIT_CYCLES), hexadecimal(good["result"]),
+                      hexadecimal(faster["result"])))
     if bad["result"] == expected:
         verdict.append("With read data bit %d of ``%s`` held at 0 in its model, the BIST set that macro's bit "
                        "alone, bit %d (%s)." % (stuck_bit, stuck_macro.upper(), bist_run.MACROS.index(stuck_macro),
