@@ -15,3 +15,5 @@ dsr_chip,setup_slack_ns,0.022712
 dsr_chip,synth_cells,49219
 dsr_chip,timed_endpoints,93109
 dsr_chip,wire_length_um,3.82562e+06
+dsr_chip_110,bench_latency_clocks,20
+dsr_chip_110,bench_throughput_mpixel_s,110

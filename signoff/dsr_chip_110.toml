@@ -26,3 +26,10 @@ name = "bist"
 sdc = ["constraints/dsr_chip.common.sdc", "constraints/dsr_chip.bist.sdc", "constraints/dsr_chip.pads.sdc"]
 vars = { DSR_GRADE = "110" }
 
+
+# Pins that the locked budgets leave out
+# The shared file's port entries give the board's and the tester's times in
+# ns, which the grade keeps: scan_out against PCLK, the SPI and scan pins in
+# capture, and spi_miso in capture at the falling PCLK edge, wherever the
+# period puts that edge. None of them follows the PCLK period, so none is
+# restated here.
