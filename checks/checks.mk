@@ -251,16 +251,20 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-grades-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
 
-# The BIST and the timed BIST of the 100 MHz grade, judged as runs of the
-# 110 MHz grade, must fail on their PCLK period.
+# The BIST and the timed BIST and scan runs of the 100 MHz grade, judged as
+# runs of the 110 MHz grade, must fail on their PCLK period.
 check-grades-bad:
 	@mkdir -p $(CHECKS_BAD)
-	! $(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log --grade 110 | tee $(CHECKS_BAD)/grade_bist.log
+	set -o pipefail; ! $(PYTHON) scripts/checks/bist_run.py judge $(BIST_OUT)/sim.log --grade 110 | tee $(CHECKS_BAD)/grade_bist.log
 	grep -q "^FAIL bist_run 110 MHz: .*PCLK ran at 10.0000 ns, not at the grade's 9.0909 ns" $(CHECKS_BAD)/grade_bist.log
-	! $(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_fast_100/sim.log --reference $(BIST_OUT_110)/sim.log \
+	set -o pipefail; ! $(PYTHON) scripts/checks/timed_sim.py judge-bist $(TIMED_OUT)/bist_fast_100/sim.log --reference $(BIST_OUT_110)/sim.log \
 	    --corner fast --grade 110 $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/grade_timed.log
 	grep -q "^FAIL timed_bist fast 110 MHz: .*the run: PCLK ran at 10.0000 ns" $(CHECKS_BAD)/grade_timed.log
-	@echo "check-grades-bad: the BIST and the timed BIST failed on the PCLK period of the other grade"
+	set -o pipefail; ! $(PYTHON) scripts/checks/timed_sim.py judge-scan $(TIMED_OUT)/scan_fast_100/sim.log --reference $(SCAN_OUT)/sim.log \
+	    --mask $(SCAN_OUT)/unknown.txt --corner fast --grade 110 --same-sdf $(SDF_DIR)/fast_shift.sdf $(SDF_DIR)/fast_capture.sdf \
+	    $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/grade_scan.log
+	grep -q "^FAIL timed_scan fast 110 MHz: .*PCLK ran at 10.0000 ns, not at the grade's 9.0909 ns" $(CHECKS_BAD)/grade_scan.log
+	@echo "check-grades-bad: the BIST and the timed runs failed on the PCLK period of the other grade"
 
 # 7. Antennas with the strict form of the kit's antenna deck, written at run
 # time. A net counts as protected on a layer only where a diffusion is joined
