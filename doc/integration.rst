@@ -126,7 +126,12 @@ corner's timing views come from a session of their own, and each mode's
 constraints are written as the timer reads them on the routed chip. The
 timing model leaves out the board driver, the load and the derates, which
 its user adds, and the exceptions that name ``-through`` or ``-to`` points,
-so it may be tighter than the chip. The netlist leaves out the bond pads and
+so it may be tighter than the chip. Each grade gets its own models, since
+the minimum period of ``vin_clk`` in a model holds the grade's setup
+uncertainty (7.94 ns from the 100 MHz constraints and 7.91 ns from the
+110 MHz ones at the slow corner, on a development layout). Their arcs and
+checks are the same, and so are the SPEF files, which serve both grades. The
+netlist leaves out the bond pads and
 the corner and filler cells of the pad ring, which hold no logic, have no
 timing view and are not in the extraction. The extraction uses one set of
 rules for every corner, so the three SPEF files hold the same wires, and the
@@ -184,12 +189,13 @@ tightened output budget and an added buffer that drives nothing.
      - OpenSTA ``read_verilog`` and ``link_design`` with the kit's Liberty
        of each corner, with no warning.
    * - ``dsr_chip.func.sdc``, ``.shift.sdc``, ``.capture.sdc``,
-       ``.bist.sdc``
+       ``.bist.sdc`` (100 MHz), and the same four of ``dsr_chip_110``
+       (110 MHz)
      - all
      - one each
      - static timing
      - OpenSTA ``read_sdc`` on the netlist at each of the three corners with
-       no warning. 3, 6, 2 and 3 clocks.
+       no warning. 3, 6, 2 and 3 clocks. Each grade is checked on its own.
    * - ``dsr_chip_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - one each
      - all
@@ -198,7 +204,8 @@ tightened output budget and an added buffer that drives nothing.
        parasitics. Two flop outputs are left open and carry no wire, the
        ``Q`` of the MISO flop, which drives the pad from ``Q_N``, and the
        ``Q_N`` of ``u_core.u_spi.u_armed``. No cell drives nothing.
-   * - ``dsr_chip_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - ``dsr_chip_slow.lib``, ``_typical.lib``, ``_fast.lib`` (100 MHz),
+       and the same three of ``dsr_chip_110`` (110 MHz)
      - one each
      - func
      - system timing of the die

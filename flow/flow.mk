@@ -165,25 +165,48 @@ check-gds-repeat-bad: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def
 	@echo "PASS gds-repeat-bad: the check failed on both bad inputs"
 
 # Hand-off views: abstract, netlist, each mode's constraints as read on the
-# routed chip, and parasitics and a timing model for each sign-off corner
+# routed chip at each speed grade, and parasitics and a timing model for each
+# sign-off corner. The views of the 100 MHz grade are named dsr_chip and those
+# of another grade dsr_chip_GRADE, after the sign-off levels. The parasitics
+# do not depend on the grade, so one SPEF of each corner serves both.
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 HANDOFF_MODES := func shift capture bist
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_VIEWS := $(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v \
-                 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dsr_chip.$(mode).sdc) \
-                 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dsr_chip_$(corner).lib $(HANDOFF_DIR)/dsr_chip_$(corner).spef)
+HANDOFF_GRADES := 100 110
+handoff_name = $(if $(filter 100,$(1)),dsr_chip,dsr_chip_$(1))
+HANDOFF_SDC = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(call handoff_name,$(grade)).$(mode).sdc))
+HANDOFF_MODELS = $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(call handoff_name,$(grade))_$(corner).lib))
+HANDOFF_VIEWS = $(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v $(HANDOFF_SDC) $(HANDOFF_MODELS) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dsr_chip_$(corner).spef)
 
 $(HANDOFF_DIR)/dsr_chip.lef $(HANDOFF_DIR)/dsr_chip.v &: $(FLOW_DIR)/final.odb flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_VIEW=abstract $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 
+# $(call handoff_mode,MODE,GRADE)
+handoff_mode = HANDOFF_VIEW=mode HANDOFF_MODE=$(1) DSR_GRADE=$(2) HANDOFF_SDC=$@ $(PNR) flow/handoff.tcl \
+    > $(@:.sdc=_sdc.log) 2>&1 || { tail -20 $(@:.sdc=_sdc.log); exit 1; }
+
 $(HANDOFF_DIR)/dsr_chip.%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC) $(TEST_SDC)
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=mode HANDOFF_MODE=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*_sdc.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*_sdc.log; exit 1; }
+	$(call handoff_mode,$*,100)
+
+$(HANDOFF_DIR)/dsr_chip_110.%.sdc: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC) $(TEST_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	$(call handoff_mode,$*,110)
 
 $(HANDOFF_DIR)/dsr_chip_%.lib $(HANDOFF_DIR)/dsr_chip_%.spef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC)
 	@mkdir -p $(HANDOFF_DIR)
-	HANDOFF_VIEW=corner HANDOFF_CORNER=$* $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* DSR_GRADE=100 HANDOFF_LIB=$(HANDOFF_DIR)/dsr_chip_$*.lib \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/dsr_chip_$*.spef $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$*.log; exit 1; }
+
+# The 110 MHz timing models differ from the 100 MHz ones in the minimum
+# period of vin_clk, which holds the grade's setup uncertainty.
+$(HANDOFF_DIR)/dsr_chip_110_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW_SDC)
+	@mkdir -p $(HANDOFF_DIR)
+	HANDOFF_VIEW=corner HANDOFF_CORNER=$* DSR_GRADE=110 HANDOFF_LIB=$@ $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/110_$*.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/110_$*.log; exit 1; }
 
 .PHONY: handoff
 handoff: $(FLOW_DIR)/final.gds $(HANDOFF_VIEWS)

@@ -36,20 +36,22 @@ switch $view {
     write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $handoff/dsr_chip.v
   }
   mode {
-    # Each mode's constraints as the timer reads them on the routed chip,
-    # loops and queries resolved.
+    # Each mode's constraints at one speed grade (DSR_GRADE) as the timer
+    # reads them on the routed chip, loops and queries resolved.
     set mode $::env(HANDOFF_MODE)
     set ::clock_tree_built 1
     read_sdc $root/constraints/dsr_chip.common.sdc
     read_sdc $root/constraints/dsr_chip.$mode.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -map_hpins $handoff/dsr_chip.$mode.sdc
+    write_sdc -map_hpins $::env(HANDOFF_SDC)
   }
   corner {
-    # The timing model comes from the functional constraints without the
-    # board driver, load and derates, which would otherwise be counted into
-    # every arc of the model as well as by its user. Each corner has a
-    # session of its own, so that no view takes another corner's delays.
+    # The timing model comes from the functional constraints of one speed
+    # grade (DSR_GRADE) without the board driver, load and derates, which
+    # would otherwise be counted into every arc of the model as well as by
+    # its user. Each corner has a session of its own, so that no view takes
+    # another corner's delays. The SPEF does not depend on the grade and is
+    # written only where HANDOFF_SPEF names it.
     set ::clock_tree_built 1
     read_sdc $root/constraints/dsr_chip.func.sdc
     set_propagated_clock [all_clocks]
@@ -80,8 +82,11 @@ switch $view {
     }
     puts "handoff: via resistances $via_ohms"
     extract_routed
-    write_spef $handoff/dsr_chip_$corner.spef
-    write_timing_model -library_name dsr_chip_$corner $handoff/dsr_chip_$corner.lib
+    if {[info exists ::env(HANDOFF_SPEF)]} {
+      write_spef $::env(HANDOFF_SPEF)
+    }
+    set model $::env(HANDOFF_LIB)
+    write_timing_model -library_name [file rootname [file tail $model]] $model
   }
   default {
     error "handoff: unknown view $view"

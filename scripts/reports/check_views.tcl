@@ -69,19 +69,19 @@ switch $view {
     puts [format "check-views: abstract dsr_chip %.2f x %.2f um, %d signal pins, %d supply pins" \
       $width $height [llength $pins] $supplies]
 
-    foreach corner $::env(CHECK_CORNERS) {
-      read_liberty [need $handoff/dsr_chip_$corner.lib]
-      set cell [get_lib_cells -quiet dsr_chip_$corner/dsr_chip]
+    foreach model $::env(CHECK_MODELS) {
+      read_liberty [need $handoff/$model.lib]
+      set cell [get_lib_cells -quiet $model/dsr_chip]
       if {$cell eq ""} {
-        fail "timing model dsr_chip_$corner has no cell dsr_chip"
+        fail "timing model $model has no cell dsr_chip"
       }
-      set model_pins [lsort -unique [lmap pin [get_lib_pins dsr_chip_$corner/dsr_chip/*] {
+      set model_pins [lsort -unique [lmap pin [get_lib_pins $model/dsr_chip/*] {
         regsub -all {\[\d+\]$} [get_name $pin] ""
       }]]
       if {$model_pins ne $ports} {
-        fail "timing model dsr_chip_$corner pins {$model_pins} differ from the netlist ports {$ports}"
+        fail "timing model $model pins {$model_pins} differ from the netlist ports {$ports}"
       }
-      puts "check-views: timing model dsr_chip_$corner, [llength $model_pins] ports as in the netlist"
+      puts "check-views: timing model $model, [llength $model_pins] ports as in the netlist"
     }
   }
   corner {
@@ -90,6 +90,7 @@ switch $view {
     # the clocks of another.
     set corner $::env(CHECK_CORNER)
     set mode $::env(CHECK_MODE)
+    set label "$corner $mode at $::env(CHECK_GRADE) MHz"
     set suffix [dict get {
       slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C}
       typical {stdcell typ_1p20V_25C io typ_1p2V_3p3V_25C sram typ_1p20V_25C}
@@ -103,7 +104,7 @@ switch $view {
     read_verilog [need $handoff/dsr_chip.v]
     link_design dsr_chip
     read_spef [need $handoff/dsr_chip_$corner.spef]
-    read_sdc [need $handoff/dsr_chip.$mode.sdc]
+    read_sdc [need $::env(CHECK_SDC)]
 
     # A driver whose net reaches nothing else carries no wire and needs no
     # parasitics.
@@ -176,13 +177,13 @@ switch $view {
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     set setup [worst_slack -max]
     set hold [worst_slack -min]
-    puts [format "check-views: %s %s, %d clocks (%s), %d unannotated and %d partly annotated nets, setup %.3f ns, hold %.3f ns" \
-      $corner $mode [llength $clocks] [join $clocks " "] $unannotated $partial $setup $hold]
+    puts [format "check-views: %s, %d clocks (%s), %d unannotated and %d partly annotated nets, setup %.3f ns, hold %.3f ns" \
+      $label [llength $clocks] [join $clocks " "] $unannotated $partial $setup $hold]
     if {[llength $dangling] > 0} {
-      puts "check-views: $corner $mode, drivers with no load and no parasitics: [join $dangling " "]"
+      puts "check-views: $label, drivers with no load and no parasitics: [join $dangling " "]"
     }
     if {[llength $unused] > 0} {
-      puts "check-views: $corner $mode, unused outputs of cells that drive other loads: [join $unused " "]"
+      puts "check-views: $label, unused outputs of cells that drive other loads: [join $unused " "]"
     }
     set failed {}
     if {[llength $clocks] == 0} {
@@ -213,7 +214,7 @@ switch $view {
       lappend failed "cells that drive nothing: [join $idle " "]"
     }
     if {[llength $failed] > 0} {
-      fail "$corner $mode: [join $failed {, }]"
+      fail "$label: [join $failed {, }]"
     }
   }
   default {

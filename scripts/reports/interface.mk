@@ -16,15 +16,35 @@ pinout:
 # Hand-off views
 # Each view is read as its user reads it: the GDS by KLayout, the abstract and
 # the timing models by OpenROAD, and the netlist with each corner's SPEF and
-# each mode's constraints by OpenSTA, one session for each pair. An error, a
+# each mode's constraints of each speed grade by OpenSTA, one session for
+# each corner, mode and grade. An error, a
 # failed check or any warning in a log fails the target. A session fails on a
 # negative setup or hold slack, which includes a port that misses its budget,
 # and on a cell that drives nothing. Every session runs, and each one writes
-# its slacks and port paths for the timing report. The views are not rebuilt
-# here (make handoff).
+# its slacks and port paths for the timing report, those of the 100 MHz grade
+# in check-views and those of another grade in check-views-GRADE. The views are
+# not rebuilt here (make handoff).
 CHECK_VIEWS_LOGS = $(HANDOFF_DIR)/check-views
+check_views_out = $(CHECK_VIEWS_LOGS)$(if $(filter 100,$(1)),,-$(1))
 CHECK_VIEWS_GDS = $(FLOW_DIR)/final.gds
 check_views_log = ! grep -v "^check-views" $(1) | grep -E -i "warning|error" || { echo "check-views: FAIL, warnings or errors in $(1)"; exit 1; }
+
+# One session for each corner, mode and grade, CHECK_VIEWS_JOBS of them side
+# by side on one thread each. Each log ends with the session's exit status.
+CHECK_VIEWS_JOBS ?= 3
+CHECK_VIEWS_SESSIONS = $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(call check_views_out,$(grade))/$(corner).$(mode).log)))
+
+# $(call check_views_session,GRADE), the rule of a grade's sessions, whose stem is CORNER.MODE
+define check_views_session
+$(call check_views_out,$(1))/%.log: FORCE
+	@mkdir -p $$(@D)
+	-CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=corner CHECK_CORNER=$$(word 1,$$(subst ., ,$$*)) \
+	    CHECK_MODE=$$(word 2,$$(subst ., ,$$*)) CHECK_OUT=$$(@D) CHECK_GRADE=$(1) \
+	    CHECK_SDC=$(HANDOFF_DIR)/$(call handoff_name,$(1)).$$(word 2,$$(subst ., ,$$*)).sdc \
+	    sta -threads 1 -no_splash -exit scripts/reports/check_views.tcl > $$@ 2>&1; echo "check-views-exit $$$$?" >> $$@
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call check_views_session,$(grade))))
 
 check-views:
 	@mkdir -p $(CHECK_VIEWS_LOGS)
@@ -40,43 +60,48 @@ check-views:
 	    $(CHECK_VIEWS_GDS) $(DIE_WIDTH) $(DIE_HEIGHT) > $(CHECK_VIEWS_LOGS)/gds.log 2>&1 \
 	    || { cat $(CHECK_VIEWS_LOGS)/gds.log; exit 1; }
 	@grep "^check-views" $(CHECK_VIEWS_LOGS)/gds.log
-	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=abstract CHECK_CORNERS="$(HANDOFF_CORNERS)" \
+	CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=abstract \
+	    CHECK_MODELS="$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_name,$(grade))_$(corner)))" \
 	    CHECK_DIE_WIDTH=$(DIE_WIDTH) CHECK_DIE_HEIGHT=$(DIE_HEIGHT) \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/reports/check_views.tcl > $(CHECK_VIEWS_LOGS)/abstract.log 2>&1 \
 	    || { tail -20 $(CHECK_VIEWS_LOGS)/abstract.log; exit 1; }
 	@$(call check_views_log,$(CHECK_VIEWS_LOGS)/abstract.log)
 	@grep "^check-views" $(CHECK_VIEWS_LOGS)/abstract.log
-	@failed=""; for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
-	    log=$(CHECK_VIEWS_LOGS)/$$corner.$$mode.log; \
-	    CHECK_HANDOFF=$(HANDOFF_DIR) CHECK_VIEW=corner CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_OUT=$(CHECK_VIEWS_LOGS) \
-	        sta -threads $(THREADS) -no_splash -exit scripts/reports/check_views.tcl > $$log 2>&1 \
-	        || grep -q "^check-views: FAIL" $$log \
-	        || { tail -20 $$log; echo "check-views: FAIL, $$corner $$mode did not finish"; exit 1; }; \
+	$(MAKE) --no-print-directory -j $(CHECK_VIEWS_JOBS) $(CHECK_VIEWS_SESSIONS)
+	@failed=""; $(foreach grade,$(HANDOFF_GRADES),for log in $(filter $(call check_views_out,$(grade))/%,$(CHECK_VIEWS_SESSIONS)); do \
+	    grep -q "^check-views-exit 0$$" $$log || grep -q "^check-views: FAIL" $$log \
+	        || { tail -20 $$log; echo "check-views: FAIL, the session of $$log did not finish"; exit 1; }; \
 	    $(call check_views_log,$$log); \
-	    grep "^check-views" $$log; \
-	    ! grep -q "^check-views: FAIL" $$log || failed="$$failed $$corner.$$mode"; \
-	    $(PYTHON) scripts/reports/view_ports.py $(CHECK_VIEWS_LOGS)/$$corner.$$mode.tsv || failed="$$failed $$corner.$$mode"; \
-	done; done; \
+	    grep "^check-views: " $$log; \
+	    ! grep -q "^check-views: FAIL" $$log || failed="$$failed $$log"; \
+	    $(PYTHON) scripts/reports/view_ports.py $${log%.log}.tsv --grade $(grade) || failed="$$failed $$log"; \
+	done;) \
 	test -z "$$failed" || { echo "check-views: FAIL in$$failed"; exit 1; }
-	@echo "check-views: PASS"
+	@echo "check-views: PASS at $(HANDOFF_GRADES) MHz"
 
 # Bad views
 # Links to the views, with the functional constraints of one video output
-# tightened to the whole period and a buffer added to the netlist that drives
-# nothing. The check must fail on both, at the slow corner in func.
+# tightened to the whole period at each grade (vout_pix[0] at 100 MHz and
+# vout_pix[1] at 110 MHz) and a buffer added to the netlist that drives
+# nothing. The check must fail on all three, at the slow corner in func.
 CHECK_VIEWS_BAD = build/reports/bad/views
 check-views-bad:
 	rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)
 	cp -s $(abspath $(HANDOFF_VIEWS)) $(CHECK_VIEWS_BAD)/
-	rm $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc $(CHECK_VIEWS_BAD)/dsr_chip.v
+	rm $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc $(CHECK_VIEWS_BAD)/dsr_chip_110.func.sdc $(CHECK_VIEWS_BAD)/dsr_chip.v
 	sed '/set_output_delay .* -max .*vout_pix\[0\]/s/set_output_delay [0-9.]*/set_output_delay 10.0/' \
 	    $(HANDOFF_DIR)/dsr_chip.func.sdc > $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc
 	grep -q "set_output_delay 10.0 .*vout_pix\[0\]" $(CHECK_VIEWS_BAD)/dsr_chip.func.sdc
+	sed '/set_output_delay .* -max .*vout_pix\[1\]/s/set_output_delay [0-9.]*/set_output_delay 9.0909/' \
+	    $(HANDOFF_DIR)/dsr_chip_110.func.sdc > $(CHECK_VIEWS_BAD)/dsr_chip_110.func.sdc
+	grep -q "set_output_delay 9.0909 .*vout_pix\[1\]" $(CHECK_VIEWS_BAD)/dsr_chip_110.func.sdc
 	awk '/^endmodule/ { print "  wire idle_net;"; print "  sg13g2_buf_1 idle_buffer (.A(1'"'"'b0), .X(idle_net));" } { print }' \
 	    $(HANDOFF_DIR)/dsr_chip.v > $(CHECK_VIEWS_BAD)/dsr_chip.v
 	! $(MAKE) --no-print-directory check-views HANDOFF_DIR=$(CHECK_VIEWS_BAD) HANDOFF_CORNERS=slow HANDOFF_MODES=func \
 	    > $(CHECK_VIEWS_BAD)/check.log 2>&1
-	grep "^check-views: FAIL slow func:.*ports that miss their budget:.*vout_pix\[0\] setup" \
+	grep "^check-views: FAIL slow func at 100 MHz:.*ports that miss their budget:.*vout_pix\[0\] setup" \
 	    $(CHECK_VIEWS_BAD)/check-views/slow.func.log
-	grep "^check-views: FAIL slow func:.*cells that drive nothing:.*idle_buffer" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
-	@echo "check-views-bad: the check failed on the tightened port and the idle buffer"
+	grep "^check-views: FAIL slow func at 100 MHz:.*cells that drive nothing:.*idle_buffer" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	grep "^check-views: FAIL slow func at 110 MHz:.*ports that miss their budget:.*vout_pix\[1\] setup" \
+	    $(CHECK_VIEWS_BAD)/check-views-110/slow.func.log
+	@echo "check-views-bad: the check failed on the tightened port of each grade and the idle buffer"

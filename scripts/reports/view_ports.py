@@ -11,6 +11,7 @@ from timing_report import INTERFACES
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tsv")
+    parser.add_argument("--grade", default="100", help="speed grade in MHz of the session's constraints")
     args = parser.parse_args()
     session = read_session(args.tsv)
     names = {name for name, _ in session["ports"]}
@@ -20,7 +21,8 @@ def main():
         for side, word in (("max", "setup"), ("min", "hold")):
             found = [(session["ports"][(port, side)][0], port) for port in ports if (port, side) in session["ports"]]
             cells.append("%s %.3f ns at %s" % ((word,) + min(found)) if found else "%s not timed" % word)
-        print("check-views: %s %s, %s: %s" % (session["corner"], session["mode"], label, ", ".join(cells)))
+        print("check-views: %s %s at %s MHz, %s: %s" % (session["corner"], session["mode"], args.grade, label,
+                                                       ", ".join(cells)))
 
 
 if __name__ == "__main__":
