@@ -10,15 +10,20 @@ REPORTS_BAD ?= build/reports/bad
 REPORT_PATHS ?= build/reports/paths
 VIEWS_CHECK ?= $(HANDOFF_DIR)/check-views
 
-.PHONY: reports reports-timing reports-ir reports-scan reports-bist reports-bad report-paths
+# the 110 MHz grade's run of the same layout, and our sessions on it
+SIGNOFF_RUN_110 ?= build/signoff/dsr_chip_110
+REPORT_PATHS_110 ?= build/reports/paths_110
+
+.PHONY: reports reports-timing reports-ir reports-scan reports-bist reports-bad report-paths report-paths-110
 
 reports: reports-timing reports-ir reports-scan reports-bist
 
 # The timing report also reads the port slacks of make check-views and the
-# paths of make report-paths.
+# paths of make report-paths and make report-paths-110.
+timing_grades = --grade 110 $(SIGNOFF_RUN_110) $(REPORT_PATHS_110)
 reports-timing:
 	$(PYTHON) scripts/reports/timing_report.py --signoff $(SIGNOFF_RUN) --checks $(CHECKS_RUN) \
-	    --paths $(REPORT_PATHS) --views $(VIEWS_CHECK) --out $(REPORTS_DIR)/timing.rst
+	    --paths $(REPORT_PATHS) --views $(VIEWS_CHECK) $(timing_grades) --out $(REPORTS_DIR)/timing.rst
 
 # Paths by group and at the ports
 # One OpenROAD session for each mode and corner reads exactly what the
@@ -31,6 +36,9 @@ REPORT_PATHS_TSV := $(foreach mode,$(REPORT_PATHS_MODES),$(foreach corner,$(REPO
 
 report-paths: $(REPORT_PATHS_TSV)
 	@grep -h "^paths: " $(REPORT_PATHS_TSV:.tsv=.log)
+
+report-paths-110:
+	$(MAKE) --no-print-directory report-paths SIGNOFF_RUN=$(SIGNOFF_RUN_110) REPORT_PATHS=$(REPORT_PATHS_110)
 
 $(REPORT_PATHS)/%/paths.tsv: $(SIGNOFF_RUN)/report.json scripts/reports/signoff_paths.tcl scripts/reports/timing_paths.tcl
 	@mkdir -p $(@D)
@@ -58,11 +66,13 @@ reports_damage = $(2) $(1) > $(1).damaged && mv $(1).damaged $(1)
 
 .PHONY: reports-bad-links reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups \
         reports-bad-timing-views reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
-        reports-bad-timing-name-map reports-bad-ir reports-bad-scan reports-bad-bist
+        reports-bad-timing-name-map reports-bad-timing-port-skew reports-bad-timing-offset reports-bad-ir \
+        reports-bad-scan reports-bad-bist
 
 reports-bad: reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups reports-bad-timing-views \
              reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
-             reports-bad-timing-name-map reports-bad-ir reports-bad-scan reports-bad-bist
+             reports-bad-timing-name-map reports-bad-timing-port-skew reports-bad-timing-offset reports-bad-ir \
+             reports-bad-scan reports-bad-bist
 	@echo "reports-bad: every generator failed on its damaged input"
 
 reports-bad-links:
@@ -73,7 +83,8 @@ reports-bad-links:
 # The timing cases share the generator, so each one damages a mirror of its own.
 timing_mirror = rm -rf $(2) && cp -rs $(abspath $(1)) $(2)
 timing_bad = $(PYTHON) scripts/reports/timing_report.py --signoff $(1) --checks $(CHECKS_RUN) --paths $(2) \
-    --views $(3) --handoff $(or $(4),$(HANDOFF_DIR)) --out $(REPORTS_BAD)/timing.rst 2> $(REPORTS_BAD)/timing.err
+    --views $(3) --handoff $(or $(4),$(HANDOFF_DIR)) $(or $(5),$(timing_grades)) --out $(REPORTS_BAD)/timing.rst \
+    2> $(REPORTS_BAD)/timing.err
 
 # The resistors of one net are cut from a SPEF, the net being found by its name in the name map.
 spef_cut = awk '$$2 == "$(1)" && !id { id = $$1 } $$1 == "*D_NET" { cut = $$2 == id } cut && $$1 == "*RES" { skip = 1 } \
@@ -120,12 +131,19 @@ reports-bad-timing-clocks: reports-bad-links
 	! $(call timing_bad,$(REPORTS_BAD)/clocks,$(REPORT_PATHS),$(VIEWS_CHECK))
 	grep "slow_1p08V_125C/sta.tsv: unparsed clock line" $(REPORTS_BAD)/timing.err
 
-# a sign-off SPEF whose reset tree net on the slow capture reset path has lost its resistors
+# a sign-off SPEF whose net out of the first reset tree buffer on the slow
+# capture reset path has lost its resistors, the buffer being read from our
+# session's path report, since every layout names its buffers anew
+reset_buffer = $(shell awk '/^Startpoint: rst_n/ {path = 1} path && $$6 == "^" && $$7 ~ /^reset_tree_[0-9_]+\/X$$/ \
+    {sub(/\/X$$/, "", $$7); print $$7; exit}' $(REPORT_PATHS)/capture/slow_1p08V_125C/ports.rpt)
+spef_cut_driver = awk '$$2 == "$(1)" && !id { id = $$1 } $$1 == "*D_NET" { cut = 0 } $$1 == "*I" && $$2 == id ":X" && $$3 == "O" \
+    { cut = 1 } cut && $$1 == "*RES" { skip = 1 } $$1 == "*END" { skip = 0 } !skip'
 reports-bad-timing-wires: reports-bad-links
+	@test -n "$(reset_buffer)" || { echo "reports-bad-timing-wires: no reset tree buffer on the slow capture reset path"; exit 1; }
 	$(call timing_mirror,$(SIGNOFF_RUN),$(REPORTS_BAD)/wires)
-	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef,$(call spef_cut,reset_tree_3_8021))
+	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef,$(call spef_cut_driver,$(reset_buffer)))
 	! $(call timing_bad,$(REPORTS_BAD)/wires,$(REPORT_PATHS),$(VIEWS_CHECK))
-	grep "slow_1p08V_125C.spef: net reset_tree_3_8021 has no resistor path" $(REPORTS_BAD)/timing.err
+	grep "slow_1p08V_125C.spef: net \S* has no resistor path from $(reset_buffer)/X" $(REPORTS_BAD)/timing.err
 
 # a SPEF of the views without its name map
 reports-bad-timing-name-map: reports-bad-links
@@ -133,6 +151,24 @@ reports-bad-timing-name-map: reports-bad-links
 	$(call reports_damage,$(REPORTS_BAD)/handoff/dsr_chip_slow.spef,sed '/^\*NAME_MAP/d')
 	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(REPORTS_BAD)/handoff/check-views,$(REPORTS_BAD)/handoff)
 	grep "dsr_chip_slow.spef has no \*NAME_MAP" $(REPORTS_BAD)/timing.err
+
+# the 110 MHz run without the PCLK port skew in capture at the fast corner
+reports-bad-timing-port-skew: reports-bad-links
+	$(call timing_mirror,$(SIGNOFF_RUN_110),$(REPORTS_BAD)/skew)
+	$(call reports_damage,$(REPORTS_BAD)/skew/report.json,$(PYTHON) -c "import json; import sys; report = json.load(open(sys.argv[1])); \
+	    items = report['checks']['clocks']['items']; \
+	    items[:] = [item for item in items if item['name'] != 'port_skew/capture/fast_1p32V_m40C/pclk']; \
+	    print(json.dumps(report))")
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(VIEWS_CHECK),,--grade 110 $(REPORTS_BAD)/skew $(REPORT_PATHS_110))
+	grep "skew/report.json has no port skew of pclk in capture at fast_1p32V_m40C" $(REPORTS_BAD)/timing.err
+
+# a video out path of the 110 MHz sessions at the slow corner whose capture clock is renamed
+reports-bad-timing-offset: reports-bad-links
+	$(call timing_mirror,$(REPORT_PATHS_110),$(REPORTS_BAD)/offset)
+	$(call reports_damage,$(REPORTS_BAD)/offset/func/slow_1p08V_125C/ports.rpt,sed 's/clock vout_clk (rise edge)/clock late_clk (rise edge)/')
+	grep -q "clock late_clk (rise edge)" $(REPORTS_BAD)/offset/func/slow_1p08V_125C/ports.rpt
+	! $(call timing_bad,$(SIGNOFF_RUN),$(REPORT_PATHS),$(VIEWS_CHECK),,--grade 110 $(SIGNOFF_RUN_110) $(REPORTS_BAD)/offset)
+	grep "110 MHz func slow_1p08V_125C: the path to vout_.* is not captured by vout_clk" $(REPORTS_BAD)/timing.err
 
 # the shift IR log of a run that stopped before solving VSS
 reports-bad-ir: reports-bad-links

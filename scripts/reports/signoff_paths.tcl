@@ -143,11 +143,31 @@ foreach pin [all_registers -data_pins] {
     lappend flop_inputs $pin
   }
 }
+
+# The SRAM reads start at the macros' clock pins and end at any flop, and the
+# diffusion loop runs from the error register back into it.
+set macro_clocks {}
+set loop_clocks {}
+set loop_inputs {}
+foreach pin $clock_pins {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend macro_clocks $pin
+  } elseif {[string match {u_core.u_rescreen.error_reg\[*} [get_full_name $pin]]} {
+    lappend loop_clocks $pin
+  }
+}
+foreach pin $flop_inputs {
+  if {[string match {u_core.u_rescreen.error_reg\[*} [get_full_name $pin]]} {
+    lappend loop_inputs $pin
+  }
+}
 set groups [list \
   register_to_register [list $clock_pins $flop_inputs] \
   input_to_register [list [all_inputs -no_clocks] $flop_inputs] \
   register_to_output [list $clock_pins [all_outputs]] \
-  register_to_macro [list $clock_pins $macro_inputs]]
+  register_to_macro [list $clock_pins $macro_inputs] \
+  sram_read [list $macro_clocks $flop_inputs] \
+  diffusion_loop [list $loop_clocks $loop_inputs]]
 set index 0
 foreach side {max min} {
   foreach {group pins} $groups {

@@ -709,6 +709,119 @@ def explain(facts):
         abs(unexplained) > NOTED
 
 
+def own_session(folder, mode, corner, worst):
+    """Our own timing session on a sign-off run for one mode and corner, checked against the run's worst slacks,
+    with its port and group paths."""
+    path = os.path.join(folder, mode, corner, "paths.tsv")
+    session = read_session(path)
+    if (session["kind"], session["mode"], session["corner"]) != ("signoff", mode, corner):
+        raise ReportError("%s is the session %s" % (path, " ".join(str(session[key]) for key in
+                                                                    ("kind", "mode", "corner"))))
+    for side in ("max", "min"):
+        if abs(session["worst"][side] - worst[side]) > 2e-6:
+            raise ReportError("%s: worst %s slack %.6f ns, the sign-off run's %.6f ns"
+                              % (path, side, session["worst"][side], worst[side]))
+    if not any(os.path.basename(name) == corner + ".spef" for name in session["inputs"]):
+        raise ReportError("%s: the session read no %s.spef" % (path, corner))
+    session["port_paths"] = indexed_paths(os.path.join(folder, mode, corner, "ports.rpt"), {
+        key: (value[0], value[3]) for key, value in session["ports"].items()}, path)
+    session["group_paths"] = indexed_paths(os.path.join(folder, mode, corner, "groups.rpt"), {
+        (row["group"], row["side"], row["rank"]): (row["slack"], row["index"]) for row in session["groups"]}, path)
+    return session
+
+
+# Speed grades
+
+GRADE_GROUPS = [("sram_read", "SRAM read into its capture register"), ("diffusion_loop", "diffusion loop")]
+# video out offset at the pads, least at the fast corner and most at the slow one
+OFFSET_TARGETS = {"fast": ("min", 0.45, None), "slow": ("max", 1.1, 1.5)}
+PORT_SKEW_LIMIT = 0.5
+
+
+def video_offset(path, where):
+    """Data arrival at a video output's pad less the arrival of vout_clk at its own pad, each counted from its
+    clock edge, the clock with the reconvergence credit that the timer gives it."""
+    lines = path.arrival
+    launch = lines[0]["time"] if lines[0].get("text", "").startswith("clock ") else 0.0
+    required = path.required
+    head = re.match(r"^clock (\S+) \((?:rise|fall) edge\)$", required[0].get("text", ""))
+    if not head or head.group(1) != "vout_clk":
+        raise ReportError("%s: the path to %s is not captured by vout_clk" % (where, path.end))
+    port = [line for line in required if line.get("pin") == "vout_clk"]
+    if len(port) != 1:
+        raise ReportError("%s: the path to %s gives no arrival of vout_clk at its port" % (where, path.end))
+    credit = sum(line["delay"] for line in required if line.get("text") == "clock reconvergence pessimism")
+    return path.arrival_time - launch - (port[0]["time"] - required[0]["time"] + credit)
+
+
+def grade_figures(label, signoff, paths, corners, macros):
+    """The video out offset and the PCLK port skew in capture at each corner, and the worst SRAM read and
+    diffusion loop paths at the slow corner, of one grade's sign-off run."""
+    figures = {"label": label, "run": signoff.name, "offset": {}, "skew": {}, "groups": {}}
+    skews = {}
+    for item in signoff.check("clocks")["items"]:
+        parts = item["name"].split("/")
+        if parts[0] == "port_skew" and len(parts) == 4 and parts[1] == "capture" and parts[3] == "pclk":
+            match = re.match(r"^(\S+) ns \(at most (\S+)\)", item["text"])
+            if not match:
+                raise ReportError("%s: unparsed clock item %s: %s" % (signoff.report_path, item["name"], item["text"]))
+            skews[parts[2]] = (to_float(match.group(1), "report.json"), to_float(match.group(2), "report.json"))
+    for corner, role in corners:
+        if corner not in skews:
+            raise ReportError("%s has no port skew of pclk in capture at %s" % (signoff.report_path, corner))
+        figures["skew"][role] = skews[corner]
+        tsv = read_tsv(signoff.path("timing", "func", corner, "sta.tsv"))
+        session = own_session(paths, "func", corner, tsv["worst"])
+        found = {}
+        for (port, side), path in session["port_paths"].items():
+            if re.match(INTERFACES[1][1], port):
+                offset = video_offset(path, "%s func %s" % (label, corner))
+                if side not in found or (offset < found[side][0] if side == "min" else offset > found[side][0]):
+                    found[side] = (offset, port)
+        if set(found) != {"max", "min"}:
+            raise ReportError("%s func %s: no setup and hold path at the video outputs" % (label, corner))
+        figures["offset"][role] = found
+        if role != "slow":
+            continue
+        for group, _ in GRADE_GROUPS:
+            rows = [row for row in session["groups"] if row["group"] == group and row["side"] == "max"]
+            if not rows:
+                raise ReportError("%s func %s: no %s path in our session" % (label, corner, group))
+            row = min(rows, key=lambda row: row["rank"])
+            path = session["group_paths"][(group, "max", row["rank"])]
+            facts = analyse(path, "%s func %s %s" % (label, corner, group))
+            pins = [line for line in path.arrival if "pin" in line]
+            access = [line["delay"] for line in pins if line["output"] and instance(line["pin"]) == path.start
+                      and line["cell"] in macros]
+            figures["groups"][group] = {"row": row, "delay": facts["delay"], "cells": facts["cells"],
+                                        "access": access[0] if access else None,
+                                        "wire": pins[-1]["delay"] if not pins[-1]["output"] else 0.0,
+                                        "limit": limit(path, macros, "%s %s" % (label, group))}
+    return figures
+
+
+def read_config(path):
+    """A sign-off configuration with the files that it includes, whose lists add up and whose tables merge."""
+    with open(need(path), "rb") as handle:
+        config = tomllib.load(handle)
+    includes = config.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        merge(config, read_config(os.path.join(ROOT, name)), name)
+    return config
+
+
+def merge(into, other, where):
+    for key, value in other.items():
+        if key not in into:
+            into[key] = value
+        elif isinstance(into[key], list) and isinstance(value, list):
+            into[key] = value + into[key]
+        elif isinstance(into[key], dict) and isinstance(value, dict):
+            merge(into[key], value, where)
+        else:
+            raise ReportError("%s sets %s again" % (where, key))
+
+
 # Clock check logs
 
 def read_clock_log(path):
@@ -746,18 +859,17 @@ def main():
     parser.add_argument("--views", required=True, help="port slacks of the views (make check-views)")
     parser.add_argument("--handoff", help="hand-off views, by default the folder above --views")
     parser.add_argument("--config", default=os.path.join(ROOT, "signoff", "dsr_chip.toml"))
+    parser.add_argument("--grade", nargs=3, action="append", default=[], metavar=("MHZ", "SIGNOFF", "PATHS"),
+                        help="another speed grade's sign-off run and our own sessions on it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     signoff = SignoffRun(args.signoff)
     checks = ChecksRun(args.checks)
-    with open(need(args.config), "rb") as handle:
-        config = tomllib.load(handle)
-    with open(need(os.path.join(os.path.dirname(args.config), os.path.basename(config["include"]))), "rb") as handle:
-        limits = tomllib.load(handle)
+    config = read_config(args.config)
     modes = [mode["name"] for mode in config["mode"]]
     corners = [(corner["name"], corner["role"]) for corner in config["corner"]]
-    port_entries = config.get("timing", {}).get("port", []) + limits.get("timing", {}).get("port", [])
+    port_entries = config.get("timing", {}).get("port", [])
     run = signoff.name
 
     # sign-off timing
@@ -800,25 +912,7 @@ def main():
     views = {}
     for mode in modes:
         for corner, role in corners:
-            folder = os.path.join(args.paths, mode, corner)
-            path = os.path.join(folder, "paths.tsv")
-            session = read_session(path)
-            if (session["kind"], session["mode"], session["corner"]) != ("signoff", mode, corner):
-                raise ReportError("%s is the session %s" % (path, " ".join(str(session[key]) for key in
-                                                                            ("kind", "mode", "corner"))))
-            for side in ("max", "min"):
-                theirs = analyses[(mode, corner)]["tsv"]["worst"][side]
-                if abs(session["worst"][side] - theirs) > 2e-6:
-                    raise ReportError("%s: worst %s slack %.6f ns, the sign-off run's %.6f ns"
-                                      % (path, side, session["worst"][side], theirs))
-            if not any(os.path.basename(name) == corner + ".spef" for name in session["inputs"]):
-                raise ReportError("%s: the session read no %s.spef" % (path, corner))
-            session["port_paths"] = indexed_paths(os.path.join(folder, "ports.rpt"), {
-                key: (value[0], value[3]) for key, value in session["ports"].items()}, path)
-            session["group_paths"] = indexed_paths(os.path.join(folder, "groups.rpt"), {
-                (row["group"], row["side"], row["rank"]): (row["slack"], row["index"]) for row in session["groups"]},
-                path)
-            own[(mode, corner)] = session
+            own[(mode, corner)] = own_session(args.paths, mode, corner, analyses[(mode, corner)]["tsv"]["worst"])
             path = os.path.join(args.views, "%s.%s.tsv" % (role, mode))
             session = read_session(path)
             if (session["kind"], session["mode"], session["corner"]) != ("views", mode, role):
@@ -845,6 +939,14 @@ def main():
             clock_logs[(role, mode)] = read_clock_log(checks.path("clocks", name))
             if mode == "func" and clock_logs[(role, mode)]["ports"] is None:
                 raise ReportError("%s has no port register line" % checks.path("clocks", name))
+
+    # speed grades, this run's first
+    grades = {mode["vars"]["DSR_GRADE"] for mode in config["mode"] if "DSR_GRADE" in mode.get("vars", {})}
+    if len(grades) != 1:
+        raise ReportError("the modes of %s name %d speed grades, not one" % (args.config, len(grades)))
+    grade_runs = [(grades.pop(), signoff, args.paths)] + [(mhz, SignoffRun(folder), paths)
+                                                          for mhz, folder, paths in args.grade]
+    speed = [grade_figures("%s MHz" % mhz, run_, paths, corners, macros) for mhz, run_, paths in grade_runs]
 
     first_sdc = analyses[(modes[0], corners[0][0])]["tsv"]["sdc"]
     derates = {fields[2]: to_float(fields[3], "derate") for fields in first_sdc
@@ -1228,6 +1330,71 @@ of them, given with its clock.
     out.append(table(["Corner", "PCLK mean arrival (ns)", "PCLK port skew (ns)", "SCLK port skew (ns)",
                       "Shift clock port skew (ns)", "Shift steps (ns)"], rows,
                      title="Sign-off clock figures (%s)" % run))
+
+    # speed grades
+    out.append(heading("Speed grades", "-"))
+    out.append(prose("""
+The same layout is signed off at each speed grade, and the figures below come
+from each grade's sign-off run and our own sessions on it in mode func.
+The video out offset is the arrival of the data at a ``vout_*`` pad less the
+arrival of ``vout_clk`` at its pad, each from its clock edge, with the clock's
+reconvergence credit and the 5%% OCV as the timer applies them. The hold paths
+give the least offset and the setup paths the largest, over the video
+outputs. The target is at least %s ns at the fast corner, for output hold, and
+%s to %s ns at the slow corner, for setup.
+""" % (number(OFFSET_TARGETS["fast"][1], 2), number(OFFSET_TARGETS["slow"][1], 1),
+       number(OFFSET_TARGETS["slow"][2], 1))))
+    rows = []
+    for figures in speed:
+        for corner, role in corners:
+            offset = figures["offset"][role]
+            target = OFFSET_TARGETS.get(role)
+            if target:
+                side, low, high = target
+                value = offset[side][0]
+                met = value >= low and (high is None or value <= high)
+                goal = "at least %s" % number(low, 2) if high is None else "%s to %s" % (number(low, 1),
+                                                                                          number(high, 1))
+                verdict = "met" if met else "**missed**"
+            else:
+                goal, verdict = "none", "not judged"
+            rows.append([figures["label"], role, "%s (``%s``)" % (number(offset["min"][0]), offset["min"][1]),
+                         "%s (``%s``)" % (number(offset["max"][0]), offset["max"][1]), goal, verdict])
+    out.append(table(["Grade", "Corner", "Least offset (ns)", "Largest offset (ns)", "Target (ns)", "Target"], rows,
+                     title="Video out offset after vout_clk (%s)" % ", ".join(figures["run"] for figures in speed)))
+    out.append(para("""
+The PCLK port skew in capture is sign-off's spread of the PCLK arrivals at
+the registers of the ports that PCLK times in that mode, where it times the
+video, SPI and scan inputs and the MISO flop together. Its budget is %s ns at
+both grades.
+""" % number(PORT_SKEW_LIMIT, 1)))
+    rows = []
+    for figures in speed:
+        for corner, role in corners:
+            value, bound = figures["skew"][role]
+            rows.append([figures["label"], role, number(value), number(bound, 1),
+                         "met" if value <= PORT_SKEW_LIMIT and value <= bound else "**missed**"])
+    out.append(table(["Grade", "Corner", "PCLK port skew in capture (ns)", "Sign-off limit (ns)", "Budget"], rows,
+                     title="PCLK port skew in capture (%s)" % ", ".join(figures["run"] for figures in speed)))
+    out.append(para("""
+The worst SRAM read runs from a macro's clock pin to the flop that captures
+its data, and the worst diffusion loop path from the error register back into
+it, both at the slow corner. The data path delay counts from the launching
+clock pin, so for a read it includes the SRAM access time, and the wire is
+the net into the capturing flop.
+"""))
+    rows = []
+    for figures in speed:
+        for group, label in GRADE_GROUPS:
+            found = figures["groups"][group]
+            row = found["row"]
+            rows.append([figures["label"], label, code(row["start"]), code(row["end"]), number(row["slack"]),
+                         number(found["delay"]), "none" if found["access"] is None else number(found["access"]),
+                         number(found["wire"]), str(found["cells"]), found["limit"]])
+    out.append(table(["Grade", "Group", "Start", "End", "Slack (ns)", "Data path (ns)", "SRAM access (ns)",
+                      "Wire into the flop (ns)", "Cells", "Limited by"], rows,
+                     title="Worst SRAM read and diffusion loop at the slow corner (own sessions on %s)"
+                     % ", ".join(figures["run"] for figures in speed), widths=[6, 10, 18, 18, 6, 6, 6, 6, 5, 19]))
 
     out.append(heading("Not in the run's outputs", "-"))
     out.append(prose("""
