@@ -39,18 +39,36 @@ bench:
 early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
 
-# Every check of the sign-off command on the latest layout, and beside it the
-# project's own checks and the equivalence of the routed netlist, whose output
-# goes to build/checks.log. The antenna check, which takes longest, runs
-# beside the others. All of them run to the end, and the target fails when
-# any of them does. A run that decides something is recorded with
-# SIGNOFF_FLAGS=--record.
+# Sign-off of both speed grades on the latest layout: every check of the
+# sign-off command for dsr_chip (100 MHz) and dsr_chip_110 (110 MHz), and
+# beside them the project's own checks at both grades and the equivalence of
+# the routed netlist. The two levels run side by side on half the threads
+# each, since a level's heaviest step (DRC, about 4 GB) leaves the memory
+# for both and each level takes over two hours alone. Each level's output
+# goes to build/signoff-LEVEL.log and the checks' to build/checks.log. All of
+# them run to the end, and the target fails when any of them does. A run that
+# decides something is recorded with SIGNOFF_FLAGS=--record, which both
+# levels get, and then both must have rows in runs/signoff.csv.
+SIGNOFF_LEVELS := dsr_chip dsr_chip_110
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 SIGNOFF_FLAGS ?=
 signoff: all $(FLOW_DIR)/final.signoff.odb
 	@mkdir -p build
 	$(MAKE) --no-print-directory -k -j 2 checks equiv-final > build/checks.log 2>&1 & checks=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	pids=""; for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	wait $$checks || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    grep -E "^(FAIL|ERROR) " build/signoff-$$level.log; \
+	    verdict=$$(grep -E "^SIGNOFF " build/signoff-$$level.log | tail -1); \
+	    echo "$$level: $${verdict:-no verdict, see build/signoff-$$level.log}"; \
+	    test -n "$$verdict" || status=1; \
+	    if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]] && ! grep -q "^$$level," runs/signoff.csv; then \
+	        echo "$$level: no rows in runs/signoff.csv after --record"; status=1; \
+	    fi; \
+	done; \
 	grep -h -E "^(PASS|FAIL) |Verdict: |\*\*\* " build/checks.log; \
 	exit $$status
 
