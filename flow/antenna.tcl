@@ -339,18 +339,7 @@ for {set round 1} {1} {incr round} {
   }
 
   # only the diodes move
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_only $moving
   global_connect
 
   foreach net [lsort -unique $nets] {

@@ -77,6 +77,24 @@ foreach {iterm root} $spi_taps {
 puts "cts: SPI mux back on [expr {[llength $spi_taps] / 2}] group root"
 
 # MISO flop clock
+# Removes the tree buffers above a net that lost its last load, up to the
+# first that still drives something, and returns how many went.
+proc remove_empty_branch {net} {
+  set removed 0
+  while {[llength [net_loads $net]] == 0} {
+    set driver [[net_driver $net] getInst]
+    if {![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+    incr removed
+  }
+  return $removed
+}
+
 # The falling-edge MISO flop has 7 ns from its clock edge to the host's
 # strobe, and its 16 mA pad takes 4.5 ns of that into the board load. Its
 # clock inverter leaves the SPI tree, where it sat five buffers down, for the
@@ -90,18 +108,7 @@ set inverter_in [$miso_inverter findITerm A]
 set old_net [$inverter_in getNet]
 $inverter_in disconnect
 $inverter_in connect [output_net [spi_mux]]
-set removed 0
-while {[llength [net_loads $old_net]] == 0} {
-  set driver [[net_driver $old_net] getInst]
-  if {![string match clkbuf_* [$driver getName]]} {
-    break
-  }
-  set next [[$driver findITerm A] getNet]
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $old_net
-  set old_net $next
-  incr removed
-}
+set removed [remove_empty_branch $old_net]
 puts "cts: MISO clock inverter on the SPI mux, $removed tree buffers removed"
 set_propagated_clock [all_clocks]
 
@@ -153,17 +160,7 @@ $branch setDoNotTouch 1
 # them that fed nothing else.
 set removed 0
 foreach net [lsort -unique $old_leaves] {
-  while {[llength [net_loads $net]] == 0} {
-    set driver [[net_driver $net] getInst]
-    if {![string match clkbuf_* [$driver getName]]} {
-      break
-    }
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-    incr removed
-  }
+  incr removed [remove_empty_branch $net]
 }
 puts "cts: output registers on [$vout_leaf getName] ([$leaf_master getName]) under [$parent getName],\
   vout_clk branch beside it, $removed empty tree buffers removed"

@@ -56,31 +56,9 @@ switch $view {
     read_sdc $root/constraints/dsr_chip.func.sdc
     set_propagated_clock [all_clocks]
 
-    # The platform's RC settings give every via a tenth of the technology
-    # LEF's resistance (2 ohm for 20), which the database keeps. The views'
-    # SPEF takes each cut layer's resistance from the LEF, as sign-off's
-    # extraction does, so that nets with many vias are not timed fast.
-    set lef [open $platform/lef/sg13g2_tech.lef]
-    set layer ""
-    set via_ohms {}
-    foreach line [split [read $lef] "\n"] {
-      if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
-        set layer $name
-      } elseif {[regexp {^END\s} $line]} {
-        set layer ""
-      } elseif {$layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set tech_layer [[ord::get_db_tech] findLayer $layer]
-        if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
-          $tech_layer setResistance $ohms
-          dict set via_ohms $layer $ohms
-        }
-      }
-    }
-    close $lef
-    if {[dict size $via_ohms] != 7} {
-      error "handoff: cut layer resistances in the technology LEF: $via_ohms"
-    }
-    puts "handoff: via resistances $via_ohms"
+    # The extraction takes each cut layer's resistance from the technology
+    # LEF, as sign-off does, in place of the platform's 2 ohm.
+    puts "handoff: via resistances [lef_via_resistances]"
     extract_routed
     if {[info exists ::env(HANDOFF_SPEF)]} {
       write_spef $::env(HANDOFF_SPEF)

@@ -270,18 +270,7 @@ foreach {inst x y} $sites {
   place_in_row $inst $x $y PLACED
   lappend moving $inst
 }
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+legalize_only $moving
 
 estimate_parasitics -placement
 report_timing_summary miso

@@ -197,6 +197,22 @@ proc output_net {inst} {
   return NULL
 }
 
+# Legalizes the given cells while every other placed cell stays where it is.
+proc legalize_only {moving} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moving} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
 # Puts a cell on the row under the point, snapped to a site, in the row's
 # orientation, and fixes it there.
 proc place_in_row {inst x y {status FIRM}} {
