@@ -300,11 +300,3 @@ check-antenna: checks-snapshot $(ANTENNA_GDS) $(ANTENNA_DEF)
 	$(PYTHON) scripts/checks/antenna_report.py $(ANTENNA_OUT) --rules-json $(ANTENNA_KIT)/sg13g2_tech_default.json \
 	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --margin $(ANTENNA_MARGIN) \
 	    | tee $(ANTENNA_OUT)/summary.txt; exit $${PIPESTATUS[0]}
-
-# The gates of a finished antenna run that the layout's ECO protects with a
-# diode: every gate over three quarters of a limit. The list is written
-# before the verdict, so a run with markers still lists them.
-.PHONY: antenna-gates
-antenna-gates:
-	$(PYTHON) scripts/checks/antenna_report.py $(ANTENNA_OUT) --rules-json $(ANTENNA_KIT)/sg13g2_tech_default.json \
-	    --def $(ANTENNA_DEF) --lef $(CHECKS_PLATFORM)/lef/sg13g2_io.lef --list flow/antenna_gates.txt
