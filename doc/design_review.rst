@@ -7,6 +7,8 @@ through it. A second set of cases was later worked through the plan and the
 requirements. Each row gives the failing case, its severity, the fix now in
 the specification or the plan, and the test or run that covers it. Runs of
 the testbench are named by their plusarg (``+test=pages`` and so on).
+Rows S1 to S3 were worked through the plan of the 110 MHz grade, and row S4
+was found in its first layout.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,55 @@ the testbench are named by their plusarg (``+test=pages`` and so on).
      - One extra rising-edge scan flop is stitched between the last
        rising-edge flop and the MISO flop.
      - the scan shift simulation of every chain
+   * - S1
+     - In capture PCLK times the video, SPI and scan inputs and the MISO
+       flop together. An early PCLK branch that reaches the video input
+       registers at 0.8 to 1.7 ns at the slow corner, against 3.0 to 3.3 ns
+       for the group trees, spreads the port registers by 1.3 to 2.8 ns
+       against sign-off's port skew limit of 0.5 ns.
+     - serious
+     - No early branch. The input registers are placed beside the west pads
+       on the west group's balanced tree, with the hold delay on the input
+       path. The PCLK port skew in capture is a budget of the 110 MHz grade.
+     - sign-off ``clocks`` at both grades in every mode and corner, and the
+       port skew of each corner in the timing report (``runs/signoff-5.rst``)
+   * - S2
+     - A video-out offset of 0.3 ns at the fast corner leaves about 0.04 ns
+       of output hold after the pads' 5% variation and the 50 ps
+       uncertainty, and the spread of the port registers and sign-off's
+       capacitance scale at the fast corner take more than that.
+     - minor
+     - The output registers are placed beside the east pads, ``vout_clk``
+       leaves from the tree level above them, and delay cells on the data
+       give at least 0.45 ns at the fast corner. The slow-corner range of
+       1.1 to 1.5 ns is not met (row S4).
+     - output hold of ``vout_*`` at the fast corner in sign-off and through
+       the views, and the offset of each corner in the timing report
+       (``runs/signoff-5.rst``, ``runs/io-registers.rst``)
+   * - S3
+     - At 9.0909 ns the budget table's 1.5 ns of wire for the SRAM capture
+       registers and 9 ns of logic in the diffusion loop miss by up to
+       0.88 ns.
+     - minor
+     - The SRAM capture registers take the macro's read data with at most
+       0.6 ns of wire, and the diffusion loop keeps about 8.2 ns of logic in
+       one cycle. The classifier's two worst register paths are cut in the
+       RTL at their cause.
+     - the worst SRAM read and diffusion loop paths at the slow corner in
+       the timing report by group, and sign-off ``slack`` at 110 MHz
+       (``runs/signoff-5.rst``, ``runs/synthesis.rst``)
+   * - S4
+     - The 16 mA output pad falls about 0.3 ns sooner than it rises into the
+       10 pF board load at the fast corner, so the falling data edge is the
+       one held against the rising ``vout_clk`` edge, and the pads do not
+       cancel as the offset budget assumes. The delay cells that give
+       0.45 ns at the fast corner take about 2.5 times their fast delay at
+       the slow corner, which puts the slow offset near 2.4 ns, outside
+       1.1 to 1.5 ns.
+     - minor
+     - None yet. The fast-corner offset, which sets output hold, is kept,
+       and the slow-corner offset stays an open item with its figure.
+       Setup of ``vout_*`` at the slow corner keeps about 1.2 ns instead of
+       1.8 to 2.3 ns.
+     - output setup of ``vout_*`` at the slow corner and the offset of each
+       corner in the timing report (``runs/signoff-5.rst``)
