@@ -445,6 +445,78 @@ above the routed wires, where the unscaled one read 0.08 ns below, so the
 hold margin of 0.05 ns no longer covers the estimate there. The routed
 repair catches these endpoints, and sign-off reads the worst hold at +0.085.
 
+The final layout
+----------------
+
+With the MISO and antenna stages, the I/O registers at their pads and the
+classifier cuts of the RTL, the whole flow ran to its final database (routed
+DEF MD5 ``673007c5``, commit 63ac87b; the same DEF on four and on eight
+threads). ``make timing-modes`` on the final database and
+``signoff run signoff/dsr_chip_110.toml --only slack,clocks,electrical`` on
+the same database give, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flow setup
+     - Sign-off setup
+     - Flow hold
+     - Sign-off hold
+   * - func slow
+     - +0.081
+     - +0.052
+     - +0.217
+     - +0.223
+   * - func fast
+     - +2.693
+     - +2.704
+     - +0.091
+     - +0.083
+   * - shift slow
+     - +1.851
+     - +1.854
+     - +0.340
+     - +0.344
+   * - shift fast
+     - +5.933
+     - +5.957
+     - +0.110
+     - +0.107
+   * - capture slow
+     - +0.262
+     - +0.200
+     - +0.217
+     - +0.223
+   * - capture fast
+     - +1.572
+     - +1.561
+     - +0.091
+     - +0.083
+   * - bist slow
+     - +0.081
+     - +0.052
+     - +0.217
+     - +0.223
+   * - bist fast
+     - +2.693
+     - +2.704
+     - +0.091
+     - +0.083
+
+One difference exceeds 50 ps, capture setup at the slow corner (62 ps), on
+``spi_miso`` in both. The test clock gate of the MISO flop drives a 0.77 mm
+wire to the clock gate beside the flop, which the flow reads at 90.6 fF and
+sign-off, with its 1.12 capacitance scale, at 103.7 fF. The and gate then
+takes 35 ps longer and the clock gate, behind the slower edge, 37 ps::
+
+    flow       miso_test_gate/X  90.6 fF  0.326 ns   miso_clock_gate/Y  0.152 ns
+    sign-off   miso_test_gate/X 103.7 fF  0.361 ns   miso_clock_gate/Y  0.188 ns
+
+Every other worst figure lies within 30 ps. The setup margin of 0.3 ns
+before routing stays, since the unscaled routed extraction still reads such
+weak-driver wires about a tenth fast.
+
 Open and unchecked
 ------------------
 
@@ -453,9 +525,10 @@ Open and unchecked
   sign-off in capture at ``u_regs.ack_rdata[6]`` by 76 ps, a path from the
   SPI flops, which run on PCLK only in capture, and the margins run passes
   the pair gates there by 18 ps.
-* ``spi_miso`` misses setup at the slow corner in func (-0.26 ns) and capture
-  (-0.22 ns) once the pad loads are read. Its clock structure is the ECO
-  stage's, which stops on every new layout at its antenna list.
+* The runs above the final layout missed ``spi_miso`` at the slow corner
+  (func -0.26 ns, capture -0.22 ns), since the ECO stage that built its clock
+  structure stopped on every new layout at its antenna list. The MISO stage
+  of the flow now builds it before repair (``runs/eco-stages.rst``).
 * The flow's extraction is not scaled, so the routed stages still read the
   weak-driver paths up to 0.54 ns above sign-off, and the scaled estimate
   reads some register hold up to 0.11 ns above the unscaled routed wires. Reading each corner's SPEF
@@ -464,5 +537,5 @@ Open and unchecked
   margin. It belongs to the placement script and was left as it is.
 * The sign-off clocks check of the margins run had not finished when this
   record was written. It passed on the before and fixed runs.
-* Only the 110 MHz grade was measured. The 100 MHz sign-off of the same
-  layouts was not run.
+* Only the 110 MHz grade was compared with the flow. The whole sign-off of
+  the final layout at both grades is in ``runs/signoff-5.rst``.
