@@ -14,7 +14,7 @@ CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_K
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
-        check-bist-110 check-timed check-timed-bad check-grades-bad
+        check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad
 
 checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-bist-110 check-clocks check-ir \
         check-timed
@@ -249,6 +249,7 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	    ANTENNA_DEF=$(CHECKS_BAD)/long_wire.def ANTENNA_OUT=$(CHECKS_BAD)/antenna ANTENNA_CORE_BOX=90,250,2000,2000
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-grades-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed-irq-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
 
 # The BIST and the timed BIST and scan runs of the 100 MHz grade, judged as
@@ -265,6 +266,19 @@ check-grades-bad:
 	    $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/grade_scan.log
 	grep -q "^FAIL timed_scan fast 110 MHz: .*PCLK ran at 10.0000 ns, not at the grade's 9.0909 ns" $(CHECKS_BAD)/grade_scan.log
 	@echo "check-grades-bad: the BIST and the timed runs failed on the PCLK period of the other grade"
+
+# The slow timed BIST at 110 MHz sees the interrupt one edge late. A copy of
+# its log with the interrupt 1 ns later, past the 10 ns bound of irq after
+# the edge of the zero-delay count, must fail.
+check-timed-irq-bad:
+	@mkdir -p $(CHECKS_BAD)
+	grep -q "^BIST edge .* irq at" $(TIMED_OUT)/bist_slow_110/sim.log
+	perl -pe 's/(irq at )([\d.]+)/$$1 . sprintf("%.3f", $$2 + 1.0)/e if /^BIST edge /' \
+	    $(TIMED_OUT)/bist_slow_110/sim.log > $(CHECKS_BAD)/irq_late.log
+	set -o pipefail; ! $(PYTHON) scripts/checks/timed_sim.py judge-bist $(CHECKS_BAD)/irq_late.log --reference $(BIST_OUT_110)/sim.log \
+	    --corner slow --grade 110 $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/irq_late.judge
+	grep -q "^FAIL timed_bist slow 110 MHz: .*over its bound of 10 ns" $(CHECKS_BAD)/irq_late.judge
+	@echo "check-timed-irq-bad: the timed BIST failed on an interrupt past its bound"
 
 # 7. Antennas with the strict form of the kit's antenna deck, written at run
 # time. A net counts as protected on a layer only where a diffusion is joined
