@@ -143,7 +143,7 @@ held about half the resistance of a net with many vias (a reset tree net had
 
 The SPEF counts the metal of each pad and bond pad on its port net, 0.389 pF
 on every one of the 44 signal ports. Sign-off's own extraction leaves the
-port nets out, so the constraints that sign-off and the ECO stage read add
+port nets out, so the constraints that sign-off and every layout stage read add
 the same value as a load on every port (``constraints/dsr_chip.pads.sdc``,
 written from the SPEF by ``make pad-loads`` and compared with each corner's
 SPEF by ``make check-pad-loads``). The mode constraints of the hand-off leave
@@ -212,18 +212,25 @@ tightened output budget and an added buffer that drives nothing.
        netlist.
 
 The check also prints the worst slack of each corner and mode as the views
-give it. On release 1.1 every mode and corner meets setup and hold and every
-port budget through the views. The closest is ``spi_miso`` at the slow
-corner in func and bist, with +0.032 ns, where sign-off gives +0.023 ns.
+give it. On the 110 MHz layout every mode and corner meets setup and hold
+and every port budget through the views at both grades, as on release 1.1.
+The closest is ``spi_miso`` at the slow corner in func and bist, with
++0.055 ns, where sign-off gives +0.052 ns (+0.032 and +0.023 ns on release
+1.1). The worst hold is +0.090 ns at the fast corner.
 Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
 flop was clocked through the SPI clock mux and an inverter, and it drove the
-pad through two inverters. The ECO stage of the layout
-(``flow/final.tcl``) clocks it through one ``sg13g2_a21oi_2``, which takes
-the test clock from an ``sg13g2_and2_1`` off the functional path, and gives
-the flop an inverted output of twice the drive (``sg13g2_sdfrbp_2``), so
-that one inverter drives the pad. The path is then the board driver and pad
-(1.81 ns), the gate (0.14 ns), the flop (0.36 ns), the inverter (0.08 ns)
-and the output pad into 10.389 pF (4.54 ns), against 7 ns. The timing
+pad through two inverters. The MISO stage of the layout (``flow/miso.tcl``)
+clocks it through one ``sg13g2_a21oi_2`` from the SCLK pad, which takes the
+test clock from an ``sg13g2_and2_2`` off the functional path, and gives the
+flop an inverted output (``sg13g2_sdfrbp_2``), so that one inverter drives
+the pad. On the 110 MHz layout the path is the board driver and pad
+(1.79 ns), the gate (0.14 ns), the flop (0.38 ns), the inverter (0.08 ns)
+and the output pad into 10.389 pF (4.55 ns), against 7 ns, which leaves
++0.052 ns at the slow corner in sign-off at both grades. In capture the same
+flop launches on the falling PCLK edge and the tester strobes the next one;
+its test clock is taken at the group 2 mux, ahead of the delay cells that
+balance that group, and sign-off lists the flop as clocked apart for pin
+timing. The timing
 report (``doc/reports/timing.rst``) gives each interface's worst slack from
 both analyses side by side.
 
