@@ -80,7 +80,10 @@ MISO stage's ``sg13g2_a21oi_2`` (0.14 ns), the flop (0.38 ns), one inverter
 
 Power follows PCLK, as the plan expects (about 88 mW at 110 MHz), and the
 static drop of the functional load grows with it to 0.66% against the 1.6%
-limit.
+limit. Both power check items passed, but since neither level wrote its
+report, the power figures are the sums of the power check's table of
+instances (``power/instances.tsv``) and the drops are those of the IR
+sessions' logs.
 
 Own checks
 ----------
