@@ -165,46 +165,16 @@ foreach net [lsort -unique $old_leaves] {
 puts "cts: output registers on [$vout_leaf getName] ([$leaf_master getName]) under [$parent getName],\
   vout_clk branch beside it, $removed empty tree buffers removed"
 
-# Mean clock arrival of a group's registers, late, at one corner. Every
-# fifth flop is sampled, which is close enough for the mean.
-proc clock_arrival {pin scene} {
-  sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
-  if {[regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    return $late
-  }
-  return ""
-}
-
-proc group_mean {mux scene} {
-  set times {}
-  set count 0
-  set front [list [output_net $mux]]
-  while {[llength $front] > 0} {
-    set net [lindex $front end]
-    set front [lrange $front 0 end-1]
-    foreach iterm [net_loads $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|s?lgcp)} $master]} {
-        lappend front [output_net $inst]
-      } elseif {[regexp {^sg13g2_s?df} $master] && [incr count] % 5 == 0} {
-        set time [clock_arrival [get_pins [$inst getName]/CLK] $scene]
-        if {$time ne ""} {
-          lappend times $time
-        }
-      }
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # Group balance
 # The west groups tap the trunk earlier than the east group, so each gets
 # buf_8 stages between its mux and its tree (the mux itself is kept) until its mean arrival is
 # within 0.1 ns of the latest group's at the slow corner. The arrivals come
-# from global routes: the placement estimate prices the trunk, which runs on
-# wide Metal5, at the clock wires' mean resistance, and so put the east group
-# 0.4 ns later than the routed layout does.
+# from global routes. The group trees below the muxes read within 0.08 ns of
+# their routed delay there, but the global router lays the trunk on Metal3,
+# where the router later lays it on wide Metal5, and so reads each trunk
+# segment about 0.06 ns slow and the east group up to 0.36 ns later than the
+# routed layout does. The balance stage after routing trims the groups on
+# the extracted wires.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

@@ -7,7 +7,7 @@ TEST_SDC := constraints/dsr_chip.common.sdc constraints/dsr_chip.grade.sdc const
 # Every stage reads its mode as sign-off does, with the pad loads last.
 STAGE_SDC := $(FLOW_SDC) constraints/dsr_chip.pads.sdc
 STAGE_TEST_SDC := $(TEST_SDC) constraints/dsr_chip.pads.sdc
-FLOW_STAGES := floorplan scan power trunk gplace stitch place cts miso repair route hold_shift hold_capture route_repair antenna final
+FLOW_STAGES := floorplan scan power trunk gplace stitch place cts miso repair route balance hold_shift hold_capture route_repair antenna final
 export FLOW_BUILD = $(FLOW_DIR)
 export FLOW_NETLIST
 
@@ -25,7 +25,8 @@ flow_inputs.cts := $(FLOW_DIR)/place.odb $(STAGE_SDC)
 flow_inputs.miso := $(FLOW_DIR)/cts.odb $(STAGE_SDC)
 flow_inputs.repair := $(FLOW_DIR)/miso.odb $(STAGE_SDC)
 flow_inputs.route := $(FLOW_DIR)/repair.odb $(STAGE_SDC)
-flow_inputs.hold_shift := $(FLOW_DIR)/route.odb flow/test_hold.tcl $(STAGE_TEST_SDC)
+flow_inputs.balance := $(FLOW_DIR)/route.odb $(STAGE_SDC)
+flow_inputs.hold_shift := $(FLOW_DIR)/balance.odb flow/test_hold.tcl $(STAGE_TEST_SDC)
 flow_inputs.hold_capture := $(FLOW_DIR)/hold_shift.odb flow/test_hold.tcl $(STAGE_TEST_SDC)
 flow_inputs.route_repair := $(FLOW_DIR)/hold_capture.odb $(STAGE_SDC)
 flow_inputs.antenna := $(FLOW_DIR)/route_repair.odb $(STAGE_SDC)

@@ -1,4 +1,4 @@
 # Shift-mode hold at the capturing pins
 set mode shift
-set previous route
+set previous balance
 source [file dirname [info script]]/test_hold.tcl

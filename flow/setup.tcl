@@ -284,6 +284,39 @@ proc group_muxes {} {
   return $muxes
 }
 
+# Mean clock arrival of a group's registers, late, at one corner. Every
+# fifth flop is sampled, which is close enough for the mean.
+proc clock_arrival {pin scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {[regexp {\(pclk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return $late
+  }
+  return ""
+}
+
+proc group_mean {mux scene} {
+  set times {}
+  set count 0
+  set front [list [output_net $mux]]
+  while {[llength $front] > 0} {
+    set net [lindex $front end]
+    set front [lrange $front 0 end-1]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|s?lgcp)} $master]} {
+        lappend front [output_net $inst]
+      } elseif {[regexp {^sg13g2_s?df} $master] && [incr count] % 5 == 0} {
+        set time [clock_arrival [get_pins [$inst getName]/CLK] $scene]
+        if {$time ne ""} {
+          lappend times $time
+        }
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Flops and clock gates hanging on a clock net, each as a unit that moves to
 # a group whole: a flop alone, or a clock gate with every flop behind it.
 proc clock_units {net} {
