@@ -9,6 +9,9 @@
 # stage of the latest. No stage is taken away, so the latest group, and with
 # it the insertion delay, stays as routed. Hold repair follows in the next
 # stages.
+#
+# On the same wires the video inputs' hold delay is then cut back to what
+# the plan gives (below).
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 load_stage route
@@ -132,6 +135,123 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $reports/balance_drc_$round.rpt -verbose 1
 }
 puts "balance: $added stages added"
+
+# Video input hold
+# The repair stage pads the video inputs for hold on the placement estimate,
+# which prices the trunk at the clock wires' mean resistance and so reads the
+# west group's clock about 0.3 ns late at the fast corner: the routed inputs
+# then keep 0.58 ns of hold where the plan gives about 0.29 ns, and the
+# extra delay cells cost the slow corner's setup about 2.3 times over. On
+# the extracted wires each input's last delay cells come off while the hold
+# at the fast corner stays at 0.25 ns or more.
+set vin_hold_target 0.25
+proc data_early {pin scene} {
+  sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+  if {![regexp {\(pclk \^\) r ([-0-9.]+):[-0-9.]+ f ([-0-9.]+):} $text -> rise fall]} {
+    error "balance: no PCLK arrival at [get_full_name $pin]"
+  }
+  return [expr {min($rise, $fall)}]
+}
+# The delay cells from a video input pad to its register, pad first, with
+# the register. The gates on the way stay, and so do the router's antenna
+# diodes. An input whose path branches is left as it is.
+proc video_in_chain {pad} {
+  set cells {}
+  set net [[$pad findITerm p2c] getNet]
+  while {1} {
+    set loads {}
+    foreach iterm [net_loads $net] {
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set iterm [lindex $loads 0]
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_s?df} [$master getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      return [list $cells $inst]
+    }
+    if {[$master isSequential] || [$master getType] ne "CORE"} {
+      return {}
+    }
+    if {[regexp {^sg13g2_dlygate} [$master getName]]} {
+      lappend cells $inst
+    }
+    set net [output_net $inst]
+  }
+}
+
+extract_routed
+set removals {}
+foreach pad [$block getInsts] {
+  if {![regexp {^u_pad_vin_(data\d|valid|lsync|psync)$} [$pad getName]]} {
+    continue
+  }
+  set chain [video_in_chain $pad]
+  if {[llength $chain] == 0} {
+    puts "balance: [$pad getName] branches before its register, left as it is"
+    continue
+  }
+  lassign $chain cells flop
+  set slack [get_property [get_pins [$flop getName]/D] slack_min]
+  set before $slack
+  set taken 0
+  while {[llength $cells] > 0} {
+    set last [lindex $cells end]
+    set delay [expr {[data_early [get_pins [$last getName]/X] fast] - [data_early [get_pins [$last getName]/A] fast]}]
+    if {$slack - $delay < $vin_hold_target} {
+      break
+    }
+    lappend removals $last $flop
+    set cells [lrange $cells 0 end-1]
+    set slack [expr {$slack - $delay}]
+    incr taken
+  }
+  puts [format "balance: %s hold %.3f ns at fast, %d of %d delay cells off, about %.3f ns left" \
+    [$pad getName] $before $taken [expr {[llength $cells] + $taken}] $slack]
+}
+if {[llength $removals] > 0} {
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  foreach {cell flop} $removals {
+    set in_net [[$cell findITerm A] getNet]
+    set out_net [output_net $cell]
+    # the next cell or the register, and any antenna diode, move to the input
+    set moved {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $cell} {
+        lappend moved $iterm
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $out_net
+    foreach iterm $moved {
+      $iterm connect $in_net
+    }
+    lappend touched [$in_net getName]
+  }
+  # a chain that lost two cells lost the first one's input net with the second
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/balance_vin_drc.rpt -verbose 1
+}
+puts "balance: [expr {[llength $removals] / 2}] video input delay cells removed"
 source $root/tools/hooks/wiring.tcl
 check_antennas
 
@@ -141,3 +261,5 @@ extract_routed
 report_means final
 report_timing_summary balance
 report_clock_latency -digits 3 > $reports/balance_latency.rpt
+report_checks -from [get_ports {vin_data* vin_valid vin_lsync vin_psync}] -path_delay min_max -group_path_count 20 \
+  -endpoint_path_count 1 -format end -digits 3 > $reports/balance_vin.rpt
