@@ -255,3 +255,12 @@ check-pad-loads-bad: $(HANDOFF_DIR)/dsr_chip_slow.spef
 	awk 'NR == FNR {if (NF == 2 && $$2 == "spi_sclk") id = $$1; next} $$1 == "*D_NET" && $$2 == id {$$3 = $$3 * 2} {print}' $< $< \
 	    > build/bad/pad_loads.spef
 	! $(PYTHON) scripts/pad_loads.py build/bad/pad_loads.spef --common constraints/dsr_chip.common.sdc -o $(PAD_LOADS) --check
+
+# PCLK trunk arrivals of one stage on its estimate or extraction
+# (make trunk-estimate TRUNK_STAGE=cts)
+TRUNK_STAGE ?= final
+.PHONY: trunk-estimate
+trunk-estimate: $(FLOW_DIR)/$(TRUNK_STAGE).odb
+	TRUNK_STAGE=$(TRUNK_STAGE) $(PNR) flow/trunk_estimate.tcl > $(FLOW_DIR)/trunk_estimate_$(TRUNK_STAGE).log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/trunk_estimate_$(TRUNK_STAGE).log; exit 1; }
+	@cat $(FLOW_DIR)/reports/trunk_estimate_$(TRUNK_STAGE).txt
