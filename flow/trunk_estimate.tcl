@@ -1,11 +1,12 @@
 # PCLK arrivals along the trunk and at the group muxes, with each group's
-# mean, for one stage's database at the slow corner. The tree stage's
+# mean, for one stage's database at the slow corner (both corners loaded,
+# as in the tree stage). The tree stage's
 # database is timed on the tree stage's global-route estimate, the repair
 # stage's on the placement estimate, and a routed database on the flow's
 # extraction, so that the estimates' error on the trunk can be read against
 # the routed wires (runs/balance-stage.rst).
 set stage $::env(TRUNK_STAGE)
-set corners slow
+set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 load_stage $stage
 
