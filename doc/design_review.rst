@@ -214,9 +214,11 @@ was found in its first layout.
      - serious
      - No early branch. The input registers are placed beside the west pads
        on the west group's balanced tree, with the hold delay on the input
-       path. The PCLK port skew in capture is a budget of the 110 MHz grade.
+       path, which the balance stage trims on the extracted wires
+       (``runs/balance-stage.rst``). The PCLK port skew in capture is a
+       budget of the 110 MHz grade.
      - sign-off ``clocks`` at both grades in every mode and corner, and the
-       port skew of each corner in the timing report (``runs/signoff-5.rst``)
+       port skew of each corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)
    * - S2
      - A video-out offset of 0.3 ns at the fast corner leaves about 0.04 ns
        of output hold after the pads' 5% variation and the 50 ps
@@ -229,7 +231,7 @@ was found in its first layout.
        1.1 to 1.5 ns is not met (row S4).
      - output hold of ``vout_*`` at the fast corner in sign-off and through
        the views, and the offset of each corner in the timing report
-       (``runs/signoff-5.rst``, ``runs/io-registers.rst``)
+       (release run of 2.0, ``runs/release-2.0.rst``; ``runs/io-registers.rst``)
    * - S3
      - At 9.0909 ns the budget table's 1.5 ns of wire for the SRAM capture
        registers and 9 ns of logic in the diffusion loop miss by up to
@@ -241,7 +243,7 @@ was found in its first layout.
        RTL at their cause.
      - the worst SRAM read and diffusion loop paths at the slow corner in
        the timing report by group, and sign-off ``slack`` at 110 MHz
-       (``runs/signoff-5.rst``, ``runs/synthesis.rst``)
+       (release run of 2.0, ``runs/release-2.0.rst``; ``runs/synthesis.rst``)
    * - S4
      - The 16 mA output pad falls about 0.3 ns sooner than it rises into the
        10 pF board load at the fast corner, so the falling data edge is the
@@ -256,4 +258,4 @@ was found in its first layout.
        Setup of ``vout_*`` at the slow corner keeps about 1.2 ns instead of
        1.8 to 2.3 ns.
      - output setup of ``vout_*`` at the slow corner and the offset of each
-       corner in the timing report (``runs/signoff-5.rst``)
+       corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)
