@@ -42,23 +42,23 @@ early: $(FLOW_DIR)/place.def
 # Sign-off of both speed grades on the latest layout: every check of the
 # sign-off command for dsr_chip (100 MHz) and dsr_chip_110 (110 MHz), and
 # beside them the project's own checks at both grades and the equivalence of
-# the routed netlist. The two levels run side by side on half the threads
-# each, since a level's heaviest step (DRC, about 4 GB) leaves the memory
-# for both and each level takes over two hours alone. Each level's output
-# goes to build/signoff-LEVEL.log and the checks' to build/checks.log. All of
-# them run to the end, and the target fails when any of them does. A run that
-# decides something is recorded with SIGNOFF_FLAGS=--record, which both
-# levels get, and then both must have rows in runs/signoff.csv.
+# the routed netlist. The levels run one after the other, each on all of
+# SIGNOFF_JOBS: side by side, the two levels and the own checks' antenna
+# decks ran this 47 GB machine out of memory (a level alone holds about
+# 20 GB), and the kernel stopped one level without a verdict. Each level's
+# output goes to build/signoff-LEVEL.log and the checks' to build/checks.log.
+# All of them run to the end, and the target fails when any of them does. A
+# run that decides something is recorded with SIGNOFF_FLAGS=--record, which
+# both levels get, and then both must have rows in runs/signoff.csv.
 SIGNOFF_LEVELS := dsr_chip dsr_chip_110
-SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff: all $(FLOW_DIR)/final.signoff.odb
 	@mkdir -p build
 	$(MAKE) --no-print-directory -k -j 2 checks equiv-final > build/checks.log 2>&1 & checks=$$!; \
-	pids=""; for level in $(SIGNOFF_LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-$$level.log 2>&1 & pids="$$pids $$!"; \
+	status=0; for level in $(SIGNOFF_LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-$$level.log 2>&1 || status=1; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	wait $$checks || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    grep -E "^(FAIL|ERROR) " build/signoff-$$level.log; \
