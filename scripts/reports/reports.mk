@@ -131,19 +131,19 @@ reports-bad-timing-clocks: reports-bad-links
 	! $(call timing_bad,$(REPORTS_BAD)/clocks,$(REPORT_PATHS),$(VIEWS_CHECK))
 	grep "slow_1p08V_125C/sta.tsv: unparsed clock line" $(REPORTS_BAD)/timing.err
 
-# a sign-off SPEF whose net out of the first reset tree buffer on the slow
-# capture reset path has lost its resistors, the buffer being read from our
-# session's path report, since every layout names its buffers anew
-reset_buffer = $(shell awk '/^Startpoint: rst_n/ {path = 1} path && $$6 == "^" && $$7 ~ /^reset_tree_[0-9_]+\/X$$/ \
-    {sub(/\/X$$/, "", $$7); print $$7; exit}' $(REPORT_PATHS)/capture/slow_1p08V_125C/ports.rpt)
-spef_cut_driver = awk '$$2 == "$(1)" && !id { id = $$1 } $$1 == "*D_NET" { cut = 0 } $$1 == "*I" && $$2 == id ":X" && $$3 == "O" \
-    { cut = 1 } cut && $$1 == "*RES" { skip = 1 } $$1 == "*END" { skip = 0 } !skip'
+# a sign-off SPEF of the slow corner whose nets have all lost their
+# resistors. Every wire into a core stage of a path whose port slack differs
+# by over 50 ps from the views' is read from it, at whichever port and net a
+# layout puts that difference, and it must fail the report. An earlier form
+# of this case cut one reset tree buffer's net, which the layout of 2.0 no
+# longer has.
+spef_cut_resistors = awk '$$1 == "*D_NET" { skip = 0 } $$1 == "*RES" { skip = 1 } $$1 == "*END" { skip = 0 } !skip'
 reports-bad-timing-wires: reports-bad-links
-	@test -n "$(reset_buffer)" || { echo "reports-bad-timing-wires: no reset tree buffer on the slow capture reset path"; exit 1; }
 	$(call timing_mirror,$(SIGNOFF_RUN),$(REPORTS_BAD)/wires)
-	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef,$(call spef_cut_driver,$(reset_buffer)))
+	$(call reports_damage,$(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef,$(spef_cut_resistors))
+	! grep -q "^\*RES" $(REPORTS_BAD)/wires/parasitics/slow_1p08V_125C.spef
 	! $(call timing_bad,$(REPORTS_BAD)/wires,$(REPORT_PATHS),$(VIEWS_CHECK))
-	grep "slow_1p08V_125C.spef: net \S* has no resistor path from $(reset_buffer)/X" $(REPORTS_BAD)/timing.err
+	grep "slow_1p08V_125C.spef: net \S* has no resistor path from " $(REPORTS_BAD)/timing.err
 
 # a SPEF of the views without its name map
 reports-bad-timing-name-map: reports-bad-links
