@@ -227,8 +227,10 @@ was found in its first layout.
      - minor
      - The output registers are placed beside the east pads, ``vout_clk``
        leaves from the tree level above them, and delay cells on the data
-       give at least 0.45 ns at the fast corner. The slow-corner range of
-       1.1 to 1.5 ns is not met (row S4).
+       are to give at least 0.45 ns at the fast corner. On the release
+       layout of 2.0 the timing report reads a least offset of 0.287 ns at
+       the fast corner (``vout_valid``), with output hold still met, and
+       the slow-corner range of 1.1 to 1.5 ns is not met either (row S4).
      - output hold of ``vout_*`` at the fast corner in sign-off and through
        the views, and the offset of each corner in the timing report
        (release run of 2.0, ``runs/release-2.0.rst``; ``runs/io-registers.rst``)
@@ -253,9 +255,13 @@ was found in its first layout.
        the slow corner, which puts the slow offset near 2.4 ns, outside
        1.1 to 1.5 ns.
      - minor
-     - None yet. The fast-corner offset, which sets output hold, is kept,
-       and the slow-corner offset stays an open item with its figure.
-       Setup of ``vout_*`` at the slow corner keeps about 1.2 ns instead of
-       1.8 to 2.3 ns.
+     - None yet. Both offsets stay an open item with their figures from
+       the release run of 2.0: at the slow corner the largest is 2.652 ns
+       (``vout_psync``, target 1.1 to 1.5 ns), and at the fast corner the
+       least is 0.287 ns (``vout_valid``, target at least 0.45 ns), by the
+       timing report's measure, which counts the 5% OCV. Output hold of
+       ``vout_*`` is met at the fast corner (+0.245 ns through the views at
+       110 MHz), and output setup at the slow corner keeps +1.175 ns at
+       110 MHz instead of 1.8 to 2.3 ns.
      - output setup of ``vout_*`` at the slow corner and the offset of each
        corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)

@@ -212,11 +212,12 @@ tightened output budget and an added buffer that drives nothing.
        netlist.
 
 The check also prints the worst slack of each corner and mode as the views
-give it. On the 110 MHz layout every mode and corner meets setup and hold
-and every port budget through the views at both grades, as on release 1.1.
-The closest is ``spi_miso`` at the slow corner in func and bist, with
-+0.055 ns, where sign-off gives +0.052 ns (+0.032 and +0.023 ns on release
-1.1). The worst hold is +0.090 ns at the fast corner.
+give it. On the layout of release 2.0 every mode and corner meets setup
+and hold and every port budget through the views at both grades, as on
+release 1.1. The closest is ``spi_miso`` at the slow corner in func and
+bist, with +0.056 ns, where sign-off gives +0.053 ns (+0.032 and +0.023 ns
+on release 1.1). The worst hold is +0.090 ns at the fast corner (release
+run of 2.0, ``make check-views`` in the release clone).
 Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
 flop was clocked through the SPI clock mux and an inverter, and it drove the
 pad through two inverters. The MISO stage of the layout (``flow/miso.tcl``)

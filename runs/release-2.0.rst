@@ -2,47 +2,48 @@ Release 2.0
 ===========
 
 Release 2.0 adds the 110 MHz speed grade: one new layout from the RTL of
-commit 51b8e45, to be signed off at 100 MHz (``dsr_chip``) and at 110 MHz
-(``dsr_chip_110``). The release run judged commit 0d21035, the candidate
-for the release. It is not yet signed off at 100 MHz (below), so it is not
-tagged, and release 1.1 stays the current release. A clean clone of
-the commit was placed beside the locked limits, which hold both limits
-files, with ``build/`` an empty folder outside the clone, and ran::
+commit 51b8e45, signed off at 100 MHz (``dsr_chip``) and at 110 MHz
+(``dsr_chip_110``). The release is commit 9441db3, tagged ``v2.0``. A clean
+clone of the commit was placed beside the locked limits, which hold both
+limits files, with ``build/`` an empty folder outside the clone, and ran::
 
-    make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--release
+    make signoff THREADS=8 SIGNOFF_JOBS=10 SIGNOFF_FLAGS=--release
 
 The one command synthesized the RTL, ran every layout stage, wrote the GDS
 with seal ring and fill, the layout picture and the hand-off views of both
-grades, and ran both sign-off levels side by side with the project's own
-checks at both grades and the equivalence of the routed netlist beside them.
-It took 2 h 23 min (8,605 s) and ended with exit code 2:
+grades, and ran the two sign-off levels one after the other, each on 10
+threads, with the project's own checks at both grades and the equivalence of
+the routed netlist beside them. It started at 19:23 and took 2 h 11 min
+(7,858 s), and it ended with exit code 0:
 
-* The 110 MHz level ended in SIGNOFF PASS at the release bars (sign-off run
-  fcd0fb59): 30 checks passed, DRC with density and LVS included, and
-  ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had nothing to judge.
-* The 100 MHz level was killed by the kernel for want of memory 55 minutes
-  into its run (14:55, ``oom_reaper: reaped process 9001 (python3)``),
-  after 24 of its checks had passed and while its power, IR, mutant, RTL,
-  LVS and DRC checks ran beside those of the 110 MHz level and the own
-  checks' five antenna decks, on a machine of 47 GB without swap. It gave
-  no verdict, so the command failed.
+* The 100 MHz level ended in SIGNOFF PASS at the release bars (sign-off run
+  c876256a) in 3,385 s: 30 checks passed, DRC with density and LVS
+  included, and ``frozen``, ``rebuilt``, ``levels`` and ``faults`` had
+  nothing to judge.
+* The 110 MHz level then ended in SIGNOFF PASS at the release bars
+  (sign-off run cf6beaf7) in 4,056 s, with the same 30 checks passed and
+  the same four not applicable.
 * Every own check passed at both grades, and the routed netlist was proved
   equal to the RTL.
 
-The 100 MHz level was then run again alone in the same clone, on the same
-build, with the release bars (``signoff run signoff/dsr_chip.toml -j 14
---release``), started at 17:03 and ran on 14 threads. When the session had to end, 28
-of its checks had passed, LVS among them (26 of 26 items, 4,687 s), and
-its DRC with density was still running, so this level has no verdict yet.
-In that run the sign-off command's own process held about 20 GB while its
-LVS and DRC ran; two such processes side by side with the own checks would
-explain the memory that the release run ran out of, which was not measured
-there.
+A sign-off run is named by the first eight hex digits of the SHA-256 of its
+``report.json``.
+
+Commit 9441db3 differs from commit 0d21035, which an earlier release run
+judged, in the ``signoff`` target of the Makefile and in documents. That run
+started both levels side by side with the own checks, and the kernel
+stopped the 100 MHz level for want of memory on this 47 GB machine without
+swap, so it gave that level no verdict. The target now runs the levels one
+after the other. In this run the memory in use, sampled each minute, peaked
+at 31 GiB (20:00, the 100 MHz level beside the own checks), and the largest
+process, the sign-off command's own, held up to 21 GiB (20:47, while the
+100 MHz level's LVS and DRC ran).
 
 The routed DEF has the MD5 of the layout recorded in
-``runs/balance-stage.rst``, 076b410f98ddd9439537bc7b5a4c6148. These are the
-run's SHA-256 checksums (``make checksums``), which a second GDS build from
-the same DEF on 2 threads repeated byte for byte (``make check-gds-repeat``):
+``runs/balance-stage.rst``, 076b410f98ddd9439537bc7b5a4c6148, which the
+run of commit 0d21035 also built. These are the run's SHA-256 checksums
+(``make checksums``), which a second GDS build from the same DEF on 7
+threads repeated byte for byte (``make check-gds-repeat``):
 
 .. code-block:: text
 
@@ -55,51 +56,73 @@ of the own checks are in ``runs/release-2.0-summary.txt``.
 Sign-off
 --------
 
-The lines of the 110 MHz level from the release run:
+The lines of both levels, in the order in which they ran:
 
 .. code-block:: text
 
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  slack        78 of 78 items passed, 698 s
-   PASS  clocks       38 of 38 items passed, 2193 s
-   PASS  sdc          40 of 40 items passed, 2835 s
-   PASS  power        4 of 4 items passed, 1763 s
-   PASS  ir           2 of 2 items passed, 3246 s
-   PASS  mutants      2 of 2 items passed, 4360 s
-   PASS  lvs          26 of 26 items passed, 5721 s
-   PASS  drc          3 of 3 items passed, 7589 s
+   PASS  slack        78 of 78 items passed, 234 s
+   PASS  clocks       38 of 38 items passed, 404 s
+   PASS  sdc          40 of 40 items passed, 405 s
+   PASS  power        4 of 4 items passed, 739 s
+   PASS  ir           2 of 2 items passed, 1272 s
+   PASS  mutants      2 of 2 items passed, 1313 s
+   PASS  rtl          7 of 7 items passed, 1391 s
+   PASS  lvs          26 of 26 items passed, 2479 s
+   PASS  drc          3 of 3 items passed, 3385 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsr_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   PASS  slack        78 of 78 items passed, 285 s
+   PASS  clocks       38 of 38 items passed, 500 s
+   PASS  sdc          40 of 40 items passed, 501 s
+   PASS  power        4 of 4 items passed, 888 s
+   PASS  ir           2 of 2 items passed, 1598 s
+   PASS  mutants      2 of 2 items passed, 1681 s
+   PASS  rtl          7 of 7 items passed, 1750 s
+   PASS  lvs          26 of 26 items passed, 3098 s
+   PASS  drc          3 of 3 items passed, 4056 s
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS dsr_chip_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``lock`` compared the project's copy of both limits files with the locked
-ones, ``goals`` held the die area to the outline and the throughput to
-110 Mpixel/s, and ``record`` found every figure of ``runs/signoff.csv``.
-Its figures: setup +0.052864 ns (``spi_miso``, slow corner), hold
-+0.082623 ns (fast corner), power 89.37 mW on the photo workload at the
-typical corner, IR drop VDD 0.66% and VSS 0.52%, 93,232 timed endpoints,
-wire length 3,892,580 um.
+ones at each level, ``goals`` held the die area to the outline and the
+throughput to 100 and 110 Mpixel/s, and ``record`` found every figure of
+``runs/signoff.csv``. The figures of the two levels:
 
-The lines of the 100 MHz level from its run alone on the same build, up to
-the end of the session (no verdict):
+.. list-table::
+   :header-rows: 1
 
-.. code-block:: text
+   * - Figure
+     - 100 MHz (c876256a)
+     - 110 MHz (cf6beaf7)
+   * - Worst setup slack, every mode and corner
+     - +0.052864 ns (``spi_miso``, slow)
+     - +0.052864 ns (``spi_miso``, slow)
+   * - Worst hold slack
+     - +0.082623 ns (fast)
+     - +0.082623 ns (fast)
+   * - Power, photo workload, typical corner
+     - 81.73 mW
+     - 89.37 mW
+   * - Static IR drop, VDD and VSS
+     - 0.606%, 0.477%
+     - 0.662%, 0.522%
+   * - PCLK port skew in capture, slow
+     - 0.170 ns
+     - 0.170 ns
+   * - Timed endpoints, wire length
+     - 93,232; 3,892,579 um
+     - same layout
+   * - Coverage, lines and branches; mutants
+     - 97.1%, 95.4%; 28 of 30, 19 of 20
+     - same
 
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  slack        78 of 78 items passed, 411 s
-   PASS  clocks       38 of 38 items passed, 659 s
-   PASS  sdc          40 of 40 items passed, 661 s
-   PASS  power        4 of 4 items passed, 1033 s
-   PASS  mutants      2 of 2 items passed, 1661 s
-   PASS  ir           2 of 2 items passed, 2662 s
-   PASS  rtl          7 of 7 items passed, 3073 s
-   PASS  lvs          26 of 26 items passed, 4687 s
-
-Its IR sessions read VDD 0.61% and VSS 0.48%. Its power figure and the
-``goals`` and ``record`` checks come at the end of the run with its
-report, so the 100 MHz power of 81.7 mW below is the figure of the
-recorded run of this layout (``runs/signoff.csv``,
-``runs/balance-stage.rst``).
+``spi_miso`` and the hold path do not depend on the PCLK period, so both
+levels give the same worst slacks; the PCLK paths keep at least +1.509 ns at
+100 MHz and +0.627 ns at 110 MHz in func at the slow corner
+(``doc/reports/timing.rst``, section "Speed grades").
 
 Own checks
 ----------
@@ -116,14 +139,14 @@ the run):
    PASS clock_tree: insertion, group skew and shift stagger within plan at three corners
    PASS ir_shift: core shift load 52.8 mW, worst drop at 1.25 times: VDD 7.7 mV 0.64%, VSS 6.3 mV 0.53% (limit 2.0% of 1.2 V)
    PASS scan_shift: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 captured bits unloaded (736 X, 736 of them SRAM read data), 0 flush and 0 capture errors
-   PASS timed_scan slow 100 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 9.083 ns after tclk, 0 timing check violations, in 156 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist slow 100 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.607 ns after the SCLK fall, 0 timing check violations, in 83 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan fast 100 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 4.164 ns after tclk, 0 timing check violations, in 139 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist fast 100 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.751 ns after the SCLK fall, 0 timing check violations, in 88 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan slow 110 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 9.083 ns after tclk, 0 timing check violations, in 161 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist slow 110 MHz: BIST_RESULT 0x0000, 10258 PCLK cycles, ID 0xd526, spi_miso settled 6.607 ns after the SCLK fall, 0 timing check violations, in 93 s, irq 9.426 ns after the edge of cycle 10257 (bound 10 ns); ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
-   PASS timed_scan fast 110 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 4.164 ns after tclk, 0 timing check violations, in 192 s; unload bits and unknown-bit mask as in the zero-delay run
-   PASS timed_bist fast 110 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.751 ns after the SCLK fall, 0 timing check violations, in 75 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan slow 100 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 9.083 ns after tclk, 0 timing check violations, in 88 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow 100 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 6.607 ns after the SCLK fall, 0 timing check violations, in 32 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast 100 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 4.164 ns after tclk, 0 timing check violations, in 84 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast 100 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.751 ns after the SCLK fall, 0 timing check violations, in 34 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan slow 110 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 9.083 ns after tclk, 0 timing check violations, in 81 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist slow 110 MHz: BIST_RESULT 0x0000, 10258 PCLK cycles, ID 0xd526, spi_miso settled 6.607 ns after the SCLK fall, 0 timing check violations, in 43 s, irq 9.426 ns after the edge of cycle 10257 (bound 10 ns); ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
+   PASS timed_scan fast 110 MHz: 8 chains, shift cycles 1180/1180/1180/1179/1179/1178/1179/1179, 9426 unloaded bits (736 X), scan_out settled 4.164 ns after tclk, 0 timing check violations, in 90 s; unload bits and unknown-bit mask as in the zero-delay run
+   PASS timed_bist fast 110 MHz: BIST_RESULT 0x0000, 10257 PCLK cycles, ID 0xd526, spi_miso settled 2.751 ns after the SCLK fall, 0 timing check violations, in 26 s; ID, STATUS, BIST_RESULT and cycles as in the zero-delay run
    PASS antenna: 0 markers of Ant.b and Ant.d over 1869890 gates, none over 0.9 of a limit, 0 of 5 other rules, 17 output pad nets under the limits
    equivalence of the routed netlist with the RTL (make equiv-final): proved, exit code 0
 
@@ -154,21 +177,40 @@ sign-off command and gave the result that it must:
        tile-sum write by k-induction, and the tile-sum cover task
    * - ``make proofs-bad``
      - each bad copy fails: the three inductions end with a failed
-       assertion, and the bad cover task fails
+       assertion in the induction step (the proof tool's status UNKNOWN,
+       exit 4), and the bad cover task fails (exit 2)
    * - ``make checks-bad``
      - every own check fails on its bad input: the scan check on a netlist
        without a lockup latch (560 capture bits wrong) and on one with a
-       floating data net, the reset check on a flop without reset
-       (``vout_valid`` unknown for 200 cycles), utilization on half the rows
-       (105.3%), the BIST with a stuck bit in a CL1 model (``BIST_RESULT``
-       0x0400), the shift IR drop fed from one west pad (VDD 2.22%, VSS
-       2.44%), the antenna check on a long wire (14 markers), the timed scan
-       run at the fast corner with one chain link's capture clock late
-       (100 timing check violations, 1,012 unknown bits against 736), the
-       110 MHz BIST, timed BIST and timed scan runs with PCLK at 10 ns, the
-       slow 110 MHz BIST log with the interrupt 1 ns past its bound, and the
-       equivalence with the buffer between the ``irq`` register and its pad
-       made an inverter, refuted at ``irq`` in frame 1
+       floating data net (one unknown bit without a source), the reset
+       check on a flop without reset (``vout_valid`` unknown for 200
+       cycles), utilization on half the rows (105.3%), the BIST with a
+       stuck bit in a CL1 model (``BIST_RESULT`` 0x0400), the shift IR drop
+       fed from one west pad (VDD 2.22%, VSS 2.44%), the antenna check on a
+       long wire (14 markers), the timed scan run at the fast corner with
+       one chain link's capture clock late (100 timing check violations,
+       1,012 unknown bits against 736), the 110 MHz BIST, timed BIST and
+       timed scan runs with PCLK at 10 ns, the slow 110 MHz BIST log with
+       the interrupt 1 ns past its bound, and the equivalence with the
+       buffer between the ``irq`` register and its pad made an inverter,
+       refuted at ``irq`` in frame 1
+   * - ``make report-paths``, ``make report-paths-110``
+     - the twelve sessions on each level's inputs reached that level's
+       worst setup and hold slacks in every mode and corner
+   * - ``make reports``
+     - wrote ``doc/reports/`` from sign-off runs c876256a and cf6beaf7 and
+       the run's own checks; the timing report finds 13 differences over
+       50 ps between sign-off and the views, one of them unexplained (shift,
+       slow, scan out setup, +0.106 ns, half of it in pad stages without a
+       change of load)
+   * - ``make reports-bad``
+     - every generator fails on its damaged input. Its wire case, as
+       committed at 9441db3, cut the net of a reset tree buffer on the slow
+       capture reset path; this layout has none, so the case failed to set
+       up and the target failed. The case now strips every net's resistors
+       from the slow sign-off SPEF (commit 775dd33), and with it the target
+       passed: the timing report fails on net ``_4444_`` from
+       ``u_core.u_regs.irq$_DFF_PN0_/Q``
    * - ``make check-views``
      - PASS at 100 and 110 MHz: every view loads, every net of each SPEF is
        annotated, no cell drives nothing, and every mode and corner meets
@@ -178,20 +220,15 @@ sign-off command and gave the result that it must:
        +0.245 ns (fast). At 100 MHz video in setup +1.828 ns and video out
        setup +2.057 ns at slow
    * - ``make check-views-bad``
-     - fails on the copies with a tightened ``vout_pix[1]`` budget at each
-       grade (-2.916 ns at 110 MHz) and an added buffer that drives nothing
+     - fails on the copies with a tightened ``vout_pix`` budget at each
+       grade (``vout_pix[1]`` -2.916 ns at 110 MHz) and an added buffer
+       that drives nothing
    * - ``make check-gds-repeat``, ``make check-gds-repeat-bad``
-     - the GDS written again from the routed DEF on 2 threads has the same
+     - the GDS written again from the routed DEF on 7 threads has the same
        bytes; the run's time in place of the fixed one, and a DEF with one
        shape moved by 10 nm, both fail
    * - ``make checksums``
      - the SHA-256 lines above
-   * - ``make report-paths-110``
-     - the twelve sessions on the 110 MHz level's inputs reached its worst
-       slacks in every mode and corner
-   * - ``make report-paths``, ``make reports``, ``make reports-bad``
-     - not run: they need the 100 MHz level's report, and the reports in
-       ``doc/reports/`` are still those of release 1.1
 
 Figures against release 1.1
 ---------------------------
@@ -272,23 +309,30 @@ that the table explains.
      - the classifier cuts
    * - DRC markers, LVS
      - 0, clean
-     - 0, clean (110 MHz level; same GDS)
+     - 0, clean at both levels
+     - 
+   * - Worst PCLK setup path, func, slow corner, 100 MHz
+     - +0.54 ns (video outputs)
+     - +1.509 ns (+0.627 ns at 110 MHz), an SRAM read of ``u_lb3``
+       into its capture register
+     - video I/O registers at their pads; the read is held by the SRAM's
+       7.74 ns access time with 4 ps of wire
+   * - Sign-off run time, release command
+     - 2 h 30 min, one level
+     - 2 h 11 min, two levels one after the other
      - 
 
 Not run or not judged
 ---------------------
 
-* The release command itself did not end in SIGNOFF PASS at both levels:
-  the 100 MHz level was killed for want of memory, and the same level run
-  alone afterwards in the same clone on the same build had not ended its
-  DRC when the session had to end, so the 100 MHz grade has no verdict on
-  this layout and release 2.0 is not signed off.
-* The reports of the release run and the report generators' bad-input
-  runs were not made (above). ``make signoff`` runs both levels and the own checks side by side
-  on half the threads each, which needs more than the 47 GB of this machine
-  when both levels' DRC and LVS run beside the antenna decks. The target is
-  not changed in this release.
-* The video out offset at the slow corner stays outside the plan (design
-  review row S4).
+* The video out offset misses the plan at both corners: the least offset at
+  the fast corner is 0.287 ns (``vout_valid``, target at least 0.45 ns) and
+  the largest at the slow corner 2.652 ns (``vout_psync``, target 1.1 to
+  1.5 ns), at both grades (``doc/reports/timing.rst``, section "Speed
+  grades"; design review row S4). Output setup and hold are met in every
+  mode and corner in sign-off and through the views.
 * The timed scan and BIST runs carry no on-chip variation and the typical
   corner is not run with delays (``runs/sdf-simulation.rst``).
+* The proofs' bad cases pass on any failing exit of the proof tool, not on
+  the failed assertion alone; their logs were read in this run and show the
+  failed assertions.

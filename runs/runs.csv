@@ -20,3 +20,4 @@ video I/O registers at their pads (110 MHz),final,0.036,0.000,0.094,11,0,1.129,5
 classifier paths cut at 110 MHz (commit 51b8e45),place,-1.137,-6.810,-0.712,2,not run,not read,51
 110 MHz layout: whole sign-off at both grades (signoff-5),final,0.052,0.000,0.083,8,0,1.136,52.8
 release run of 2.0 (commit 0d21035; 110 MHz signed off),final,0.053,0.000,0.083,8,0,1.136,52.8
+release run of 2.0 (commit 9441db3; both grades signed off),final,0.053,0.000,0.083,8,0,1.136,52.8
