@@ -239,7 +239,8 @@ proc antenna_violations {margin} {
 
 # Cells that drive nothing
 # Repair can leave a buffer whose loads went to other drivers. It goes first,
-# with any driver that fed only it, since its pins would count as gates.
+# with any driver that fed only it, since its pins would count as gates. The
+# spare gates drive nothing by design and stay, and so do their ties.
 remove_fillers
 global_route -start_incremental
 set idle 0
@@ -248,7 +249,7 @@ while {$removed > 0} {
   set removed 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE"} {
+    if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
       continue
     }
     set outputs {}

@@ -245,6 +245,240 @@ $reset_net setDoNotTouch 1
 # 0.5 keeps related logic together and leaves the rest of the band empty.
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
 $reset_net setDoNotTouch 0
+
+# Spare groups
+# A group stands at every point of a 200 um grid over the standard-cell area,
+# so a metal-only fix finds one within about 150 um. The groups come in
+# before the stripes are cut, so the spare flops are counted, clocked and
+# chained like any other flop, and detailed placement legalizes them with the
+# logic. Every gate input is tied to a tie of its own group, eight pins a tie
+# at most, and every gate output stays open. A grid point inside a macro gets
+# no group. One in a macro halo, a pin register cluster or beside a trunk cell
+# moves to the nearest rows that are free.
+set db [ord::get_db]
+set spare_masters {
+  sdfrbp sg13g2_sdfrbp_1  tielo sg13g2_tielo  tiehi sg13g2_tiehi  nand2 sg13g2_nand2_1
+  nor2 sg13g2_nor2_1  inv sg13g2_inv_1  a21oi sg13g2_a21oi_1  o21ai sg13g2_o21ai_1
+  mux2 sg13g2_mux2_1  xor2 sg13g2_xor2_1  buf4 sg13g2_buf_4  dlygate sg13g2_dlygate4sd3_1
+}
+set spare_rows {
+  {sdfrbp_0 tielo_0 nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1}
+  {sdfrbp_1 tielo_1 a21oi_0 o21ai_0 mux2_0 xor2_0 buf4_0 dlygate_0 tielo_2 tiehi_0}
+}
+set spare_gap [dbu 0.48]
+set spare_width 0
+foreach row $spare_rows {
+  set width 0
+  foreach cell $row {
+    set master [$db findMaster [dict get $spare_masters [lindex [split $cell _] 0]]]
+    incr width [expr {[$master getWidth] + $spare_gap}]
+  }
+  set spare_width [expr {max($spare_width, $width)}]
+}
+
+# keep-outs
+set row_pitch [dbu 3.78]
+set macro_boxes {}
+set keepout_bins [dict create]
+set bin_size [dbu 50.0]
+proc add_keepout {x0 y0 x1 y1} {
+  upvar keepout_bins bins bin_size size
+  for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
+    for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
+      dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isBlock]} {
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set halo [dbu 6.0]
+  } elseif {[string match CORE* [[$inst getMaster] getType]] && [$inst isFixed]} {
+    set halo [dbu 5.0]
+  } else {
+    continue
+  }
+  add_keepout [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  add_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc spare_site_free {x y} {
+  upvar row_spans row_spans keepout_bins bins bin_size size spare_width width row_pitch pitch
+  set x1 [expr {$x + $width}]
+  set y1 [expr {$y + 2 * $pitch}]
+  foreach row_y [list $y [expr {$y + $pitch}]] {
+    if {![dict exists $row_spans $row_y]} {
+      return 0
+    }
+    set inside 0
+    foreach span [dict get $row_spans $row_y] {
+      if {[lindex $span 0] <= $x && $x1 <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  for {set bx [expr {$x / $size}]} {$bx <= $x1 / $size} {incr bx} {
+    for {set by [expr {$y / $size}]} {$by <= $y1 / $size} {incr by} {
+      if {![dict exists $bins "$bx,$by"]} {
+        continue
+      }
+      foreach box [dict get $bins "$bx,$by"] {
+        if {$x < [lindex $box 2] && [lindex $box 0] < $x1 && $y < [lindex $box 3] && [lindex $box 1] < $y1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# search offsets, nearest first, up to 150 um off the grid point
+set offsets {}
+for {set dy -40} {$dy <= 40} {incr dy} {
+  for {set dx -15} {$dx <= 15} {incr dx} {
+    set distance [expr {hypot($dx * 10.0, $dy * 3.78)}]
+    if {$distance <= 150.0} {
+      lappend offsets [list $distance [dbu [expr {$dx * 10.0}]] [expr {$dy * $row_pitch}]]
+    }
+  }
+}
+set offsets [lsort -real -index 0 $offsets]
+
+# connections shared by every group
+set clock_root [output_net [lindex [group_muxes] 0]]
+if {[$clock_root isDoNotTouch]} {
+  error "spares: the PCLK root [$clock_root getName] is kept from changes"
+}
+set scan_tie [$block findNet scan_tie_lo]
+set core_box [$block getCoreArea]
+set grid [dbu 200.0]
+set group 0
+set moved 0
+set farthest 0.0
+for {set gy [expr {[$core_box yMin] + $grid / 2}]} {$gy < [$core_box yMax]} {incr gy $grid} {
+  for {set gx [expr {[$core_box xMin] + $grid / 2}]} {$gx < [$core_box xMax]} {incr gx $grid} {
+    set in_macro 0
+    foreach box $macro_boxes {
+      if {[lindex $box 0] <= $gx && $gx < [lindex $box 2] && [lindex $box 1] <= $gy && $gy < [lindex $box 3]} {
+        set in_macro 1
+      }
+    }
+    if {$in_macro} {
+      continue
+    }
+    set base_x [expr {$gx - $spare_width / 2}]
+    set base_y [expr {[$core_box yMin] + (($gy - [$core_box yMin]) / $row_pitch) * $row_pitch}]
+    set origin ""
+    foreach offset $offsets {
+      lassign $offset distance dx dy
+      set x [expr {[$core_box xMin] + (($base_x + $dx - [$core_box xMin]) / $spare_gap) * $spare_gap}]
+      if {[spare_site_free $x [expr {$base_y + $dy}]]} {
+        set origin [list $x [expr {$base_y + $dy}]]
+        break
+      }
+    }
+    if {$origin eq ""} {
+      error "spares: no free rows within 150 um of grid point [um $gx] [um $gy]"
+    }
+    if {$distance > 0} {
+      incr moved
+      set farthest [expr {max($farthest, $distance)}]
+    }
+
+    # cells, two rows
+    set prefix [format "spare_g%03d" $group]
+    set cells [dict create]
+    foreach row $spare_rows line {0 1} {
+      set x [lindex $origin 0]
+      set y [expr {[lindex $origin 1] + $line * $row_pitch}]
+      foreach cell $row {
+        set master [$db findMaster [dict get $spare_masters [lindex [split $cell _] 0]]]
+        set inst [odb::dbInst_create $block $master ${prefix}_$cell]
+        place_in_row $inst [um $x] [um [expr {$y + 1}]] PLACED
+        dict set cells $cell $inst
+        incr x [expr {[$master getWidth] + $spare_gap}]
+      }
+    }
+
+    # ties
+    set ties {}
+    foreach {cell pin net} {tielo_0 L_LO lo0 tielo_1 L_LO lo1 tielo_2 L_LO lo2 tiehi_0 L_HI hi} {
+      set tie_net [odb::dbNet_create $block ${prefix}_$net]
+      [[dict get $cells $cell] findITerm $pin] connect $tie_net
+      dict set ties $net $tie_net
+    }
+    set low {lo0 lo1 lo2}
+    set loads {lo0 0 lo1 0 lo2 0 hi 0}
+    foreach cell [lsort [dict keys $cells]] {
+      set kind [lindex [split $cell _] 0]
+      if {$kind in {tielo tiehi}} {
+        continue
+      }
+      set inst [dict get $cells $cell]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {$kind eq "sdfrbp" && $pin ne "D"} {
+          continue
+        }
+        if {$kind eq "nand2"} {
+          set tie hi
+        } else {
+          set tie [lindex $low 0]
+          if {[dict get $loads $tie] == 8} {
+            set low [lrange $low 1 end]
+            set tie [lindex $low 0]
+          }
+        }
+        $iterm connect [dict get $ties $tie]
+        dict incr loads $tie
+      }
+    }
+    dict for {tie count} $loads {
+      if {$count > 8} {
+        error "spares: tie $prefix $tie drives $count pins"
+      }
+    }
+
+    # flops on a PCLK root, the chip reset and the scan tie until stitching
+    foreach cell {sdfrbp_0 sdfrbp_1} {
+      set flop [dict get $cells $cell]
+      [$flop findITerm CLK] connect $clock_root
+      [$flop findITerm RESET_B] connect $reset_net
+      $scan_tie setDoNotTouch 0
+      [$flop findITerm SCD] connect $scan_tie
+      [$flop findITerm SCE] connect $scan_tie
+      $scan_tie setDoNotTouch 1
+    }
+    dict for {cell inst} $cells {
+      if {![string match sdfrbp* $cell]} {
+        $inst setDoNotTouch 1
+      }
+    }
+    dict for {net tie_net} $ties {
+      $tie_net setDoNotTouch 1
+    }
+    incr group
+  }
+}
+odb::dbIntProperty_create $block spare_groups $group
+puts [format "spares: %d groups of %d cells, %d moved off their grid point, at most %.0f um" \
+  $group [llength [concat {*}$spare_rows]] $moved $farthest]
 foreach flop $pinned {
   $flop setPlacementStatus PLACED
 }
