@@ -130,6 +130,22 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set source [odb::dbNet_create $block scan_in_$chain]
     [$pad findITerm p2c] connect $source
   }
+
+  # A chain that starts over a millimetre from its pad gets a buffer in the
+  # south channel, because the pad's input cell alone drove such a wire with
+  # 1.32 ns of slew at sign-off, against a limit of 1.2 ns.
+  lassign [inst_center $pad] pad_x pad_y
+  lassign [inst_center [lindex $flops 0]] flop_x flop_y
+  if {abs($flop_x - $pad_x) + abs($flop_y - $pad_y) > 1000.0} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] scan_in_buf_$chain]
+    set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $buffered
+    place_in_row $buffer [expr {[um $channel_x] - 20.0}] [expr {[um [$core yMin]] + 3.78 * (2 * $chain + 1)}] PLACED
+    set source $buffered
+    puts [format "stitch: chain %d starts %.0f um from its pad, behind scan_in_buf_%d" $chain \
+      [expr {abs($flop_x - $pad_x) + abs($flop_y - $pad_y)}] $chain]
+  }
   foreach flop $flops {
     set scd [$flop findITerm SCD]
     $scd disconnect
