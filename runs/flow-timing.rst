@@ -29,15 +29,15 @@ exported from its DEF by ``flow/export.tcl`` as
      - Sign-off
    * - before
      - 326c1f0 with the thread count of the command line (4f7aadd)
-     - ``/var/cache/dsr/hF1/before``
+     - ``build/flow`` of run ``before``
      - ``so_before``
    * - fixed
      - pad loads and LEF vias in every stage (a2764c1)
-     - ``/var/cache/dsr/hF1/build/flow``
+     - ``build/flow`` of run ``fixed``
      - ``so_slack``
    * - margins
      - estimates scaled as at sign-off, setup margin 0.3 ns (2bb151f)
-     - ``/var/cache/dsr/hF1/after2``
+     - ``build/flow`` of run ``margins``
      - ``so_after2``
 
 The router's figures by stage
