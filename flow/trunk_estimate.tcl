@@ -1,10 +1,9 @@
 # PCLK arrivals along the trunk and at the group muxes, with each group's
-# mean, for one stage's database at the slow corner (both corners loaded,
-# as in the tree stage). The tree stage's
-# database is timed on the tree stage's global-route estimate, the repair
-# stage's on the placement estimate, and a routed database on the flow's
-# extraction, so that the estimates' error on the trunk can be read against
-# the routed wires (runs/balance-stage.rst).
+# mean and the spread of the means, for one stage's database at the slow and
+# the fast corner. The tree stage's database is timed on the tree stage's
+# global-route estimate, the repair stage's on the placement estimate, and a
+# routed database on the flow's extraction, so that the estimates' error on
+# the trunk can be read against the routed wires (runs/balance-stage.rst).
 set stage $::env(TRUNK_STAGE)
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
@@ -24,43 +23,75 @@ switch -- $stage {
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set wires "global-route estimate"
+    set pricing "trunk as the global router lays it, on Metal3, at the layer's estimate values"
   }
   miso - repair {
     estimate_parasitics -placement
     set wires "placement estimate"
+    set pricing "trunk, whose nets are signal nets, at the signal wires' mean values"
   }
   default {
     extract_routed
     set wires "extracted"
+    set pricing "trunk as routed"
   }
 }
 
-proc wire_cap {net} {
-  sta::with_output_to_variable text {report_net -digits 4 [$net getName]}
+proc wire_cap {net scene} {
+  sta::with_output_to_variable text {report_net -scene $scene -digits 4 [$net getName]}
   if {![regexp {Wire capacitance: ([0-9.]+)} $text -> cap]} {
     error "trunk_estimate: no wire capacitance for [$net getName]"
   }
   return [expr {1000.0 * $cap}]
 }
 
+set scenes {slow fast}
 file mkdir $build/reports
 set out [open $build/reports/trunk_estimate_$stage.txt w]
-puts $out "stage $stage, $wires wires, slow corner, late PCLK arrival in ns"
+puts $out "stage $stage, $wires wires, late PCLK arrival in ns at the slow and the fast corner"
+puts $out "pricing: $pricing"
+
+# pad net and trunk buffers
+set pad_net [pad_net u_pad_vin_clk p2c]
+set line [format "%-18s" u_pad_vin_clk]
+foreach scene $scenes {
+  append line [format "  %s p2c %.3f wire %.0f fF" $scene [clock_arrival [get_pins u_pad_vin_clk/p2c] $scene] \
+    [wire_cap $pad_net $scene]]
+}
+puts $out $line
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[string match pclk_trunk_buf_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
-  puts $out [format "%-18s A %.3f  X %.3f  wire %.0f fF" $inst \
-    [clock_arrival [get_pins $inst/A] slow] [clock_arrival [get_pins $inst/X] slow] \
-    [wire_cap [output_net [$block findInst $inst]]]]
-}
-foreach mux [group_muxes] group {0 1 2 3} {
-  set input ""
-  foreach iterm [$mux getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [string match pclk_trunk_* [$net getName]]} {
-      set input [clock_arrival [get_pins [$mux getName]/[[$iterm getMTerm] getName]] slow]
-    }
+  set line [format "%-18s" $inst]
+  foreach scene $scenes {
+    append line [format "  %s A %.3f X %.3f wire %.0f fF" $scene \
+      [clock_arrival [get_pins $inst/A] $scene] [clock_arrival [get_pins $inst/X] $scene] \
+      [wire_cap [output_net [$block findInst $inst]] $scene]]
   }
-  set mean [group_mean $mux slow]
-  puts $out [format "group %d  mux input %.3f  mean %.3f  below the mux %.3f" $group $input $mean [expr {$mean - $input}]]
+  puts $out $line
+}
+
+# group muxes and means
+set muxes [group_muxes]
+set means {}
+foreach mux $muxes group {0 1 2 3} {
+  set line "group $group"
+  foreach scene $scenes {
+    set input ""
+    foreach iterm [$mux getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match pclk_trunk_* [$net getName]]} {
+        set input [clock_arrival [get_pins [$mux getName]/[[$iterm getMTerm] getName]] $scene]
+      }
+    }
+    set mean [group_mean $mux $scene]
+    dict lappend means $scene $mean
+    append line [format "  %s mux input %.3f mean %.3f below the mux %.3f" $scene $input $mean [expr {$mean - $input}]]
+  }
+  puts $out $line
+}
+foreach scene $scenes {
+  set values [dict get $means $scene]
+  puts $out [format "%s group means %s ns, spread %.3f ns" $scene [join [lmap mean $values {format %.3f $mean}] /] \
+    [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 close $out
