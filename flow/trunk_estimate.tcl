@@ -1,9 +1,11 @@
 # PCLK arrivals along the trunk and at the group muxes, with each group's
 # mean and the spread of the means, for one stage's database at the slow and
 # the fast corner. The tree stage's database is timed on the tree stage's
-# global-route estimate, the repair stage's on the placement estimate, and a
-# routed database on the flow's extraction, so that the estimates' error on
-# the trunk can be read against the routed wires (runs/balance-stage.rst).
+# global-route estimate, the MISO and repair stages' on the placement
+# estimate, and a routed database on the flow's extraction. The report gives
+# the trunk's wire capacitance per micron of its pins' spread and, on global
+# routes, the layers of its guides, so that the estimates' price of the trunk
+# can be read against the routed wires.
 set stage $::env(TRUNK_STAGE)
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
@@ -23,17 +25,14 @@ switch -- $stage {
     global_route -allow_congestion
     estimate_parasitics -global_routing
     set wires "global-route estimate"
-    set pricing "trunk as the global router lays it, on Metal3, at the layer's estimate values"
   }
   miso - repair {
     estimate_parasitics -placement
     set wires "placement estimate"
-    set pricing "trunk, whose nets are signal nets, at the signal wires' mean values"
   }
   default {
     extract_routed
     set wires "extracted"
-    set pricing "trunk as routed"
   }
 }
 
@@ -45,11 +44,46 @@ proc wire_cap {net scene} {
   return [expr {1000.0 * $cap}]
 }
 
+# Trunk price
+# Wire capacitance per micron of the half perimeter of each net's pins, over
+# the pad net and the trunk nets, and the layers of their global routes
 set scenes {slow fast}
+set trunk_nets [list [pad_net u_pad_vin_clk p2c]]
+foreach net [$block getNets] {
+  if {[regexp {^pclk_trunk_\d+$} [$net getName]]} {
+    lappend trunk_nets $net
+  }
+}
+set spread 0.0
+set guides [dict create]
+foreach net $trunk_nets {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [um $x]
+    lappend ys [um $y]
+  }
+  set spread [expr {$spread + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    dict incr guides [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+  }
+}
+set pricing [format "%d nets, %.0f um of pin spread," [llength $trunk_nets] $spread]
+foreach scene $scenes {
+  set cap [tcl::mathop::+ {*}[lmap net $trunk_nets {wire_cap $net $scene}]]
+  append pricing [format " %s %.4f fF/um" $scene [expr {$cap / $spread}]]
+}
+if {$stage eq "cts"} {
+  append pricing ", guides [join [lmap {layer length} [lsort -stride 2 -index 0 $guides] {format "%s %.0f um" $layer [um $length]}] {, }]"
+}
+
 file mkdir $build/reports
 set out [open $build/reports/trunk_estimate_$stage.txt w]
 puts $out "stage $stage, $wires wires, late PCLK arrival in ns at the slow and the fast corner"
-puts $out "pricing: $pricing"
+puts $out "trunk wire: $pricing"
 
 # pad net and trunk buffers
 set pad_net [pad_net u_pad_vin_clk p2c]
