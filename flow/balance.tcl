@@ -1,14 +1,16 @@
 # Group balance on the routed wires, ahead of hold repair
-# The tree stage balances the four PCLK groups on global routes, which lay
-# the trunk on Metal3 where the router lays it on wide Metal5, so the routed
-# groups that tap the trunk further east arrive early (the east group 0.36 ns
-# before the west group at the slow corner on the first 110 MHz layout).
-# This stage reads the group means from the extracted wires at the slow
-# corner and puts buf_8 stages, like the tree stage's, between each early
-# group's delay stages and its tree, until each group lies within half a
-# stage of the latest. No stage is taken away, so the latest group, and with
-# it the insertion delay, stays as routed. Hold repair follows in the next
-# stages.
+# The tree stage balances the four PCLK groups on global routes, whose
+# estimate reads the trees below the group muxes 0.12 to 0.23 ns slow, by
+# group, so the routed groups come out up to about 0.1 ns apart at the slow
+# corner. This stage reads the group means from the extracted wires at the
+# slow corner and puts buf_8 stages, like the tree stage's, between each
+# early group's delay stages and its tree, until each group lies within half
+# a stage of the latest. No stage is taken away, so the latest group, and
+# with it the insertion delay, stays as routed. A group that the tree stage
+# left without delay stages is driven by its mux alone, and its first stage
+# there makes it earlier, not later, since the buf_8 drives the tree faster
+# than the mux. The next round measures it again. Hold repair follows in the
+# next stages.
 #
 # On the same wires the video inputs' hold delay is then cut back to what
 # the plan gives (below).
@@ -138,12 +140,11 @@ puts "balance: $added stages added"
 
 # Video input hold
 # The repair stage pads the video inputs for hold on the placement estimate,
-# which prices the trunk at the clock wires' mean resistance and so reads the
-# west group's clock about 0.3 ns late at the fast corner: the routed inputs
-# then keep 0.58 ns of hold where the plan gives about 0.29 ns, and the
-# extra delay cells cost the slow corner's setup about 2.3 times over. On
-# the extracted wires each input's last delay cells come off while the hold
-# at the fast corner stays at 0.25 ns or more.
+# which reads the west group's clock about 0.09 ns late at the fast corner,
+# so the routed inputs can keep more hold than the plan's 0.29 ns. Extra
+# delay cells cost the slow corner's setup about 2.3 times over, so on the
+# extracted wires each input's last delay cells come off while the hold at
+# the fast corner stays at 0.25 ns or more.
 set vin_hold_target 0.25
 proc data_early {pin scene} {
   sta::with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}

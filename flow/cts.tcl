@@ -167,14 +167,15 @@ puts "cts: output registers on [$vout_leaf getName] ([$leaf_master getName]) und
 
 # Group balance
 # The west groups tap the trunk earlier than the east group, so each gets
-# buf_8 stages between its mux and its tree (the mux itself is kept) until its mean arrival is
-# within 0.1 ns of the latest group's at the slow corner. The arrivals come
-# from global routes. The group trees below the muxes read within 0.08 ns of
-# their routed delay there, but the global router lays the trunk on Metal3,
-# where the router later lays it on wide Metal5, and so reads each trunk
-# segment about 0.06 ns slow and the east group up to 0.36 ns later than the
-# routed layout does. The balance stage after routing trims the groups on
-# the extracted wires.
+# buf_8 stages between its mux and its tree (the mux itself is kept) until its
+# mean arrival is within 0.1 ns of the latest group's at the slow corner. The
+# arrivals come from global routes. The trunk's nets keep to Metal4 and Metal5
+# from the trunk stage on, so the global router lays the trunk on Metal5, as
+# the router does, and the estimate reads each group mux 0.07 to 0.09 ns after
+# its routed arrival, most of it on the pad net's upright Metal4 run. The
+# trees below the muxes read 0.12 to 0.23 ns slow, by group, which leaves the
+# routed groups within about 0.1 ns of each other at the slow corner. The
+# balance stage after routing trims them on the extracted wires.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15

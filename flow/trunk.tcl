@@ -85,6 +85,16 @@ foreach net [concat [list $pclk] $taps] {
   assign_ndr -ndr pclk_trunk -net [$net getName]
   $net setDoNotTouch 1
 }
+
+# The trunk's nets also keep to those two layers. Left free, the global
+# router laid the trunk on Metal3, and the estimates, which take its nets for
+# signal nets, priced each segment at about twice the capacitance of the
+# routed one. The layers stay with the nets in the database, so every later
+# estimate prices the trunk on them, and the global-route estimate on Metal5
+# at the rule's width.
+set trunk_nets [lmap net [concat [list $pclk] $taps] {$net getName}]
+source $root/tools/hooks/trunk_layers.tcl
+
 for {set i 0} {$i < $count} {incr i} {
   [$block findInst pclk_trunk_buf_$i] setDoNotTouch 1
 }

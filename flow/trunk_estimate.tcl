@@ -2,10 +2,11 @@
 # mean and the spread of the means, for one stage's database at the slow and
 # the fast corner. The tree stage's database is timed on the tree stage's
 # global-route estimate, the MISO and repair stages' on the placement
-# estimate, and a routed database on the flow's extraction. The report gives
-# the trunk's wire capacitance per micron of its pins' spread and, on global
-# routes, the layers of its guides, so that the estimates' price of the trunk
-# can be read against the routed wires.
+# estimate, and a routed database on the flow's extraction. The trunk's nets
+# keep to Metal4 and Metal5 from the trunk stage on, and both estimates price
+# them there. The report gives the trunk's wire capacitance per micron of its
+# pins' spread and, on global routes, the layers of its guides, so that the
+# estimates' price of the trunk can be read against the routed wires.
 set stage $::env(TRUNK_STAGE)
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
