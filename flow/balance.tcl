@@ -9,8 +9,11 @@
 # with it the insertion delay, stays as routed. A group that the tree stage
 # left without delay stages is driven by its mux alone, and its first stage
 # there makes it earlier, not later, since the buf_8 drives the tree faster
-# than the mux. The next round measures it again. Hold repair follows in the
-# next stages.
+# than the mux. The next round measures it again. On such a group the MISO
+# test gate hangs on the mux's own net, and it stays there, ahead of the
+# trim stages as of the delay stages (flow/miso.tcl): behind two of them the
+# MISO path in capture missed by 0.077 ns at the slow corner at 110 MHz.
+# Hold repair follows in the next stages.
 #
 # On the same wires the video inputs' hold delay is then cut back to what
 # the plan gives (below).
@@ -106,7 +109,12 @@ for {set round 1} {$round <= 3} {incr round} {
       lassign [group_stages $mux $group] stages tree_net
       set last [expr {[llength $stages] > 0 ? [lindex $stages end] : $mux}]
       lassign [inst_center $last] x y
-      set loads [lmap iterm [net_loads $tree_net] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      set loads {}
+      foreach iterm [net_loads $tree_net] {
+        if {[[$iterm getInst] getName] ne "miso_test_gate"} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
       set held [$tree_net isDoNotTouch]
       $tree_net setDoNotTouch 0
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list $x [expr {$y + 3.78}]] \
