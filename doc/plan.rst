@@ -286,9 +286,10 @@ is taken from the east group's tree, one level above the output registers.
 The four group trees are balanced to each other within 0.3 ns in the
 functional mode. The west groups tap the trunk earlier, so their muxes drive
 a few ``sg13g2_buf_8`` stages ahead of their trees. These stages are counted
-on global routes: the placement estimate prices the wide Metal5 trunk at the
-mean clock wire resistance, and balancing on it left the east group 0.4 ns
-early in the routed layout (0.352 ns of group skew on the first routed pass).
+on global routes, with the trunk's nets held to Metal4 and Metal5 so that the
+estimate prices the trunk where it is routed. Balanced on an estimate that
+laid the trunk on Metal3, the first routed pass left the east group 0.4 ns
+early (0.352 ns of group skew).
 The trunk ends at the east group's tap, about 4.1 mm from the west edge,
 since buffers east of it would clock nothing. On the layout of commit
 f8ed7e3 the own clock check measures 3.07 ns of insertion from the pad pin
