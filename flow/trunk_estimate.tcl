@@ -87,11 +87,10 @@ puts $out "stage $stage, $wires wires, late PCLK arrival in ns at the slow and t
 puts $out "trunk wire: $pricing"
 
 # pad net and trunk buffers
-set pad_net [pad_net u_pad_vin_clk p2c]
 set line [format "%-18s" u_pad_vin_clk]
 foreach scene $scenes {
   append line [format "  %s p2c %.3f wire %.0f fF" $scene [clock_arrival [get_pins u_pad_vin_clk/p2c] $scene] \
-    [wire_cap $pad_net $scene]]
+    [wire_cap [lindex $trunk_nets 0] $scene]]
 }
 puts $out $line
 foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
