@@ -96,7 +96,8 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $upper]
+set reset_upper_nets $upper
+source $root/tools/hooks/reset_layers.tcl
 puts "place: reset tree of $level levels under a root buffer, [llength $upper] nets on Metal4 and Metal5"
 
 # test_mode is held by case analysis in every mode, so the repair leaves its
