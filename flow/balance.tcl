@@ -4,12 +4,15 @@
 # group, so the routed groups come out up to about 0.1 ns apart at the slow
 # corner. This stage reads the group means from the extracted wires at the
 # slow corner and puts buf_8 stages, like the tree stage's, between each
-# early group's delay stages and its tree, until each group lies within half
-# a stage of the latest. No stage is taken away, so the latest group, and
-# with it the insertion delay, stays as routed. A group that the tree stage
-# left without delay stages is driven by its mux alone, and its first stage
-# there makes it earlier, not later, since the buf_8 drives the tree faster
-# than the mux. The next round measures it again. On such a group the MISO
+# early group's delay stages and its tree. Only a group more than 0.1 ns
+# early gets stages, as many as bring it within half a stage of the latest.
+# A group nearer than that stays: a stage of 0.106 ns then overshoots, and on
+# the spare layout one such round after another took the spread from 0.064
+# to 0.145 ns. No stage is taken away, so the latest group, and with it the
+# insertion delay, stays as routed. A group that the tree stage left without
+# delay stages is driven by its mux alone, and its first stage there makes
+# it earlier, not later, since the buf_8 drives the tree faster than the
+# mux. The next round measures it again. On such a group the MISO
 # test gate hangs on the mux's own net, and it stays there, ahead of the
 # trim stages as of the delay stages (flow/miso.tcl): behind two of them the
 # MISO path in capture missed by 0.077 ns at the slow corner at 110 MHz.
@@ -94,7 +97,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set step [stage_delay]
   set means [lmap mux $muxes {group_mean $mux slow}]
   set target [tcl::mathfunc::max {*}$means]
-  set counts [lmap mean $means {expr {int(round(($target - $mean) / $step))}}]
+  set counts [lmap mean $means {expr {$target - $mean > 0.1 ? int(round(($target - $mean) / $step)) : 0}}]
   puts [format "balance: round %d, stage %.3f ns at slow, stages to add %s" $round $step [join $counts /]]
   if {[tcl::mathfunc::max {*}$counts] == 0} {
     break
