@@ -282,7 +282,7 @@ set macro_boxes {}
 set keepout_bins [dict create]
 set bin_size [dbu 50.0]
 proc add_keepout {x0 y0 x1 y1} {
-  upvar keepout_bins bins bin_size size
+  upvar #0 keepout_bins bins bin_size size
   for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
     for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
       dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
@@ -313,7 +313,7 @@ foreach row [$block getRows] {
 }
 
 proc spare_site_free {x y} {
-  upvar row_spans row_spans keepout_bins bins bin_size size spare_width width row_pitch pitch
+  upvar #0 row_spans row_spans keepout_bins bins bin_size size spare_width width row_pitch pitch
   set x1 [expr {$x + $width}]
   set y1 [expr {$y + 2 * $pitch}]
   foreach row_y [list $y [expr {$y + $pitch}]] {
@@ -345,7 +345,7 @@ proc spare_site_free {x y} {
   return 1
 }
 
-# search offsets, nearest first, up to 150 um off the grid point
+# search offsets, nearest first, up to 150 um off the wanted point
 set offsets {}
 for {set dy -40} {$dy <= 40} {incr dy} {
   for {set dx -15} {$dx <= 15} {incr dx} {
@@ -364,11 +364,124 @@ if {[$clock_root isDoNotTouch]} {
 }
 set scan_tie [$block findNet scan_tie_lo]
 set core_box [$block getCoreArea]
+
+# Free origin nearest a point, as {x y distance_um}
+proc spare_origin {x y} {
+  global offsets core_box spare_gap spare_width row_pitch
+  set base_x [expr {$x - $spare_width / 2}]
+  set base_y [expr {[$core_box yMin] + (($y - $row_pitch - [$core_box yMin]) / $row_pitch) * $row_pitch}]
+  foreach offset $offsets {
+    lassign $offset distance dx dy
+    set origin_x [expr {[$core_box xMin] + (($base_x + $dx - [$core_box xMin]) / $spare_gap) * $spare_gap}]
+    if {[spare_site_free $origin_x [expr {$base_y + $dy}]]} {
+      return [list $origin_x [expr {$base_y + $dy}] $distance]
+    }
+  }
+  error "spares: no free rows within 150 um of [um $x] [um $y]"
+}
+
+# One group at an origin; returns its centre
+proc spare_group {group origin} {
+  global block db spare_masters spare_rows spare_gap spare_width row_pitch clock_root scan_tie reset_net
+  set prefix [format "spare_g%03d" $group]
+  set cells [dict create]
+  foreach row $spare_rows line {0 1} {
+    set x [lindex $origin 0]
+    set y [expr {[lindex $origin 1] + $line * $row_pitch}]
+    foreach cell $row {
+      set master [$db findMaster [dict get $spare_masters [lindex [split $cell _] 0]]]
+      set inst [odb::dbInst_create $block $master ${prefix}_$cell]
+      place_in_row $inst [um $x] [um [expr {$y + 1}]] PLACED
+      dict set cells $cell $inst
+      incr x [expr {[$master getWidth] + $spare_gap}]
+    }
+  }
+
+  # ties
+  set ties {}
+  foreach {cell pin net} {tielo_0 L_LO lo0 tielo_1 L_LO lo1 tielo_2 L_LO lo2 tiehi_0 L_HI hi} {
+    set tie_net [odb::dbNet_create $block ${prefix}_$net]
+    [[dict get $cells $cell] findITerm $pin] connect $tie_net
+    dict set ties $net $tie_net
+  }
+  set low {lo0 lo1 lo2}
+  set loads {lo0 0 lo1 0 lo2 0 hi 0}
+  foreach cell [lsort [dict keys $cells]] {
+    set kind [lindex [split $cell _] 0]
+    if {$kind in {tielo tiehi}} {
+      continue
+    }
+    foreach iterm [[dict get $cells $cell] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$kind eq "sdfrbp" && [[$iterm getMTerm] getName] ne "D"} {
+        continue
+      }
+      if {$kind eq "nand2"} {
+        set tie hi
+      } else {
+        set tie [lindex $low 0]
+        if {[dict get $loads $tie] == 8} {
+          set low [lrange $low 1 end]
+          set tie [lindex $low 0]
+        }
+      }
+      $iterm connect [dict get $ties $tie]
+      dict incr loads $tie
+    }
+  }
+  dict for {tie count} $loads {
+    if {$count > 8} {
+      error "spares: tie $prefix $tie drives $count pins"
+    }
+  }
+
+  # flops on a PCLK root, the chip reset and the scan tie until stitching
+  foreach cell {sdfrbp_0 sdfrbp_1} {
+    set flop [dict get $cells $cell]
+    [$flop findITerm CLK] connect $clock_root
+    [$flop findITerm RESET_B] connect $reset_net
+    $scan_tie setDoNotTouch 0
+    [$flop findITerm SCD] connect $scan_tie
+    [$flop findITerm SCE] connect $scan_tie
+    $scan_tie setDoNotTouch 1
+  }
+  dict for {cell inst} $cells {
+    if {![string match sdfrbp* $cell]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  dict for {net tie_net} $ties {
+    $tie_net setDoNotTouch 1
+  }
+  return [list [expr {[lindex $origin 0] + $spare_width / 2}] [expr {[lindex $origin 1] + $row_pitch}]]
+}
+
+# Grid groups
+# The grid is centred on the band of full-width rows between the macro rows,
+# where nearly all logic stands. Laid from the core's corner instead, it left
+# the band's bottom rows 170 um from a group.
 set grid [dbu 200.0]
-set group 0
+set band {}
+dict for {row_y spans} $row_spans {
+  set length 0
+  foreach span $spans {
+    incr length [expr {[lindex $span 1] - [lindex $span 0]}]
+  }
+  if {$length >= 0.9 * ([$core_box xMax] - [$core_box xMin])} {
+    lappend band $row_y
+  }
+}
+set band_middle [expr {([tcl::mathfunc::min {*}$band] + [tcl::mathfunc::max {*}$band] + $row_pitch) / 2}]
+set rows_below [expr {int(ceil(($band_middle - $grid / 2 - [$core_box yMin]) / double($grid)))}]
+set centres {}
 set moved 0
 set farthest 0.0
-for {set gy [expr {[$core_box yMin] + $grid / 2}]} {$gy < [$core_box yMax]} {incr gy $grid} {
+for {set gy [expr {$band_middle - $grid / 2 - $rows_below * $grid}]} {$gy < [$core_box yMax]} {incr gy $grid} {
+  if {$gy < [$core_box yMin]} {
+    continue
+  }
   for {set gx [expr {[$core_box xMin] + $grid / 2}]} {$gx < [$core_box xMax]} {incr gx $grid} {
     set in_macro 0
     foreach box $macro_boxes {
@@ -379,106 +492,63 @@ for {set gy [expr {[$core_box yMin] + $grid / 2}]} {$gy < [$core_box yMax]} {inc
     if {$in_macro} {
       continue
     }
-    set base_x [expr {$gx - $spare_width / 2}]
-    set base_y [expr {[$core_box yMin] + (($gy - [$core_box yMin]) / $row_pitch) * $row_pitch}]
-    set origin ""
-    foreach offset $offsets {
-      lassign $offset distance dx dy
-      set x [expr {[$core_box xMin] + (($base_x + $dx - [$core_box xMin]) / $spare_gap) * $spare_gap}]
-      if {[spare_site_free $x [expr {$base_y + $dy}]]} {
-        set origin [list $x [expr {$base_y + $dy}]]
-        break
-      }
-    }
-    if {$origin eq ""} {
-      error "spares: no free rows within 150 um of grid point [um $gx] [um $gy]"
-    }
-    if {$distance > 0} {
+    set origin [spare_origin $gx $gy]
+    if {[lindex $origin 2] > 0} {
       incr moved
-      set farthest [expr {max($farthest, $distance)}]
+      set farthest [expr {max($farthest, [lindex $origin 2])}]
     }
-
-    # cells, two rows
-    set prefix [format "spare_g%03d" $group]
-    set cells [dict create]
-    foreach row $spare_rows line {0 1} {
-      set x [lindex $origin 0]
-      set y [expr {[lindex $origin 1] + $line * $row_pitch}]
-      foreach cell $row {
-        set master [$db findMaster [dict get $spare_masters [lindex [split $cell _] 0]]]
-        set inst [odb::dbInst_create $block $master ${prefix}_$cell]
-        place_in_row $inst [um $x] [um [expr {$y + 1}]] PLACED
-        dict set cells $cell $inst
-        incr x [expr {[$master getWidth] + $spare_gap}]
-      }
-    }
-
-    # ties
-    set ties {}
-    foreach {cell pin net} {tielo_0 L_LO lo0 tielo_1 L_LO lo1 tielo_2 L_LO lo2 tiehi_0 L_HI hi} {
-      set tie_net [odb::dbNet_create $block ${prefix}_$net]
-      [[dict get $cells $cell] findITerm $pin] connect $tie_net
-      dict set ties $net $tie_net
-    }
-    set low {lo0 lo1 lo2}
-    set loads {lo0 0 lo1 0 lo2 0 hi 0}
-    foreach cell [lsort [dict keys $cells]] {
-      set kind [lindex [split $cell _] 0]
-      if {$kind in {tielo tiehi}} {
-        continue
-      }
-      set inst [dict get $cells $cell]
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set pin [[$iterm getMTerm] getName]
-        if {$kind eq "sdfrbp" && $pin ne "D"} {
-          continue
-        }
-        if {$kind eq "nand2"} {
-          set tie hi
-        } else {
-          set tie [lindex $low 0]
-          if {[dict get $loads $tie] == 8} {
-            set low [lrange $low 1 end]
-            set tie [lindex $low 0]
-          }
-        }
-        $iterm connect [dict get $ties $tie]
-        dict incr loads $tie
-      }
-    }
-    dict for {tie count} $loads {
-      if {$count > 8} {
-        error "spares: tie $prefix $tie drives $count pins"
-      }
-    }
-
-    # flops on a PCLK root, the chip reset and the scan tie until stitching
-    foreach cell {sdfrbp_0 sdfrbp_1} {
-      set flop [dict get $cells $cell]
-      [$flop findITerm CLK] connect $clock_root
-      [$flop findITerm RESET_B] connect $reset_net
-      $scan_tie setDoNotTouch 0
-      [$flop findITerm SCD] connect $scan_tie
-      [$flop findITerm SCE] connect $scan_tie
-      $scan_tie setDoNotTouch 1
-    }
-    dict for {cell inst} $cells {
-      if {![string match sdfrbp* $cell]} {
-        $inst setDoNotTouch 1
-      }
-    }
-    dict for {net tie_net} $ties {
-      $tie_net setDoNotTouch 1
-    }
-    incr group
+    lappend centres [spare_group [llength $centres] $origin]
   }
 }
+set grid_groups [llength $centres]
+
+# Reach
+# The grid leaves the channels between the macros uncovered at their mouths
+# on the core edge, where the SPI cells and the scan retiming flops stood
+# over 300 um from a group. Every row is sampled every 20 um, and a group goes
+# beside the sample farthest from any group until none is over 150 um away.
+set samples {}
+dict for {row_y spans} $row_spans {
+  if {(($row_y - [$core_box yMin]) / $row_pitch) % 5 != 0} {
+    continue
+  }
+  foreach span $spans {
+    for {set x [lindex $span 0]} {$x < [lindex $span 1]} {incr x [dbu 20.0]} {
+      lappend samples [list $x [expr {$row_y + $row_pitch / 2}]]
+    }
+  }
+}
+set reach {}
+foreach sample $samples {
+  lassign $sample x y
+  set nearest 1e12
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  lappend reach $nearest
+}
+while {1} {
+  set worst [tcl::mathfunc::max {*}$reach]
+  if {$worst <= [dbu 150.0]} {
+    break
+  }
+  if {[llength $centres] - $grid_groups >= 20} {
+    error "spares: rows still [format %.0f [um $worst]] um from a group after 20 added groups"
+  }
+  lassign [lindex $samples [lsearch -exact -real $reach $worst]] x y
+  set centre [spare_group [llength $centres] [spare_origin $x $y]]
+  lappend centres $centre
+  puts [format "spares: group %d at %.0f %.0f for rows %.0f um from a group" [expr {[llength $centres] - 1}] \
+    [um [lindex $centre 0]] [um [lindex $centre 1]] [um $worst]]
+  set reach [lmap sample $samples distance $reach {
+    expr {min($distance, hypot([lindex $sample 0] - [lindex $centre 0], [lindex $sample 1] - [lindex $centre 1]))}
+  }]
+}
+set group [llength $centres]
 odb::dbIntProperty_create $block spare_groups $group
-puts [format "spares: %d groups of %d cells, %d moved off their grid point, at most %.0f um" \
-  $group [llength [concat {*}$spare_rows]] $moved $farthest]
+puts [format "spares: %d groups of %d cells, %d on the grid (%d moved off their point, at most %.0f um) and %d for reach,\
+  every row within %.0f um of a group" $group [llength [concat {*}$spare_rows]] $grid_groups $moved $farthest \
+  [expr {$group - $grid_groups}] [um [tcl::mathfunc::max {*}$reach]]]
 foreach flop $pinned {
   $flop setPlacementStatus PLACED
 }
