@@ -109,8 +109,9 @@ def read_def(path):
     layers = collections.Counter()
     for item in def_statements(text, "NETS"):
         name = item.split()[1]
-        nets[name] = re.findall(r"\( (\S+) (\S+) \)", item)
-        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", item):
+        connections, routing = (re.split(r"\s\+\s", item, maxsplit=1) + [""])[:2]
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", routing):
             layers[layer] += 1
     return {"die": die, "rows": rows, "components": components, "nets": nets, "layers": layers}
 
