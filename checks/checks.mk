@@ -14,10 +14,10 @@ CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_K
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
-        check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad
+        check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad check-spares floorplan-check-bad
 
-checks: checks-snapshot check-antenna check-utilization check-scan check-reset check-bist check-bist-110 check-clocks check-ir \
-        check-timed
+checks: checks-snapshot check-antenna check-utilization check-spares check-scan check-reset check-bist check-bist-110 check-clocks \
+        check-ir check-timed
 
 # Speed grades
 # One layout is checked at both grades. The BIST and the timing simulations
@@ -107,6 +107,21 @@ check-clocks: checks-snapshot
 UTILIZATION_DEF ?= $(CHECKS_SNAPSHOT)/final.def
 check-utilization: checks-snapshot $(UTILIZATION_DEF)
 	$(PYTHON) scripts/checks/utilization.py $(UTILIZATION_DEF) $(addprefix --lef ,$(CHECKS_LEFS))
+
+# 4b. Spare groups of the routed DEF, by the floorplan check's rules
+SPARES_DEF ?= $(CHECKS_SNAPSHOT)/final.def
+check-spares: checks-snapshot $(SPARES_DEF)
+	$(PYTHON) scripts/check_floorplan.py --spares-only $(SPARES_DEF)
+
+# The floorplan check must fail on the placed DEF with every spare removed.
+# It reads the DEF where the flow left it and never starts the flow.
+FLOORPLAN_BAD_DEF ?= $(FLOW_DIR)/place.def
+floorplan-check-bad:
+	@test -f $(FLOORPLAN_BAD_DEF) || { echo "floorplan-check-bad: no $(FLOORPLAN_BAD_DEF)"; exit 1; }
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON) tests/checks/make_bad_def.py no-spares $(FLOORPLAN_BAD_DEF) $(CHECKS_BAD)/no_spares_place.def
+	set -o pipefail; ! $(PYTHON) scripts/check_floorplan.py $(CHECKS_BAD)/no_spares_place.def | tee $(CHECKS_BAD)/no_spares_place.log
+	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares_place.log
 
 # 5. Static IR drop of the shift load
 IR_DEF ?= $(CHECKS_SNAPSHOT)/final.def
@@ -241,6 +256,10 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	$(PYTHON) tests/checks/make_bad_def.py half-rows $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/half_rows.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-utilization UTILIZATION_DEF=$(CHECKS_BAD)/half_rows.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bist BIST_OUT=$(CHECKS_BAD)/bist BIST_STUCK=cl1:5
+	$(PYTHON) tests/checks/make_bad_def.py no-spares $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/no_spares.def
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares SPARES_DEF=$(CHECKS_BAD)/no_spares.def \
+	    | tee $(CHECKS_BAD)/no_spares.log
+	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares.log
 	$(PYTHON) tests/checks/make_bad_def.py west-pad-only $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/west_pad.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir IR_DEF=$(CHECKS_BAD)/west_pad.def IR_OUT=$(CHECKS_BAD)/ir
 	$(PYTHON_EXE) tests/checks/make_bad_antenna.py $(CHECKS_PLATFORM)/gds/sg13g2_stdcell.gds $(CHECKS_PLATFORM)/gds/sg13g2_io.gds \

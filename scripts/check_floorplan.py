@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Holds a placed dsr_chip DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed dsr_chip DEF and the flow's settings to the floorplan and scan targets and the spare plan."""
 import argparse
 import collections
 import os
 import pathlib
 import re
 import sys
+
+import numpy
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent / "checks"))
+import netlist  # noqa: E402
 
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
@@ -19,6 +24,12 @@ CHAINS = 8
 PAD_GAP = 1.0
 IO_REGISTER_DISTANCE = 150.0
 IO_OUTPUT_STAGES = 1
+SPARE_PITCH = 200.0
+SPARE_COUNT_TOLERANCE = 0.1
+SPARE_REACH = 200.0
+SPARE_REACH_PLAN = 150.0
+TIE_LOADS = 8
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antennanp|Filler|Corner)")
 
 NORTH_ROW = ["lb0", "lb1", "lb2", "ts0", "ts1", "ts2"]
 SOUTH_ROW = ["lb5", "lb4", "lb3", "cl0", "cl1", "er0", "er1"]
@@ -57,12 +68,13 @@ def read_lef(paths):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                macro = {"class": "", "subclass": "", "size": (0.0, 0.0), "pins": {}}
                 masters[words[1]] = macro
             elif macro is None:
                 continue
             elif words[0] == "CLASS" and pin is None:
                 macro["class"] = words[1]
+                macro["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else ""
             elif words[0] == "SIZE":
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
@@ -113,7 +125,15 @@ def read_def(path):
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", routing):
             layers[layer] += 1
-    return {"die": die, "rows": rows, "components": components, "nets": nets, "layers": layers}
+    blockages = []
+    for item in def_statements(text, "BLOCKAGES"):
+        if item.split()[1] != "PLACEMENT":
+            continue
+        for corners in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            x0, y0, x1, y1 = (int(value) / units for value in corners)
+            blockages.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return {"die": die, "rows": rows, "components": components, "nets": nets, "layers": layers,
+            "blockages": blockages}
 
 
 class Design:
@@ -225,21 +245,32 @@ def check_macros(design, report):
                f"{' '.join(names)}, {orient}, channel {channel[0][0]:.1f} um after {channel[0][1]}")
 
 
-def check_keepouts(design, report):
-    macros = [inst for inst in design.components if design.master(inst)["class"] == "BLOCK"]
+def keepout_zones(design):
+    """Each macro's box grown by its halo, the wider side in front of its pin edge."""
     zones = []
-    for inst in macros:
+    for inst in design.components:
+        if design.master(inst)["class"] != "BLOCK":
+            continue
         x0, y0, x1, y1 = design.box(inst)
         north_row = design.components[inst]["orient"] == "N"
         zones.append((inst, x0 - HALO_SIDE, y0 - (HALO_PINS if north_row else HALO_SIDE),
                       x1 + HALO_SIDE, y1 + (HALO_SIDE if north_row else HALO_PINS)))
+    return zones
+
+
+def overlaps(box, zone):
+    return box[0] < zone[2] - 0.001 and zone[0] < box[2] - 0.001 and box[1] < zone[3] - 0.001 and zone[1] < box[3] - 0.001
+
+
+def check_keepouts(design, report):
+    zones = keepout_zones(design)
     bad = []
     for inst, part in design.components.items():
         if design.master(inst)["class"] != "CORE" or part["x"] is None:
             continue
-        x0, y0, x1, y1 = design.box(inst)
-        for macro, zx0, zy0, zx1, zy1 in zones:
-            if x0 < zx1 - 0.001 and zx0 < x1 - 0.001 and y0 < zy1 - 0.001 and zy0 < y1 - 0.001:
+        box = design.box(inst)
+        for macro, *zone in zones:
+            if overlaps(box, zone):
                 bad.append(f"{inst} in the keep-out of {macro}")
                 break
     report("macro keep-outs", not bad, f"{len(bad)} cells inside, such as {bad[:3]}" if bad else
@@ -480,10 +511,204 @@ def check_scan(design, report):
            f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops, two in each of the four groups")
 
 
+def spare_groups(design):
+    """Spare cells by group number, and the cells whose spare name breaks the convention."""
+    groups = collections.defaultdict(list)
+    misnamed = []
+    for inst in design.components:
+        if not netlist.is_spare(inst):
+            continue
+        parsed = netlist.spare_name(inst)
+        if parsed is None:
+            misnamed.append(inst)
+        else:
+            groups[parsed[0]].append((parsed[1], parsed[2], inst))
+    return groups, misnamed
+
+
+def centre(design, inst):
+    x0, y0, x1, y1 = design.box(inst)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def row_area(design):
+    """Core area less the macros, which the spare grid covers."""
+    core = design.core
+    area = (core[2] - core[0]) * (core[3] - core[1])
+    for inst in design.components:
+        if design.master(inst)["class"] == "BLOCK":
+            x0, y0, x1, y1 = design.box(inst)
+            area -= max(0.0, min(x1, core[2]) - max(x0, core[0])) * max(0.0, min(y1, core[3]) - max(y0, core[1]))
+    return area
+
+
+def check_spare_groups(design, report):
+    groups, misnamed = spare_groups(design)
+    problems = []
+    if misnamed:
+        problems.append(f"{len(misnamed)} cells named spare_ outside the convention, such as {sorted(misnamed)[:3]}")
+    missing = sorted(set(range(max(groups, default=-1) + 1)) - set(groups))
+    if missing:
+        problems.append(f"group numbers missing: {missing[:10]}")
+    incomplete = []
+    cells = collections.Counter()
+    for group, members in sorted(groups.items()):
+        found = collections.defaultdict(list)
+        for kind, index, inst in members:
+            found[kind].append(index)
+            master = design.components[inst]["master"]
+            if master != netlist.SPARE_KINDS[kind][0]:
+                problems.append(f"{inst} is a {master}, not a {netlist.SPARE_KINDS[kind][0]}")
+            cells[kind] += 1
+        if any(sorted(found[kind]) != list(range(count)) for kind, (_, count) in netlist.SPARE_KINDS.items()):
+            incomplete.append(f"g{group:03d} " + " ".join(f"{kind} {len(found[kind])}" for kind in netlist.SPARE_KINDS
+                                                          if len(found[kind]) != netlist.SPARE_KINDS[kind][1]))
+    if incomplete:
+        problems.append(f"{len(incomplete)} groups incomplete, such as {incomplete[:3]}")
+    area = row_area(design)
+    plan = area / SPARE_PITCH ** 2
+    if abs(len(groups) - plan) > SPARE_COUNT_TOLERANCE * plan:
+        problems.append(f"{len(groups)} groups, the plan about {plan:.0f}")
+    total = sum(cells.values())
+    cell_area = sum(design.master(inst)["size"][0] * design.master(inst)["size"][1]
+                    for members in groups.values() for _, _, inst in members)
+    per_group = ", ".join(f"{kind} {count}" for kind, (_, count) in netlist.SPARE_KINDS.items())
+    report("spare groups", not problems, "; ".join(problems) or
+           f"{len(groups)} groups (plan about {plan:.0f} for {area / 1e6:.3f} mm2 of rows on a {SPARE_PITCH:.0f} um grid), "
+           f"each complete ({per_group}), {total:,} cells, {cell_area / max(len(groups), 1):.0f} um2 a group")
+
+
+def check_spare_reach(design, report):
+    groups, _ = spare_groups(design)
+    if not groups:
+        report("spare reach", False, "no spare group")
+        return
+    numbers = sorted(groups)
+    points = numpy.array([numpy.mean([centre(design, inst) for _, _, inst in groups[group]], axis=0)
+                          for group in numbers])
+    spread = max(max(numpy.hypot(*(numpy.array(centre(design, inst)) - points[position]))
+                     for _, _, inst in groups[group]) for position, group in enumerate(numbers))
+    logic = [inst for inst, part in design.components.items()
+             if design.master(inst)["class"] == "CORE" and design.master(inst)["subclass"] not in ("SPACER", "ANTENNACELL")
+             and not PHYSICAL.match(part["master"]) and not netlist.is_spare(inst) and part["x"] is not None]
+    if not logic:
+        report("spare reach", False, "no logic cell")
+        return
+    cells = numpy.array([centre(design, inst) for inst in logic])
+    nearest = numpy.full(len(cells), numpy.inf)
+    which = numpy.zeros(len(cells), dtype=int)
+    for position, point in enumerate(points):
+        distance = numpy.hypot(cells[:, 0] - point[0], cells[:, 1] - point[1])
+        closer = distance < nearest
+        nearest[closer] = distance[closer]
+        which[closer] = position
+    far = int(numpy.argmax(nearest))
+    group = which[far]
+    detail = (f"farthest logic cell {logic[far]} at ({cells[far][0]:.1f}, {cells[far][1]:.1f}) is {nearest[far]:.1f} um "
+              f"from g{numbers[group]:03d} at ({points[group][0]:.1f}, {points[group][1]:.1f}) (limit {SPARE_REACH:.0f} um, "
+              f"plan about {SPARE_REACH_PLAN:.0f}); mean {nearest.mean():.1f} um over {len(logic):,} logic cells; "
+              f"each group's cells within {spread:.1f} um of its centre")
+    report("spare reach", nearest[far] <= SPARE_REACH, detail)
+
+
+def check_spare_ties(design, report):
+    groups, _ = spare_groups(design)
+    problems = []
+    loads = []
+    for group, members in sorted(groups.items()):
+        ties = {inst: kind for kind, _, inst in members if kind in netlist.SPARE_TIES}
+        for kind, names in netlist.SPARE_TIES.items():
+            for tie in names:
+                net = f"spare_g{group:03d}_{tie}"
+                if net not in design.layout["nets"]:
+                    problems.append(f"no net {net}")
+                    continue
+                source = design.driver(net)
+                if source is None or ties.get(source[0]) != kind:
+                    problems.append(f"{net} driven by {source[0] if source else 'nothing'}, not a {kind} of its group")
+                count = len(design.loads(net))
+                loads.append(count)
+                if count > TIE_LOADS:
+                    problems.append(f"{net} drives {count} pins")
+        for inst in ties:
+            net = design.output(inst)
+            if net is None or not net.startswith(f"spare_g{group:03d}_"):
+                problems.append(f"{inst} drives {net or 'nothing'}, not a tie net of its group")
+    if not groups:
+        problems.append("no spare group")
+    report("spare ties", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+           or f"{len(loads):,} tie nets of {len(groups)} groups, {min(loads)} to {max(loads)} loads each "
+              f"(limit {TIE_LOADS}), {sum(loads):,} loads in all")
+
+
+def check_spare_inputs(design, report):
+    groups, _ = spare_groups(design)
+    problems = []
+    pins = 0
+    flops = 0
+    open_outputs = []
+    for group, members in sorted(groups.items()):
+        ties = set(netlist.spare_tie_nets(group))
+        low = {net for net in ties if not net.endswith("_hi")}
+        for kind, _, inst in members:
+            if kind in netlist.SPARE_TIES:
+                continue
+            master = design.master(inst)
+            for pin, info in master["pins"].items():
+                if info["use"] != "SIGNAL" or info["direction"] != "INPUT":
+                    continue
+                net = design.net(inst, pin)
+                if kind == netlist.SPARE_FLOP:
+                    if pin == "D" and net not in low:
+                        problems.append(f"{inst}/D on {net or 'no net'}, not a tielo net of its group")
+                    elif pin != "D" and (net is None or net in ties):
+                        problems.append(f"{inst}/{pin} on {net or 'no net'}")
+                elif net not in ties:
+                    problems.append(f"{inst}/{pin} on {net or 'no net'}, not a tie of its group")
+                else:
+                    pins += 1
+            output = design.output(inst)
+            if kind == netlist.SPARE_FLOP:
+                flops += 1
+            elif output is None or not design.loads(output):
+                open_outputs.append(inst)
+    if not groups:
+        problems.append("no spare group")
+    report("spare inputs", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+           or f"{pins:,} gate inputs on their group's ties, D of {flops} spare flops on a tielo net; "
+              f"{netlist.spare_summary(open_outputs, 'spare gates with open outputs')}")
+
+
+def check_spare_keepouts(design, report):
+    groups, misnamed = spare_groups(design)
+    zones = keepout_zones(design)
+    blockages = design.layout["blockages"]
+    bad = []
+    spares = [inst for members in groups.values() for _, _, inst in members] + misnamed
+    for inst in spares:
+        if design.components[inst]["x"] is None:
+            bad.append(f"{inst} unplaced")
+            continue
+        box = design.box(inst)
+        inside = [f"in the keep-out of {macro}" for macro, *zone in zones if overlaps(box, zone)]
+        inside += [f"on a placement blockage at {blockage[:2]}" for blockage in blockages if overlaps(box, blockage)]
+        if inside:
+            bad.append(f"{inst} {inside[0]}")
+    if not spares:
+        bad.append("no spare cell")
+    report("spare keep-outs", not bad, f"{len(bad)} spares, such as {bad[:3]}" if bad and spares else "; ".join(bad) or
+           f"{len(spares):,} spare cells clear of {len(zones)} macro keep-outs and {len(blockages)} placement blockages")
+
+
+SPARE_CHECKS = (check_spare_groups, check_spare_reach, check_spare_ties, check_spare_inputs, check_spare_keepouts)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--flow", default=str(pathlib.Path(__file__).resolve().parent.parent / "flow"))
+    parser.add_argument("--spares-only", action="store_true",
+                        help="the spare checks alone, which also hold on the routed DEF")
     arguments = parser.parse_args()
 
     design = Design(read_def(arguments.def_file), read_lef(lef_files()))
@@ -494,7 +719,9 @@ def main():
         results.append(passed)
 
     checks = (check_utilization, check_macros, check_keepouts, check_pads, check_io_registers, check_scan,
-              lambda design, report: check_layers(design, report, arguments.flow))
+              lambda design, report: check_layers(design, report, arguments.flow)) + SPARE_CHECKS
+    if arguments.spares_only:
+        checks = SPARE_CHECKS
     for check in checks:
         try:
             check(design, report)

@@ -11,6 +11,61 @@ CLOCK_AND_OR_INVERT = re.compile(r"^sg13g2_a2\d?oi_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 FLOPS = re.compile(r"^sg13g2_s?df")
 
+# Spare cells
+# A spare is known by its name alone, spare_gNNN_KIND_K at the top of the
+# netlist. The RTL has registers of its own called spare_wdata, spare_addr and
+# so on under u_core, so a name that merely holds "spare_" is no spare.
+SPARE_PREFIX = "spare_"
+SPARE_NAME = re.compile(r"^spare_g(\d{3})_([a-z0-9]+)_(\d+)$")
+SPARE_KINDS = {
+    "sdfrbp": ("sg13g2_sdfrbp_1", 2),
+    "nand2": ("sg13g2_nand2_1", 2),
+    "nor2": ("sg13g2_nor2_1", 2),
+    "inv": ("sg13g2_inv_1", 2),
+    "a21oi": ("sg13g2_a21oi_1", 1),
+    "o21ai": ("sg13g2_o21ai_1", 1),
+    "mux2": ("sg13g2_mux2_1", 1),
+    "xor2": ("sg13g2_xor2_1", 1),
+    "buf4": ("sg13g2_buf_4", 1),
+    "dlygate": ("sg13g2_dlygate4sd3_1", 1),
+    "tielo": ("sg13g2_tielo", 3),
+    "tiehi": ("sg13g2_tiehi", 1),
+}
+SPARE_FLOP = "sdfrbp"
+SPARE_TIES = {"tielo": ["lo0", "lo1", "lo2"], "tiehi": ["hi"]}
+SPARE_GATES = [kind for kind in SPARE_KINDS if kind != SPARE_FLOP and kind not in SPARE_TIES]
+
+
+def is_spare(inst):
+    return inst.startswith(SPARE_PREFIX)
+
+
+def spare_name(inst):
+    """Group number, kind and index of a spare cell, or None for a name outside the convention."""
+    match = SPARE_NAME.match(inst)
+    if not match or match.group(2) not in SPARE_KINDS:
+        return None
+    return int(match.group(1)), match.group(2), int(match.group(3))
+
+
+def spare_tie_nets(group):
+    return ["spare_g%03d_%s" % (group, tie) for ties in SPARE_TIES.values() for tie in ties]
+
+
+def spare_summary(insts, what):
+    """One line on a set of spare cells, such as '113 spare groups: 1,356 spare gates with open outputs, by kind ...'."""
+    kinds = {}
+    groups = set()
+    for inst in insts:
+        parsed = spare_name(inst)
+        kind = parsed[1] if parsed else "unnamed"
+        kinds[kind] = kinds.get(kind, 0) + 1
+        if parsed:
+            groups.add(parsed[0])
+    order = list(SPARE_KINDS) + ["unnamed"]
+    by_kind = ", ".join("%s %s" % (kind, "{:,}".format(kinds[kind])) for kind in order if kind in kinds)
+    return "%d spare groups: %s %s, by kind %s" % (len(groups), "{:,}".format(len(insts)), what, by_kind or "none")
+
 
 def name(text):
     text = text.strip()
