@@ -233,7 +233,7 @@ $(HANDOFF_DIR)/dsr_chip_110_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(FLOW
 	    || { tail -20 $(HANDOFF_DIR)/110_$*.log; exit 1; }
 
 .PHONY: handoff
-handoff: $(FLOW_DIR)/final.gds $(HANDOFF_VIEWS)
+handoff: $(FLOW_DIR)/final.gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/spare_groups.rst
 
 # Pad loads
 # The metal of each pad and bond pad on its port net, as the hand-off SPEF

@@ -2,7 +2,7 @@
 
 REPORTS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: pinout check-views check-views-bad
+.PHONY: pinout spare-table check-views check-views-bad
 
 # Pinout
 # The generator reads the DEF where the flow left it, so this target never
@@ -12,6 +12,21 @@ pinout:
 	@test -f $(PINOUT_DEF) || { echo "pinout: no $(PINOUT_DEF)"; exit 1; }
 	$(PYTHON) scripts/reports/pinout.py --def $(PINOUT_DEF) --lef $(REPORTS_PLATFORM)/lef/sg13g2_io.lef \
 	    --lef $(REPORTS_PLATFORM)/lef/bondpad_70x70.lef -o doc/pinout.rst
+
+# Spare groups
+# The table is written from the routed DEF where the flow left it, and names
+# the layout by the first eight digits of the DEF's MD5. make spare-table
+# writes the committed document, and the hand-off gets a table of its own
+# layout.
+SPARE_TABLE_DEF ?= $(FLOW_DIR)/final.def
+spare_table = $(PYTHON) scripts/reports/spare_table.py $(1) --layout $$(md5sum < $(1) | cut -c1-8) --out $(2)
+spare-table:
+	@test -f $(SPARE_TABLE_DEF) || { echo "spare-table: no $(SPARE_TABLE_DEF)"; exit 1; }
+	$(call spare_table,$(SPARE_TABLE_DEF),doc/spare_groups.rst)
+
+$(HANDOFF_DIR)/spare_groups.rst: $(FLOW_DIR)/final.def scripts/reports/spare_table.py
+	@mkdir -p $(@D)
+	$(call spare_table,$<,$@)
 
 # Hand-off views
 # Each view is read as its user reads it: the GDS by KLayout, the abstract and
