@@ -604,9 +604,11 @@ def check_spare_reach(design, report):
         which[closer] = position
     far = int(numpy.argmax(nearest))
     group = which[far]
+    beyond = int((nearest > SPARE_REACH).sum())
     detail = (f"farthest logic cell {logic[far]} at ({cells[far][0]:.1f}, {cells[far][1]:.1f}) is {nearest[far]:.1f} um "
               f"from g{numbers[group]:03d} at ({points[group][0]:.1f}, {points[group][1]:.1f}) (limit {SPARE_REACH:.0f} um, "
-              f"plan about {SPARE_REACH_PLAN:.0f}); mean {nearest.mean():.1f} um over {len(logic):,} logic cells; "
+              f"plan about {SPARE_REACH_PLAN:.0f}); {beyond:,} of {len(logic):,} logic cells beyond {SPARE_REACH:.0f} um "
+              f"and {int((nearest > SPARE_REACH_PLAN).sum()):,} beyond {SPARE_REACH_PLAN:.0f} um, mean {nearest.mean():.1f} um; "
               f"each group's cells within {spread:.1f} um of its centre")
     report("spare reach", nearest[far] <= SPARE_REACH, detail)
 
