@@ -251,6 +251,14 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/no_lockup.v SCAN_OUT=$(CHECKS_BAD)/scan
 	$(PYTHON) tests/checks/make_bad_netlist.py floating-data $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/floating_data.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/floating_data.v SCAN_OUT=$(CHECKS_BAD)/scan_floating
+	$(PYTHON) tests/checks/make_bad_netlist.py extra-register $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/extra_register.v
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/extra_register.v \
+	    SCAN_OUT=$(CHECKS_BAD)/scan_extra | tee $(CHECKS_BAD)/scan_extra.log
+	grep "^FAIL scan_shift: .*1 registers that the RTL lacks, first extra_spare_flop" $(CHECKS_BAD)/scan_extra.log
+	$(PYTHON) tests/checks/make_bad_netlist.py spare-high $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/spare_high.v
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/spare_high.v \
+	    SCAN_OUT=$(CHECKS_BAD)/scan_spare_high | tee $(CHECKS_BAD)/scan_spare_high.log
+	grep "^FAIL scan_shift: .*1 spare flops did not capture 0" $(CHECKS_BAD)/scan_spare_high.log
 	$(PYTHON) tests/checks/make_bad_netlist.py unreset-output $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/unreset.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset RESET_NETLIST=$(CHECKS_BAD)/unreset.v RESET_OUT=$(CHECKS_BAD)/reset
 	$(PYTHON) tests/checks/make_bad_def.py half-rows $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/half_rows.def

@@ -16,6 +16,9 @@ CAPTURE_DUMP = "capture.vcd"
 # the wrappers hold the macros idle in shift, so it is the one X source that
 # the scan test expects.
 EXPLAINED = ("SRAM read data",)
+# what the chain list's reasons for setting a flop apart make of it
+APART = {"unstitched": "scan flops outside every chain", "not enabled by scan_en": "scan flops off scan_en",
+         "not in the RTL": "registers that the RTL lacks"}
 
 
 def testbench(chains, design, out, bist_first=False, sdf=None, period=10.0):
@@ -198,38 +201,68 @@ def bist_steps():
     return lines
 
 
+def flop_kinds(design_netlist, core, added):
+    """Each flop as a register of the RTL, a spare, a flop that the flow adds for scan, or foreign."""
+    kinds = {}
+    for inst, cell in design_netlist.cells.items():
+        if not netlist.FLOPS.match(cell):
+            continue
+        if netlist.is_spare(inst):
+            kinds[inst] = "spare"
+        elif added.search(inst):
+            kinds[inst] = "added"
+        elif inst.startswith(core + "."):
+            kinds[inst] = "rtl"
+        else:
+            kinds[inst] = "foreign"
+    return kinds
+
+
 def prepare(args):
     design_netlist = netlist.Netlist(args.netlist)
     chains = design_netlist.chains()
     # Every register of the RTL sits under the core instance. The flops that
     # the layout flow adds for scan sit at the top (retiming), or under the
     # SPI with a name of their own (the flop ahead of the MISO flop, which
-    # shares the SPI frame reset), and capture nothing of the design.
-    added = re.compile(args.added)
-    design = {inst for inst in design_netlist.cells if inst.startswith(args.core + ".") and not added.search(inst)}
+    # shares the SPI frame reset), and capture nothing of the design. The
+    # spare flops take a shift cycle each and capture their tied-low D, so
+    # they are captured and compared like the registers. Any other flop is a
+    # register that the RTL lacks, and it is captured too, so that it shows
+    # as itself rather than as a shifted unload.
+    kinds = flop_kinds(design_netlist, args.core, re.compile(args.added))
+    captured = {inst for inst, kind in kinds.items() if kind != "added"}
     scan_flops = {inst for inst, cell in design_netlist.cells.items() if netlist.SCAN_FLOPS.match(cell)}
     stitched = {flop for chain in chains for flop, _, _ in chain}
     missing = sorted(scan_flops - stitched)
     unenabled = sorted(scan_flops - design_netlist.enabled())
+    foreign = sorted(inst for inst, kind in kinds.items() if kind == "foreign")
+    tags = {"rtl": "", "spare": " spare", "added": " added", "foreign": " foreign"}
     with open(os.path.join(args.out, "chains.txt"), "w") as handle:
         for index, chain in enumerate(chains):
             for flop, falling, inverted in chain:
                 handle.write("%d %s %s%s%s\n" % (index, flop, "fall" if falling else "rise",
-                                                 " inverted" if inverted else "",
-                                                 "" if flop in design else " added"))
+                                                 " inverted" if inverted else "", tags[kinds.get(flop, "foreign")]))
         for flop in missing:
             handle.write("- %s unstitched\n" % flop)
         for flop in unenabled:
             handle.write("- %s not enabled by scan_en\n" % flop)
-    testbench(chains, design, os.path.join(args.out, "tb_scan.sv"), args.bist_first, args.sdf, grade.period(args.grade))
+        for flop in foreign:
+            handle.write("- %s not in the RTL\n" % flop)
+    testbench(chains, captured, os.path.join(args.out, "tb_scan.sv"), args.bist_first, args.sdf, grade.period(args.grade))
     for index, chain in enumerate(chains):
-        print("scan: chain %d, %d flops, %d shift cycles, %d flops of the RTL"
+        print("scan: chain %d, %d flops, %d shift cycles, %d flops of the RTL, %d spare flops"
               % (index, len(chain), sum(1 for _, falling, _ in chain if not falling),
-                 sum(1 for flop, _, _ in chain if flop in design)))
+                 sum(1 for flop, _, _ in chain if kinds.get(flop) == "rtl"),
+                 sum(1 for flop, _, _ in chain if kinds.get(flop) == "spare")))
+    spares = sorted(flop for chain in chains for flop, _, _ in chain if kinds.get(flop) == "spare")
+    if spares:
+        print("scan: %s" % netlist.spare_summary(spares, "spare flops in the chains"))
     if missing:
         print("scan: %d scan flops in no chain, first %s" % (len(missing), missing[0]))
     if unenabled:
         print("scan: %d scan flops not enabled by scan_en, first %s" % (len(unenabled), unenabled[0]))
+    if foreign:
+        print("scan: %d registers that the RTL lacks, first %s" % (len(foreign), foreign[0]))
     return 0
 
 
@@ -318,7 +351,7 @@ def trace_unknown(design, drivers, values, net, sources, unattributed):
         cell = design.cells[inst]
         kind = source_kind(cell)
         if kind:
-            sources.add((kind, inst))
+            sources.add(("spare " + kind if netlist.is_spare(inst) else kind, inst))
             continue
         inputs = [other for pin, other in design.pins[inst].items() if not design.is_output(cell, pin)]
         unknown = [item for item in inputs if values.get(item, "x") in "xz"]
@@ -353,6 +386,19 @@ def unknown_sources(design, drivers, before, after, flop):
     return sources, ["%s: %s" % (flop, item) for item in unattributed]
 
 
+def read_chains(path):
+    """The captured flops of each chain in shift order, each with its tag, and the flops that prepare set apart."""
+    kept = {}
+    apart = {}
+    for line in open(path):
+        fields = line.split()
+        if fields[0] == "-":
+            apart.setdefault(" ".join(fields[2:]), []).append(fields[1])
+        elif "added" not in fields:
+            kept.setdefault(int(fields[0]), []).append((fields[1], fields[-1] if fields[-1] in ("spare", "foreign") else "rtl"))
+    return kept, apart
+
+
 def classify(netlist_path, dump, chains_file, captured):
     """Each unknown captured bit with its unload cycle, its flop and its X sources."""
     design = netlist.Netlist(netlist_path)
@@ -360,11 +406,7 @@ def classify(netlist_path, dump, chains_file, captured):
     before, after = read_dump(dump) if os.path.exists(dump) else (None, None)
     if before is None:
         return [], ["no capture window in %s" % dump], 0
-    kept = {}
-    for line in open(chains_file):
-        fields = line.split()
-        if fields[0] != "-" and "added" not in fields:
-            kept.setdefault(int(fields[0]), []).append(fields[1])
+    kept = {chain: [flop for flop, _ in flops] for chain, flops in read_chains(chains_file)[0].items()}
 
     bits = []
     problems = []
@@ -433,12 +475,20 @@ def judge(args):
     capture = re.findall(r"^SCAN capture chain (\d+) design_flops (\d+) unknown (\d+) errors (\d+)", text, re.M)
     done = re.search(r"^SCAN done errors (\d+)", text, re.M)
     chains_file = os.path.join(os.path.dirname(args.log), "chains.txt")
-    unstitched = sum(1 for line in open(chains_file) if line.startswith("- ")) if os.path.exists(chains_file) else -1
+    kept, apart = read_chains(chains_file) if os.path.exists(chains_file) else ({}, None)
     problems = []
     if len(flush) != 8 or len(capture) != 8 or not done:
         problems.append("simulation incomplete (%d flush, %d capture lines)" % (len(flush), len(capture)))
-    if unstitched != 0:
-        problems.append("%s scan flops outside every chain or off scan_en" % ("unknown number of" if unstitched < 0 else unstitched))
+    if apart is None:
+        problems.append("no chain list %s" % chains_file)
+    else:
+        for reason, flops in sorted(apart.items()):
+            spares = [flop for flop in flops if netlist.is_spare(flop)]
+            others = [flop for flop in flops if not netlist.is_spare(flop)]
+            if others:
+                problems.append("%d %s, first %s" % (len(others), APART.get(reason, "flops " + reason), others[0]))
+            if spares:
+                problems.append("%d spare %s, first %s" % (len(spares), APART.get(reason, "flops " + reason), spares[0]))
     flush_errors = sum(int(item[4]) for item in flush)
     capture_errors = sum(int(item[3]) for item in capture)
     unknown = sum(int(item[2]) for item in capture)
@@ -456,9 +506,29 @@ def judge(args):
     # every unknown captured bit must be traced to its source
     captured = {int(chain): vector for chain, vector in re.findall(r"^SCAN captured chain (\d+) ([01xz]+)", text, re.M)}
     explained = 0
-    if len(captured) != 8 or unstitched < 0:
+    spare_note = ""
+    if len(captured) != 8 or apart is None:
         problems.append("captured values of %d chains in the log" % len(captured))
     else:
+        # A spare flop's D is tied low, so it must capture 0. The vector
+        # prints the flop nearest scan_out first.
+        spares = []
+        wrong = []
+        for chain, vector in sorted(captured.items()):
+            flops = kept.get(chain, [])
+            if len(vector) != len(flops):
+                continue
+            for offset, value in enumerate(vector):
+                flop, tag = flops[len(flops) - 1 - offset]
+                if tag == "spare":
+                    spares.append(flop)
+                    if value != "0":
+                        wrong.append("%s %s" % (flop, value))
+        if spares:
+            spare_note = "; %s, %s" % (netlist.spare_summary(spares, "spare flops in the chains"),
+                                       "each captured 0" if not wrong else "%d captured 0" % (len(spares) - len(wrong)))
+        if wrong:
+            problems.append("%d spare flops did not capture 0, first %s" % (len(wrong), wrong[0]))
         traced, unattributed, hidden = classify(args.netlist, args.dump, chains_file, captured)
         classes = report_sources(traced, os.path.join(os.path.dirname(args.log), "unknown.txt"))
         explained = sum(len(members) for key, members in classes.items() if key in EXPLAINED)
@@ -474,7 +544,8 @@ def judge(args):
 
     lengths = "/".join(item[2] for item in flush)
     figure = "8 chains, shift cycles %s, %d captured bits unloaded (%d X, %d of them SRAM read data), " \
-             "%d flush and %d capture errors" % (lengths or "-", bits, unknown, explained, flush_errors, capture_errors)
+             "%d flush and %d capture errors%s" % (lengths or "-", bits, unknown, explained, flush_errors, capture_errors,
+                                                 spare_note)
     if problems:
         print("FAIL scan_shift: %s: %s" % (figure, "; ".join(problems)))
         return 1
@@ -488,7 +559,7 @@ def main():
     step = sub.add_parser("prepare")
     step.add_argument("--netlist", required=True)
     step.add_argument("--core", default="u_core", help="instance that holds every register of the RTL")
-    step.add_argument("--added", default=r"\.scan_extra$", help="names of flops that the flow adds under the core")
+    step.add_argument("--added", default=r"^scan_out_retime_\d+$|\.scan_extra$", help="names of flops that the flow adds for scan")
     step.add_argument("--out", required=True)
     step.add_argument("--bist-first", action="store_true", help="run the memory BIST in functional mode before the scan test")
     step.add_argument("--sdf", help="annotate this SDF and drive the pins with the timing of the scan constraints")

@@ -24,7 +24,8 @@ def wire(net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutation", choices=["no-lockup", "unreset-output", "floating-data"])
+    parser.add_argument("mutation", choices=["no-lockup", "unreset-output", "floating-data", "extra-register",
+                                             "spare-high"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -50,6 +51,25 @@ def main():
         header = text.index(";", text.index("module ")) + 1
         text = text[:header] + "\n  wire floating_data;" + text[header:]
         print("floating D on %s" % flop)
+    elif args.mutation == "extra-register":
+        # A scan flop that the RTL lacks goes in front of the first flop of
+        # chain 0, clocked, reset and enabled like it. Its name holds
+        # "spare_" without starting with it, so it is no spare.
+        first = design.chains()[0][0][0]
+        pins = design.pins[first]
+        flop = "extra_spare_flop"
+        text = set_pin(text, first, "SCD", flop + "_q")
+        header = text.index(";", text.index("module ")) + 1
+        text = text[:header] + "\n  wire %s_q;\n  sg13g2_sdfrbp_1 %s (.CLK(%s), .D(1'b0), .RESET_B(%s), .SCD(%s), .SCE(%s), .Q(%s_q));" \
+            % (flop, flop, wire(pins["CLK"]), wire(pins["RESET_B"]), wire(pins["SCD"]), wire(pins["SCE"]), flop) \
+            + text[header:]
+        print("%s in front of %s" % (flop, first))
+    elif args.mutation == "spare-high":
+        # the D of the last spare flop is tied high, so it captures 1
+        flop = sorted(inst for inst, cell in design.cells.items() if netlist.is_spare(inst) and netlist.FLOPS.match(cell))[-1]
+        group = netlist.spare_name(flop)[0]
+        text = set_pin(text, flop, "D", "spare_g%03d_hi" % group)
+        print("D of %s on spare_g%03d_hi" % (flop, group))
     else:
         # vout_valid's flop loses its reset and holds its own value, so it
         # stays unknown from power-up
