@@ -67,12 +67,12 @@ reports_damage = $(2) $(1) > $(1).damaged && mv $(1).damaged $(1)
 .PHONY: reports-bad-links reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups \
         reports-bad-timing-views reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
         reports-bad-timing-name-map reports-bad-timing-port-skew reports-bad-timing-offset reports-bad-ir \
-        reports-bad-scan reports-bad-bist
+        reports-bad-scan reports-bad-scan-spare reports-bad-bist
 
 reports-bad: reports-bad-timing reports-bad-timing-paths reports-bad-timing-groups reports-bad-timing-views \
              reports-bad-timing-view-paths reports-bad-timing-clocks reports-bad-timing-wires \
              reports-bad-timing-name-map reports-bad-timing-port-skew reports-bad-timing-offset reports-bad-ir \
-             reports-bad-scan reports-bad-bist
+             reports-bad-scan reports-bad-scan-spare reports-bad-bist
 	@echo "reports-bad: every generator failed on its damaged input"
 
 reports-bad-links:
@@ -183,6 +183,14 @@ reports-bad-scan: reports-bad-links
 	! $(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(REPORTS_BAD_CHECKS) \
 	    --out $(REPORTS_BAD)/scan.rst 2> $(REPORTS_BAD)/scan.err
 	grep "chains.log: unparsed line" $(REPORTS_BAD)/scan.err
+
+# the chain list with the first register of the RTL marked as a spare
+reports-bad-scan-spare: reports-bad-links
+	$(call reports_damage,$(REPORTS_BAD_CHECKS)/scan/chains.txt,perl -pe 'if (!$$seen && /^\d+ u_core\.\S+ rise$$/) { s/$$/ spare/; $$seen = 1 }')
+	grep -q "^[0-9]* u_core\.[^ ]* rise spare$$" $(REPORTS_BAD_CHECKS)/scan/chains.txt
+	! $(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(REPORTS_BAD_CHECKS) \
+	    --out $(REPORTS_BAD)/scan.rst 2> $(REPORTS_BAD)/scan.err
+	grep "chains.txt: u_core\.[^ ]* is marked spare, but its name does not start with spare_" $(REPORTS_BAD)/scan.err
 
 # the faulty-macro simulation without its result line
 reports-bad-bist: reports-bad-links

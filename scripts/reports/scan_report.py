@@ -12,8 +12,9 @@ sys.path.insert(0, os.path.join(ROOT, "scripts", "checks"))
 import netlist  # noqa: E402
 import scan_shift  # noqa: E402
 
-CHAIN_LINE = re.compile(r"^scan: chain (\d+), (\d+) flops, (\d+) shift cycles, (\d+) flops of the RTL$")
-ORDER_LINE = re.compile(r"^(\d+) (\S+) (rise|fall)( inverted)?( added)?$")
+CHAIN_LINE = re.compile(r"^scan: chain (\d+), (\d+) flops, (\d+) shift cycles, (\d+) flops of the RTL(?:, (\d+) spare flops)?$")
+SPARE_LINE = re.compile(r"^scan: (\d+) spare groups: (\d+) spare flops in the chains, by kind .*$")
+ORDER_LINE = re.compile(r"^(\d+) (\S+) (rise|fall)( inverted)?(?: (added|spare|foreign))?$")
 FLUSH_LINE = re.compile(r"^SCAN flush chain (\d+) flops (\d+) shift_cycles (\d+) compared (\d+) errors (\d+)"
                         r" first (-?\d+)$")
 CAPTURE_LINE = re.compile(r"^SCAN capture chain (\d+) design_flops (\d+) unknown (\d+) errors (\d+) first (-?\d+)$")
@@ -25,15 +26,19 @@ LABELS = {"SPI": "SPI mux", "tclk pad": "``tclk`` pad"}
 
 def read_chains(folder):
     chains = {}
+    groups = 0
     path = os.path.join(folder, "chains.log")
     for line in read_text(path).split("\n"):
         if not line:
             continue
         match = CHAIN_LINE.match(line)
+        if SPARE_LINE.match(line):
+            groups = int(SPARE_LINE.match(line).group(1))
+            continue
         if not match:
             raise ReportError("%s: unparsed line %r" % (path, line))
         chains[int(match.group(1))] = {"flops": int(match.group(2)), "cycles": int(match.group(3)),
-                                       "design": int(match.group(4)), "order": []}
+                                       "design": int(match.group(4)), "spare": int(match.group(5) or 0), "order": []}
     if sorted(chains) != list(range(8)):
         raise ReportError("%s lists chains %s, not 0 to 7" % (path, sorted(chains)))
     path = os.path.join(folder, "chains.txt")
@@ -41,16 +46,29 @@ def read_chains(folder):
         if not line:
             continue
         if line.startswith("- "):
-            raise ReportError("%s: the check found a flop outside the chains: %s" % (path, line[2:]))
+            raise ReportError("%s: the check set a flop apart: %s" % (path, line[2:]))
         match = ORDER_LINE.match(line)
         if not match or int(match.group(1)) not in chains:
             raise ReportError("%s: unparsed line %r" % (path, line))
-        chains[int(match.group(1))]["order"].append((match.group(2), match.group(3), bool(match.group(5))))
+        flop, tag = match.group(2), match.group(5)
+        if tag == "foreign":
+            raise ReportError("%s: %s is a register that the RTL lacks" % (path, flop))
+        if (tag == "spare") != netlist.is_spare(flop):
+            raise ReportError("%s: %s is %s, but its name %s with %s" % (
+                path, flop, "marked spare" if tag == "spare" else "not marked spare",
+                "does not start" if tag == "spare" else "starts", netlist.SPARE_PREFIX))
+        chains[int(match.group(1))]["order"].append((flop, match.group(3), tag))
     for index, chain in chains.items():
         if len(chain["order"]) != chain["flops"]:
             raise ReportError("%s holds %d flops of chain %d, chains.log %d"
                               % (path, len(chain["order"]), index, chain["flops"]))
-    return chains
+        spares = sum(1 for _, _, tag in chain["order"] if tag == "spare")
+        if spares != chain["spare"]:
+            raise ReportError("%s holds %d spare flops of chain %d, chains.log %d" % (path, spares, index, chain["spare"]))
+    spares = sum(chain["spare"] for chain in chains.values())
+    if spares and not groups:
+        raise ReportError("%s counts %d spare flops but no spare groups" % (os.path.join(folder, "chains.log"), spares))
+    return chains, groups
 
 
 def read_simulation(folder):
@@ -93,9 +111,10 @@ def read_unknown(path, design):
     return bits, sources
 
 
-def source_kind(cell):
+def source_kind(inst, cell):
     """The scan check's kind of a source cell, or the cell type where the check names no kind."""
-    return scan_shift.source_kind(cell) or "other cell (%s)" % cell
+    kind = scan_shift.source_kind(cell) or "other cell (%s)" % cell
+    return "spare " + kind if netlist.is_spare(inst) else kind
 
 
 def code(name):
@@ -178,11 +197,12 @@ def main():
     signoff = SignoffRun(args.signoff)
     checks = ChecksRun(args.checks)
     folder = checks.path("scan")
-    chains = read_chains(folder)
+    chains, spare_groups = read_chains(folder)
     flush, capture, done = read_simulation(folder)
     for index, chain in chains.items():
-        if flush[index][:2] != [chain["flops"], chain["cycles"]] or capture[index][0] != chain["design"]:
+        if flush[index][:2] != [chain["flops"], chain["cycles"]] or capture[index][0] != chain["design"] + chain["spare"]:
             raise ReportError("chain %d: the simulation's flops and cycles differ from chains.log" % index)
+    spare_flops = sum(chain["spare"] for chain in chains.values())
 
     design = netlist.Netlist(need(checks.path("sim", "logic.v")))
     for index in chains:
@@ -215,14 +235,16 @@ def main():
     out = []
     out.append(heading("Scan chains", "="))
     out.append(para("""
-Every register of the design is a scan flop in one of eight chains. The flops
+Every register of the design is a scan flop in one of eight chains.%s The flops
 are split into four clock groups, stripes of the core from east to west, and each
 group shifts on its own tap of the ``tclk`` delay line.%s Each chain runs from
 its ``scan_in`` pad to a retiming flop on the undelayed ``tclk`` in front of
 its ``scan_out`` pad. This report gives each chain as traced in the routed
 netlist, the shift and capture simulation of the project's scan check, and the
 hold slack of the shift paths from sign-off.
-""" % (" Chains 2k and 2k+1 lie in group k." if paired else "")))
+""" % (" So are the %s spare flops of the %s spare groups, which the check knows by their names."
+       % (count(spare_flops), count(spare_groups)) if spare_flops else "",
+       " Chains 2k and 2k+1 lie in group k." if paired else "")))
     out.append(sources("scan_report.py", checks, signoff))
     out.append(para(same_layout(signoff, checks)))
 
@@ -243,10 +265,11 @@ the one in front of the retiming flop.
                           for group, flops in sorted(chain["counts"].items(), key=lambda item: -item[1]))
         scan = [flop for flop, _, _ in chain["order"]]
         rows.append([str(index), named, "``scan_in[%d]``, ``scan_out[%d]``" % (index, index), count(chain["flops"]),
-                     "``%s``" % scan[0], "``%s``" % scan[-2], "``%s``" % scan[-1], count(chain["cycles"])])
-    out.append(table(["Chain", "Flops by clock", "Pins", "Length", "First flop", "Last flop", "Retiming flop",
-                      "Shift cycles"], rows, title="Chains in the routed netlist (%s)" % checks.name,
-                     widths=[5, 16, 12, 6, 20, 20, 12, 6]))
+                     count(chain["spare"]), "``%s``" % scan[0], "``%s``" % scan[-2], "``%s``" % scan[-1],
+                     count(chain["cycles"])])
+    out.append(table(["Chain", "Flops by clock", "Pins", "Length", "Spare flops", "First flop", "Last flop",
+                      "Retiming flop", "Shift cycles"], rows, title="Chains in the routed netlist (%s)" % checks.name,
+                     widths=[5, 16, 12, 6, 6, 18, 18, 12, 6]))
 
     out.append(heading("Shift and capture", "-"))
     out.append(para("""
@@ -254,10 +277,11 @@ The flush shifts a pseudo-random pattern into each chain for the longest chain
 plus 80 cycles and compares ``scan_out`` with it. The capture loads a pattern,
 gives one PCLK pulse with ``scan_en`` low and unloads the chains. Every flop
 of the RTL must then appear at ``scan_out`` with the value it held after the
-capture. The simulation is zero-delay and four-state, so a flop that holds an
+capture.%s The simulation is zero-delay and four-state, so a flop that holds an
 unknown value after the capture unloads as unknown and is compared as unknown.
 Such a bit tests the chain but not the capture of that flop.
-"""))
+""" % (" So must every spare flop, and the check also requires its value to be 0, as its D is tied low."
+       if spare_flops else "")))
     rows = []
     for index in sorted(chains):
         _, cycles, compared, errors, _ = flush[index]
@@ -286,7 +310,7 @@ source counts under each.
 """))
         rows = []
         for inst, entry in sorted(found.items(), key=lambda item: (-item[1]["bits"], item[0])):
-            kind = "no known source" if inst == "-" else source_kind(design.cells[inst])
+            kind = "no known source" if inst == "-" else source_kind(inst, design.cells[inst])
             rows.append([code(inst) if inst != "-" else "none", kind, count(entry["bits"]),
                          ", ".join(str(chain) for chain in sorted(entry["chains"]))])
         out.append(table(["Source", "Kind", "Unknown bits", "Chains"], rows,
