@@ -14,7 +14,8 @@ CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_K
                     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
-        check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad check-spares floorplan-check-bad
+        check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad check-spares floorplan-check-bad \
+        check-spares-bad check-scan-spares-bad
 
 checks: checks-snapshot check-antenna check-utilization check-spares check-scan check-reset check-bist check-bist-110 check-clocks \
         check-ir check-timed
@@ -251,23 +252,13 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/no_lockup.v SCAN_OUT=$(CHECKS_BAD)/scan
 	$(PYTHON) tests/checks/make_bad_netlist.py floating-data $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/floating_data.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/floating_data.v SCAN_OUT=$(CHECKS_BAD)/scan_floating
-	$(PYTHON) tests/checks/make_bad_netlist.py extra-register $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/extra_register.v
-	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/extra_register.v \
-	    SCAN_OUT=$(CHECKS_BAD)/scan_extra | tee $(CHECKS_BAD)/scan_extra.log
-	grep "^FAIL scan_shift: .*1 registers that the RTL lacks, first extra_spare_flop" $(CHECKS_BAD)/scan_extra.log
-	$(PYTHON) tests/checks/make_bad_netlist.py spare-high $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/spare_high.v
-	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/spare_high.v \
-	    SCAN_OUT=$(CHECKS_BAD)/scan_spare_high | tee $(CHECKS_BAD)/scan_spare_high.log
-	grep "^FAIL scan_shift: .*1 spare flops did not capture 0" $(CHECKS_BAD)/scan_spare_high.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan-spares-bad
 	$(PYTHON) tests/checks/make_bad_netlist.py unreset-output $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/unreset.v
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset RESET_NETLIST=$(CHECKS_BAD)/unreset.v RESET_OUT=$(CHECKS_BAD)/reset
 	$(PYTHON) tests/checks/make_bad_def.py half-rows $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/half_rows.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-utilization UTILIZATION_DEF=$(CHECKS_BAD)/half_rows.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bist BIST_OUT=$(CHECKS_BAD)/bist BIST_STUCK=cl1:5
-	$(PYTHON) tests/checks/make_bad_def.py no-spares $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/no_spares.def
-	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares SPARES_DEF=$(CHECKS_BAD)/no_spares.def \
-	    | tee $(CHECKS_BAD)/no_spares.log
-	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares.log
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares-bad
 	$(PYTHON) tests/checks/make_bad_def.py west-pad-only $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/west_pad.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir IR_DEF=$(CHECKS_BAD)/west_pad.def IR_OUT=$(CHECKS_BAD)/ir
 	$(PYTHON_EXE) tests/checks/make_bad_antenna.py $(CHECKS_PLATFORM)/gds/sg13g2_stdcell.gds $(CHECKS_PLATFORM)/gds/sg13g2_io.gds \
@@ -278,6 +269,28 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-grades-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-timed-irq-bad
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory equiv-final-bad
+
+# The spare checks on the routed DEF with every spare removed
+check-spares-bad: checks-snapshot
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON) tests/checks/make_bad_def.py no-spares $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/no_spares.def
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares SPARES_DEF=$(CHECKS_BAD)/no_spares.def \
+	    | tee $(CHECKS_BAD)/no_spares.log
+	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares.log
+
+# The scan check on a netlist with a scan flop named extra_spare_flop, which
+# the RTL lacks, in front of chain 0, and on one with a spare flop's D tied
+# high.
+check-scan-spares-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON) tests/checks/make_bad_netlist.py extra-register $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/extra_register.v
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/extra_register.v \
+	    SCAN_OUT=$(CHECKS_BAD)/scan_extra | tee $(CHECKS_BAD)/scan_extra.log
+	grep "^FAIL scan_shift: .*1 registers that the RTL lacks, first extra_spare_flop" $(CHECKS_BAD)/scan_extra.log
+	$(PYTHON) tests/checks/make_bad_netlist.py spare-high $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/spare_high.v
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/spare_high.v \
+	    SCAN_OUT=$(CHECKS_BAD)/scan_spare_high | tee $(CHECKS_BAD)/scan_spare_high.log
+	grep "^FAIL scan_shift: .*1 spare flops did not capture 0" $(CHECKS_BAD)/scan_spare_high.log
 
 # The BIST and the timed BIST and scan runs of the 100 MHz grade, judged as
 # runs of the 110 MHz grade, must fail on their PCLK period.
