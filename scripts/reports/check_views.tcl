@@ -11,6 +11,37 @@ proc fail {message} {
   exit 1
 }
 
+# Spare cells
+# A spare is known by its name alone, spare_gNNN_KIND_K at the top. The RTL
+# has registers of its own whose names hold "spare_" further in.
+set spare_kinds {sdfrbp nand2 nor2 inv a21oi o21ai mux2 xor2 buf4 dlygate tielo tiehi}
+
+proc commas {number} {
+  while {[regsub {^(\d+)(\d{3})} $number {\1,\2} number]} {}
+  return $number
+}
+
+proc spare_summary {cells what} {
+  global spare_kinds
+  set kinds [dict create]
+  set groups [dict create]
+  foreach cell $cells {
+    if {[regexp {^spare_g(\d{3})_([a-z0-9]+)_\d+$} $cell -> group kind] && $kind in $spare_kinds} {
+      dict incr kinds $kind
+      dict set groups $group 1
+    } else {
+      dict incr kinds unnamed
+    }
+  }
+  set parts {}
+  foreach kind [concat $spare_kinds unnamed] {
+    if {[dict exists $kinds $kind]} {
+      lappend parts "$kind [commas [dict get $kinds $kind]]"
+    }
+  }
+  return "[dict size $groups] spare groups: [commas [llength $cells]] $what, by kind [join $parts {, }]"
+}
+
 proc need {path} {
   if {![file isfile $path]} {
     fail "no view $path"
@@ -112,6 +143,7 @@ switch $view {
     set unannotated 0
     set partial 0
     set dangling {}
+    set spare_dangling 0
     set kind ""
     foreach line [split $report "\n"] {
       if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
@@ -123,7 +155,9 @@ switch $view {
         if {$net ne "" && $net ne "NULL"} {
           set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet [get_name $net]]]}]
         }
-        if {$ends < 2} {
+        if {$ends < 2 && [string match spare_* $name]} {
+          incr spare_dangling
+        } elseif {$ends < 2} {
           lappend dangling $name
         } elseif {$kind eq "none"} {
           incr unannotated
@@ -135,10 +169,15 @@ switch $view {
 
     # Cells that drive nothing
     # A cell fails when none of its outputs reaches a load. An unused second
-    # output, such as the Q_N of a flop whose Q is used, is only listed.
+    # output, such as the Q_N of a flop whose Q is used, is only listed. The
+    # spare gates leave their outputs open by design, so they are counted by
+    # kind and never fail.
     set idle {}
     set unused {}
+    set spare_idle {}
+    set spare_unused {}
     foreach cell [get_cells *] {
+      set spare [string match spare_* [get_full_name $cell]]
       set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
       set loaded 0
       set open {}
@@ -156,7 +195,13 @@ switch $view {
         }
       }
       if {[llength $outputs] > 0 && $loaded == 0} {
-        lappend idle [get_full_name $cell]
+        if {$spare} {
+          lappend spare_idle [get_full_name $cell]
+        } else {
+          lappend idle [get_full_name $cell]
+        }
+      } elseif {$spare} {
+        lappend spare_unused {*}$open
       } else {
         lappend unused {*}$open
       }
@@ -182,8 +227,18 @@ switch $view {
     if {[llength $dangling] > 0} {
       puts "check-views: $label, drivers with no load and no parasitics: [join $dangling " "]"
     }
+    if {$spare_dangling > 0} {
+      puts "check-views: $label, [commas $spare_dangling] spare cell outputs with no load and no parasitics"
+    }
     if {[llength $unused] > 0} {
       puts "check-views: $label, unused outputs of cells that drive other loads: [join $unused " "]"
+    }
+    if {[llength $spare_idle] > 0} {
+      puts "check-views: $label, [spare_summary $spare_idle {spare gates with open outputs}]"
+    }
+    if {[llength $spare_unused] > 0} {
+      puts "check-views: $label, [commas [llength $spare_unused]] unused outputs of spare cells that drive other loads\
+        ([join [lsort -unique [lmap pin $spare_unused {regsub {^.*/} $pin {}}]] {, }])"
     }
     set failed {}
     if {[llength $clocks] == 0} {

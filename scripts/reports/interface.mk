@@ -97,8 +97,10 @@ check-views:
 # Bad views
 # Links to the views, with the functional constraints of one video output
 # tightened to the whole period at each grade (vout_pix[0] at 100 MHz and
-# vout_pix[1] at 110 MHz) and a buffer added to the netlist that drives
-# nothing. The check must fail on all three, at the slow corner in func.
+# vout_pix[1] at 110 MHz) and two buffers added to the netlist that drive
+# nothing, one of them with "spare_" inside its name. The check must fail on
+# all of them, at the slow corner in func, and name no real spare among the
+# cells that drive nothing.
 CHECK_VIEWS_BAD = build/reports/bad/views
 check-views-bad:
 	rm -rf $(CHECK_VIEWS_BAD) && mkdir -p $(CHECK_VIEWS_BAD)
@@ -110,13 +112,19 @@ check-views-bad:
 	sed '/set_output_delay .* -max .*vout_pix\[1\]/s/set_output_delay [0-9.]*/set_output_delay 9.0909/' \
 	    $(HANDOFF_DIR)/dsr_chip_110.func.sdc > $(CHECK_VIEWS_BAD)/dsr_chip_110.func.sdc
 	grep -q "set_output_delay 9.0909 .*vout_pix\[1\]" $(CHECK_VIEWS_BAD)/dsr_chip_110.func.sdc
-	awk '/^endmodule/ { print "  wire idle_net;"; print "  sg13g2_buf_1 idle_buffer (.A(1'"'"'b0), .X(idle_net));" } { print }' \
+	awk '/^endmodule/ { print "  wire idle_net, idle_spare_net;"; print "  sg13g2_buf_1 idle_buffer (.A(1'"'"'b0), .X(idle_net));"; \
+	    print "  sg13g2_buf_1 idle_spare_buffer (.A(1'"'"'b0), .X(idle_spare_net));" } { print }' \
 	    $(HANDOFF_DIR)/dsr_chip.v > $(CHECK_VIEWS_BAD)/dsr_chip.v
 	! $(MAKE) --no-print-directory check-views HANDOFF_DIR=$(CHECK_VIEWS_BAD) HANDOFF_CORNERS=slow HANDOFF_MODES=func \
 	    > $(CHECK_VIEWS_BAD)/check.log 2>&1
 	grep "^check-views: FAIL slow func at 100 MHz:.*ports that miss their budget:.*vout_pix\[0\] setup" \
 	    $(CHECK_VIEWS_BAD)/check-views/slow.func.log
 	grep "^check-views: FAIL slow func at 100 MHz:.*cells that drive nothing:.*idle_buffer" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	grep "^check-views: FAIL slow func at 100 MHz:.*cells that drive nothing:.*idle_spare_buffer" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	! grep "^check-views: FAIL .*cells that drive nothing:.* spare_g" $(CHECK_VIEWS_BAD)/check-views/slow.func.log
+	! grep -q "^ *sg13g2_\w* spare_g" $(HANDOFF_DIR)/dsr_chip.v \
+	    || grep "^check-views: slow func at 100 MHz, .* spare groups: .* spare gates with open outputs" \
+	    $(CHECK_VIEWS_BAD)/check-views/slow.func.log
 	grep "^check-views: FAIL slow func at 110 MHz:.*ports that miss their budget:.*vout_pix\[1\] setup" \
 	    $(CHECK_VIEWS_BAD)/check-views-110/slow.func.log
-	@echo "check-views-bad: the check failed on the tightened port of each grade and the idle buffer"
+	@echo "check-views-bad: the check failed on the tightened port of each grade and the idle buffers"
