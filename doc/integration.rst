@@ -121,7 +121,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed chip. The GDS is
-``build/flow/final.gds`` and the others are in ``build/flow/handoff``. Each
+``build/flow/final.gds`` and the others are in ``build/flow/handoff``, with
+``spare_groups.rst``, the table of the spare groups for metal-only fixes on
+the same layout. ``doc/spare_groups.rst`` is that table for the layout it
+names, written by ``make spare-table``. Each
 corner's timing views come from a session of their own, and each mode's
 constraints are written as the timer reads them on the routed chip. The
 timing model leaves out the board driver, the load and the derates, which
@@ -151,14 +154,17 @@ that file out, since their user reads the SPEF. Both analyses then time the
 same edges at the pads. With the board's drivers modelled as
 ``sg13g2_buf_4``, an input sees an edge of about 1 ns at its pad.
 
-``make check-views`` reads every view as its user would, with the open
-tools, and fails on an error, a failed check or any warning in their logs,
-on a negative setup or hold slack in any mode and corner, which is also how
-a missed port budget shows, and on a cell that drives nothing. It prints the
-worst port slack of each interface in each mode and corner. It reads the
-views where ``make handoff`` left them and rebuilds nothing, and
-``make check-views-bad`` shows it failing on a copy of the views with a
-tightened output budget and an added buffer that drives nothing.
+``make check-views`` reads every view as its user would, with the open tools,
+and fails on an error, a failed check or any warning in their logs, on a
+negative setup or hold slack in any mode and corner, which is also how a
+missed port budget shows, and on a cell that drives nothing. A spare gate,
+known by its name ``spare_gNNN_KIND_K``, leaves its output open by design, so
+the check counts the spare gates by kind instead of failing on them. It prints
+the worst port slack of each interface in each mode and corner. It reads the
+views where ``make handoff`` left them and rebuilds nothing, and ``make
+check-views-bad`` shows it failing on a copy of the views with a tightened
+output budget and two added buffers that drive nothing, one of them with
+``spare_`` inside its name.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +209,14 @@ tightened output budget and an added buffer that drives nothing.
        parasitics. Two flop outputs are left open and carry no wire, the
        ``Q`` of the MISO flop, which drives the pad from ``Q_N``, and the
        ``Q_N`` of ``u_core.u_spi.u_armed``. No cell drives nothing.
+   * - ``spare_groups.rst``
+     - all
+     - all
+     - metal-only fixes
+     - Written from the routed DEF by ``scripts/reports/spare_table.py``,
+       one row for each spare group with its position, its cells and the
+       RTL unit nearest it. ``make check-spares`` holds the groups of the
+       same DEF to the plan.
    * - ``dsr_chip_slow.lib``, ``_typical.lib``, ``_fast.lib`` (100 MHz),
        and the same three of ``dsr_chip_110`` (110 MHz)
      - one each
