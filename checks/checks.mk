@@ -279,14 +279,18 @@ check-spares-bad: checks-snapshot
 	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares.log
 
 # The scan check on a netlist with a scan flop named extra_spare_flop, which
-# the RTL lacks, in front of chain 0, and on one with a spare flop's D tied
-# high.
+# the RTL lacks, in front of chain 0, on one with a scan flop of the video
+# input in no chain, and on one with a spare flop's D tied high.
 check-scan-spares-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v
 	@mkdir -p $(CHECKS_BAD)
 	$(PYTHON) tests/checks/make_bad_netlist.py extra-register $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/extra_register.v
 	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/extra_register.v \
 	    SCAN_OUT=$(CHECKS_BAD)/scan_extra | tee $(CHECKS_BAD)/scan_extra.log
 	grep "^FAIL scan_shift: .*1 registers that the RTL lacks, first extra_spare_flop" $(CHECKS_BAD)/scan_extra.log
+	$(PYTHON) tests/checks/make_bad_netlist.py unchained-flop $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/unchained_flop.v
+	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/unchained_flop.v \
+	    SCAN_OUT=$(CHECKS_BAD)/scan_unchained | tee $(CHECKS_BAD)/scan_unchained.log
+	grep "^FAIL scan_shift: .*: 1 scan flops outside every chain, first u_core.u_video_in.spare_unchained" $(CHECKS_BAD)/scan_unchained.log
 	$(PYTHON) tests/checks/make_bad_netlist.py spare-high $(CHECKS_DIR)/sim/logic.v $(CHECKS_BAD)/spare_high.v
 	set -o pipefail; ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-scan SCAN_NETLIST=$(CHECKS_BAD)/spare_high.v \
 	    SCAN_OUT=$(CHECKS_BAD)/scan_spare_high | tee $(CHECKS_BAD)/scan_spare_high.log

@@ -25,7 +25,7 @@ def wire(net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mutation", choices=["no-lockup", "unreset-output", "floating-data", "extra-register",
-                                             "spare-high"])
+                                             "unchained-flop", "spare-high"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -64,6 +64,17 @@ def main():
             % (flop, flop, wire(pins["CLK"]), wire(pins["RESET_B"]), wire(pins["SCD"]), wire(pins["SCE"]), flop) \
             + text[header:]
         print("%s in front of %s" % (flop, first))
+    elif args.mutation == "unchained-flop":
+        # A scan flop under the video input, clocked, reset and enabled like
+        # the first flop of chain 0, whose scan input is tied low, so that it
+        # is in no chain. Its name holds "spare_" without starting with it.
+        first = design.chains()[0][0][0]
+        pins = design.pins[first]
+        flop = "u_core.u_video_in.spare_unchained"
+        header = text.index(";", text.index("module ")) + 1
+        text = text[:header] + "\n  wire unchained_q;\n  sg13g2_sdfrbp_1 %s(.CLK(%s), .D(1'b0), .RESET_B(%s), .SCD(1'b0), .SCE(%s), .Q(unchained_q));" \
+            % (netlist.escaped(flop), wire(pins["CLK"]), wire(pins["RESET_B"]), wire(pins["SCE"])) + text[header:]
+        print("%s in no chain" % flop)
     elif args.mutation == "spare-high":
         # the D of the last spare flop is tied high, so it captures 1
         flop = sorted(inst for inst, cell in design.cells.items() if netlist.is_spare(inst) and netlist.FLOPS.match(cell))[-1]
