@@ -140,13 +140,19 @@ if {$sclk_pin eq "A0"} {
   set sclk_enable $select_net
   set test_enable $select_n
 }
-# The test gate sits beside the group mux and drives the long wire to the
-# clock gate beside the flop.
-set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] miso_test_gate]
-set test_clock [odb::dbNet_create $block miso_test_clock]
+# The test gate sits beside the group mux, and an inv_8 after it drives the
+# long wire to the clock gate beside the flop. An and2_2 alone took 0.44 ns
+# into that wire, and with group 2 left without delay stages, the MISO
+# output then missed capture setup at 110 MHz by 0.036 ns at sign-off.
+set test_gate [odb::dbInst_create $block [$db findMaster sg13g2_nand2_2] miso_test_gate]
+set test_clock_n [odb::dbNet_create $block miso_test_clock_n]
 [$test_gate findITerm A] connect $group_net
 [$test_gate findITerm B] connect $test_enable
-[$test_gate findITerm X] connect $test_clock
+[$test_gate findITerm Y] connect $test_clock_n
+set test_driver [odb::dbInst_create $block [$db findMaster sg13g2_inv_8] miso_test_driver]
+set test_clock [odb::dbNet_create $block miso_test_clock]
+[$test_driver findITerm A] connect $test_clock_n
+[$test_driver findITerm Y] connect $test_clock
 set clock_gate [odb::dbInst_create $block [$db findMaster sg13g2_a21oi_2] miso_clock_gate]
 [$clock_gate findITerm A1] connect $sclk_net
 [$clock_gate findITerm A2] connect $sclk_enable
@@ -253,7 +259,7 @@ puts "miso: $flop_name now [$new_master getName], pad driven by [$pad_inverter g
 
 # Placement
 # The clock gate sits beside the flop, the select's inverter beside the SPI
-# mux and the test gate beside the group mux. Only the new cells and the
+# mux and the test gate and its driver beside the group mux. Only the new cells and the
 # wider flop move to legal sites.
 lassign [inst_center $miso_flop] flop_x flop_y
 lassign [inst_center $mux] mux_x mux_y
@@ -261,6 +267,7 @@ lassign [inst_center $group_mux] group_x group_y
 set sites [list $clock_gate [expr {$flop_x - 8}] $flop_y \
              $select_inverter [expr {$mux_x + 6}] [expr {$mux_y + 3.78}] \
              $test_gate [expr {$group_x + 8}] [expr {$group_y + 3.78}] \
+             $test_driver [expr {$group_x + 12}] [expr {$group_y + 3.78}] \
              $branch_buffer $branch_x $branch_y]
 if {$pad_inverter ne $last} {
   lappend sites $pad_inverter [expr {$flop_x + 8}] $flop_y
