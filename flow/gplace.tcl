@@ -306,6 +306,52 @@ foreach blockage [$block getBlockages] {
   add_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# Pad registers
+# Cells up to three gates from a pad, through nets of 16 loads at most, are
+# kept clear too. A reach group once landed on the SPI cells at the north
+# channel mouth, and the MISO clock gate then stood 8.6 um from its flop
+# instead of 1.4, which cost spi_miso 20 ps of its margin.
+set pad_cells {}
+foreach pad [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+    continue
+  }
+  set front {}
+  foreach pin {p2c c2p} {
+    set iterm [$pad findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend front [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 3 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[llength [$net getITerms]] > 17 || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $pad || ![string match CORE* [[$inst getMaster] getType]] || $inst in $pad_cells} {
+          continue
+        }
+        lappend pad_cells $inst
+        foreach other [$inst getITerms] {
+          if {$other ne $iterm && [$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+foreach inst $pad_cells {
+  set box [$inst getBBox]
+  add_keepout [expr {[$box xMin] - [dbu 5.0]}] [expr {[$box yMin] - [dbu 5.0]}] \
+    [expr {[$box xMax] + [dbu 5.0]}] [expr {[$box yMax] + [dbu 5.0]}]
+}
+puts "spares: [llength $pad_cells] cells beside the pads kept clear"
+
 set row_spans [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
