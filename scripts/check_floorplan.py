@@ -50,6 +50,11 @@ SUPPLY_PAD = re.compile(r"_(iovdd|iovss|vdd[01]?|vss[01]?)$")
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
 
+
+def listed(problems, most=6):
+    """The first problems joined, with the count of the rest."""
+    return "; ".join(problems[:most]) + (f" and {len(problems) - most} more" if len(problems) > most else "")
+
 def lef_files():
     platform = pathlib.Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
     sram = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
@@ -359,7 +364,7 @@ def check_io_registers(design, report):
             problems.append(f"{source[0]} {distance:.0f} um from {pad}")
         if stages > IO_OUTPUT_STAGES:
             problems.append(f"{stages} cells between {source[0]} and {pad}")
-    report("video registers", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "") or
+    report("video registers", not problems, listed(problems) or
            f"every video I/O register within {farthest:.0f} um of its pad, at most {IO_OUTPUT_STAGES} cell to an output pad")
 
 
@@ -638,7 +643,7 @@ def check_spare_ties(design, report):
                 problems.append(f"{inst} drives {net or 'nothing'}, not a tie net of its group")
     if not groups:
         problems.append("no spare group")
-    report("spare ties", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+    report("spare ties", not problems, listed(problems)
            or f"{len(loads):,} tie nets of {len(groups)} groups, {min(loads)} to {max(loads)} loads each "
               f"(limit {TIE_LOADS}), {sum(loads):,} loads in all")
 
@@ -676,7 +681,7 @@ def check_spare_inputs(design, report):
                 open_outputs.append(inst)
     if not groups:
         problems.append("no spare group")
-    report("spare inputs", not problems, "; ".join(problems[:6]) + (f" and {len(problems) - 6} more" if len(problems) > 6 else "")
+    report("spare inputs", not problems, listed(problems)
            or f"{pins:,} gate inputs on their group's ties, D of {flops} spare flops on a tielo net; "
               f"{netlist.spare_summary(open_outputs, 'spare gates with open outputs')}")
 
