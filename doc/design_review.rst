@@ -8,7 +8,8 @@ requirements. Each row gives the failing case, its severity, the fix now in
 the specification or the plan, and the test or run that covers it. Runs of
 the testbench are named by their plusarg (``+test=pages`` and so on).
 Rows S1 to S3 were worked through the plan of the 110 MHz grade, and row S4
-was found in its first layout.
+was found in its first layout. Rows T1 to T5 were worked through the plan
+of release 2.1, its spare cells and its trunk estimate.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,66 @@ was found in its first layout.
        110 MHz instead of 1.8 to 2.3 ns.
      - output setup of ``vout_*`` at the slow corner and the offset of each
        corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)
+   * - T1
+     - The antenna stage removes every core cell that drives nothing, in
+       rounds until none is left. With open outputs, 12 of the 16 gates of
+       every group go in the first round and the ``tiehi`` in the second, so
+       about 1,300 spares vanish after routing while every later check
+       passes.
+     - serious
+     - Every stage that removes cells leaves the spares and their ties
+       alone, and the final stage counts the spares by kind and stops on
+       any shortfall.
+     - the final stage's count by kind and the floorplan check's spare
+       groups on the routed layout, and its bad case of a layout without
+       spares (``make check-spares-bad``, ``make floorplan-check-bad``),
+       in the release run of 2.1 (``runs/release-2.1.rst``)
+   * - T2
+     - One ``tiehi`` and one ``tielo`` tie the group's 25 inputs, so one tie
+       drives 13 to 25 pins against the kit's fanout limit of 8 in
+       sign-off's electrical check, or repair buffers the tie nets and the
+       buffers then drive the spares.
+     - serious
+     - Four ties per group (three ``tielo``, one ``tiehi``), at most 8 loads
+       each. 18 cells and about 290 um2 a group.
+     - sign-off ``electrical`` at both grades and the floorplan check's tie
+       loads (4 to 8 a tie), in the release run of 2.1
+       (``runs/release-2.1.rst``)
+   * - T3
+     - Spare flops placed by area and hung on the nearest tree give about
+       88, 26, 26 and 52 flops to the four stripes, which are cut by flop
+       count, so the stitch stage stops on a count mismatch or the chains
+       differ by about 30 bits.
+     - serious
+     - The groups are inserted in the global placement stage before the
+       stripes are cut, so the spare flops are counted and assigned like
+       any other flop.
+     - the chain lengths (1,207 to 1,208 flops) and the scan shift and
+       capture simulation of every chain, each spare flop capturing 0
+       (``make check-scan``), in the release run of 2.1
+       (``runs/release-2.1.rst``)
+   * - T4
+     - Setting the repair margin before routing from the
+       placement-to-routed difference takes back margin that capture-mode
+       setup relies on: without the margin a path into ``ack_rdata`` read
+       +0.004 ns at placement, +0.296 ns routed in the flow and -0.076 ns
+       at sign-off.
+     - serious
+     - The 0.3 ns margin stays. Buffers come out only where sign-off slack
+       in every mode, capture included, allows it.
+     - capture-mode sign-off ``slack`` at both grades and corners, in the
+       release run of 2.1 (``runs/release-2.1.rst``)
+   * - T5
+     - The plan had the west groups early. The routed east groups arrive
+       0.36 ns early, because the estimates read the trunk later further
+       east and the tree stage gave the west groups 5 to 7 delay stages.
+       The area was also low (113 groups and 0.031 mm2 on 4.5 mm2 of free
+       core).
+     - minor
+     - Direction and figures corrected. The trunk's nets keep to Metal4 and
+       Metal5, where the router lays them, so every estimate before routing
+       prices them there; the insertion should fall to about 2.8 ns, and
+       the MISO capture clock is timed again.
+     - the trunk estimate record (``runs/trunk-price.rst``) and the
+       insertion and group skew of the clock check, in the release run of
+       2.1 (``runs/release-2.1.rst``)

@@ -255,6 +255,72 @@ their registers take the top row of the band, about 100 um off. The floorplan
 check holds every one of them within 150 um of its pad, with at most one cell
 between an output register and its pad.
 
+Spare cells
+-----------
+
+From release 2.1 the layout holds spare cells, so that a later change of
+logic can be made in metal and vias alone. A spare group is one cluster of
+cells that can build a small fix near where it is needed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new register, already clocked, reset and in a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - small logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     - small logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - a long new net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold fix
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - the group's 25 tied inputs, at most 8 on a tie (the Liberty fanout
+       limit)
+
+That is 18 cells and 288 um2 a group. The standard-cell rows cover about
+4.5 mm2 (the 7.18 mm2 core less 2.65 mm2 of macros), and one group on
+every point of a 200 um grid over them gives about 113 groups. The grid is
+centred on the band of full-width rows between the macro rows, where nearly
+all logic stands, so no cell of the band is more than about 141 um from a
+grid point. The grid leaves the mouths of the channels between the macros
+on the core edge uncovered (the SPI cells in the north channel and the scan
+retiming flops in the south one), so the global placement stage samples
+every row and adds a group beside the sample farthest from any group until
+none is more than 150 um away. On the release layout of 2.1 that gives
+113 groups on the grid and 6 for reach, 119 in all, 2,142 cells and
+0.034 mm2, about 4% of the cells. The farthest logic cell on the routed
+layout is 146.4 um from its nearest group, and the mean distance is
+78 um. Core utilization rises from 52.8% to 53.3% routed, within the
+52% +/- 2 band.
+
+The groups are inserted after global placement and before the PCLK
+stripes are cut by flop count, so the 238 spare flops are counted,
+assigned to a stripe and its two chains, clocked by its tree and reset by
+the reset tree like any other flop. The chains stay eight and balanced
+within one bit (1,207 to 1,208 flops). A spare flop has ``D`` tied low, so
+it holds 0 in func, bist and capture mode and passes the chain on in shift.
+Every input of a spare gate is tied to one of its own group's ties and its
+output is left open, so a fix only cuts and adds metal and vias. Spare
+cells are named ``spare_gNNN_KIND_K`` (group, kind and index), and every
+later stage and check finds them by the ``spare_`` prefix. No stage removes
+one, and the final stage counts them by kind and stops on a shortfall.
+Synthesis does not see them, so the synthesized cell count is unchanged.
+The routed groups are listed with their place and nearest unit in
+``doc/spare_groups.rst``, which ``make spare-table`` writes from the routed
+layout.
+
 Clocks
 ------
 
