@@ -7,7 +7,7 @@ BUFFERS = re.compile(r"^sg13g2_(buf|dlygate|dlygate4sd\d)_\d+$")
 INVERTERS = re.compile(r"^sg13g2_inv_\d+$")
 # gates that may select or invert a clock, traced through every input
 CLOCK_AND = re.compile(r"^sg13g2_and\d_\d+$")
-CLOCK_AND_OR_INVERT = re.compile(r"^sg13g2_a2\d?oi_\d+$")
+CLOCK_AND_OR_INVERT = re.compile(r"^sg13g2_(a2\d?oi|nand\d)_\d+$")
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 FLOPS = re.compile(r"^sg13g2_s?df")
 
