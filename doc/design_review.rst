@@ -300,7 +300,7 @@ of release 2.1, its spare cells and its trunk estimate.
      - The groups are inserted in the global placement stage before the
        stripes are cut, so the spare flops are counted and assigned like
        any other flop.
-     - the chain lengths (1,207 to 1,208 flops) and the scan shift and
+     - the chain lengths (1,208 to 1,209 flops before the retiming flop) and the scan shift and
        capture simulation of every chain, each spare flop capturing 0
        (``make check-scan``), in the release run of 2.1
        (``runs/release-2.1.rst``)

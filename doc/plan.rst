@@ -293,7 +293,7 @@ That is 18 cells and 288 um2 a group. The standard-cell rows cover about
 4.5 mm2 (the 7.18 mm2 core less 2.65 mm2 of macros), and one group on
 every point of a 200 um grid over them gives about 113 groups. The grid is
 centred on the band of full-width rows between the macro rows, where nearly
-all logic stands, so no cell of the band is more than about 141 um from a
+all logic stands, so no cell of the band is more than about 145 um from a
 grid point. The grid leaves the mouths of the channels between the macros
 on the core edge uncovered (the SPI cells in the north channel and the scan
 retiming flops in the south one), so the global placement stage samples
@@ -309,7 +309,7 @@ The groups are inserted after global placement and before the PCLK
 stripes are cut by flop count, so the 238 spare flops are counted,
 assigned to a stripe and its two chains, clocked by its tree and reset by
 the reset tree like any other flop. The chains stay eight and balanced
-within one bit (1,207 to 1,208 flops). A spare flop has ``D`` tied low, so
+within one bit (1,208 to 1,209 flops before the retiming flop). A spare flop has ``D`` tied low, so
 it holds 0 in func, bist and capture mode and passes the chain on in shift.
 Every input of a spare gate is tied to one of its own group's ties and its
 output is left open, so a fix only cuts and adds metal and vias. Spare
