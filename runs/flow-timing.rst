@@ -539,3 +539,71 @@ Open and unchecked
   record was written. It passed on the before and fixed runs.
 * Only the 110 MHz grade was compared with the flow. The whole sign-off of
   the final layout at both grades is in ``runs/signoff-5.rst``.
+
+On the layout of release 2.1
+----------------------------
+
+Worst slack in ns on the final database of the release 2.1 layout (final
+DEF MD5 5e3f0078), from ``make timing-modes TIMING_STAGE=final`` at 110 MHz
+and from sign-off run 8803fde7 at 110 MHz on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - flow setup
+     - sign-off setup
+     - flow hold
+     - sign-off hold
+   * - func slow
+     - +0.076
+     - +0.040
+     - +0.223
+     - +0.233
+   * - func fast
+     - +2.696
+     - +2.706
+     - +0.099
+     - +0.078
+   * - shift slow
+     - +1.955
+     - +1.929
+     - +0.315
+     - +0.325
+   * - shift fast
+     - +5.968
+     - +5.972
+     - +0.106
+     - +0.104
+   * - capture slow
+     - +0.225
+     - +0.124
+     - +0.223
+     - +0.233
+   * - capture fast
+     - +2.296
+     - +2.279
+     - +0.099
+     - +0.078
+   * - bist slow
+     - +0.076
+     - +0.040
+     - +0.223
+     - +0.233
+   * - bist fast
+     - +2.696
+     - +2.706
+     - +0.099
+     - +0.078
+
+Every figure lies within 50 ps of sign-off's but one, capture setup at the
+slow corner, where both analyses end on ``spi_miso`` and sign-off reads the
+path 0.101 ns later. The launch clock runs from the group 2 mux through the
+MISO test gate and its ``inv_8`` over 730 um to the clock gate beside the
+flop. Sign-off loads that wire with 113.8 fF where the flow's extraction,
+without sign-off's capacitance scale of 1.12, reads 98.5 fF, and the
+inverter and the clock gate's input take 0.046 ns more. Sign-off also reads
+the clock gate's output edge at 0.131 ns, the same edge as on the SCLK path
+in func, where the flow reads 0.075 ns, and the clock gate and the flop's
+clock-to-output take another 0.055 ns for it. The rest of the path, the
+trunk, the mux and the pads, agrees within 0.016 ns.

@@ -189,3 +189,75 @@ Sign-off's slack check passed 78 of 78 at both grades, setup +0.044 ns
 (``spi_miso`` in the SPI clock's path, before +0.053 ns) and hold +0.068 ns
 (``u_lb0`` address into its SRAM at fast, before +0.083 ns); ``spi_miso``
 in capture keeps +0.120 ns at 110 MHz.
+
+On the layout of release 2.1
+----------------------------
+
+The runs above judged the change on the placement of release 2.0. The
+layout of release 2.1 adds the spare groups and builds its tree with the
+trunk on its own layers from the start (build of commit c71b36a, the
+candidate of release 2.1, final DEF MD5 5e3f0078). ``make trunk-estimate``
+at the tree stage and after routing reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires
+     - slow group means (ns)
+     - slow spread
+     - fast group means (ns)
+     - fast spread
+   * - tree stage, global-route estimate
+     - 3.649 / 3.692 / 3.719 / 3.720
+     - 0.071
+     - 1.564 / 1.580 / 1.550 / 1.592
+     - 0.042
+   * - routed, flow extraction
+     - 3.433 / 3.462 / 3.475 / 3.439
+     - 0.042
+     - 1.525 / 1.528 / 1.515 / 1.518
+     - 0.013
+
+The spreads agree within 0.03 ns at both corners. Every group reads about
+0.2 ns late before routing, mostly in the trees below the muxes and the pad
+net's upright run, and since that error is common to the groups the balance
+stage added no stage. The tree stage gave the groups 0/2/0/5 delay stages
+(release 2.0: 0/5/5/7). The balance stage now adds stages only to a group
+more than 0.1 ns early. An earlier build of the spare layout, with rounds of
+single stages on groups about 0.06 ns early, overshot one round after
+another and took the routed slow spread from 0.064 to 0.145 ns.
+
+The clock check of the same build (``make check-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - insertion, release 2.0 (ns)
+     - insertion, release 2.1 (ns)
+     - group skew, release 2.1 (ns)
+   * - slow
+     - 3.172
+     - 2.795
+     - 0.038
+   * - typical
+     - 2.049
+     - 1.822
+     - 0.022
+   * - fast
+     - 1.424
+     - 1.274
+     - 0.022
+
+The repair stage put 6 delay cells on each video input and 7 on
+``vin_data4`` to ``vin_data7``, and the balance stage took one off each of
+those four, which leaves 66 (release 2.0: 77). Their hold at the fast corner
+keeps 0.259 to 0.358 ns in the balance stage's reading.
+
+The MISO capture clock was timed again. With group 2 left without delay
+stages, the ``and2_2`` test gate drove the 730 um wire to the clock gate
+from a group root that the mux drives directly, and ``spi_miso`` missed
+capture setup at 110 MHz by 0.036 ns at sign-off. The test gate is now a
+``nand2_2`` with an ``inv_8`` on the wire, and sign-off reads +0.124 ns
+there (sign-off run 8803fde7; release 2.0: +0.262 ns). The PCLK port skew
+in capture at the slow corner is 0.118 ns (release 2.0: 0.170 ns).
