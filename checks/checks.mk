@@ -311,9 +311,9 @@ check-grades-bad:
 	grep -q "^FAIL timed_scan fast 110 MHz: .*PCLK ran at 10.0000 ns, not at the grade's 9.0909 ns" $(CHECKS_BAD)/grade_scan.log
 	@echo "check-grades-bad: the BIST and the timed runs failed on the PCLK period of the other grade"
 
-# The slow timed BIST at 110 MHz sees the interrupt one edge late. A copy of
-# its log with the interrupt 1 ns later, past the 10 ns bound of irq after
-# the edge of the zero-delay count, must fail.
+# The slow timed BIST at 110 MHz logs each PCLK edge and the interrupt's
+# rise, about 9 ns after the edge of the zero-delay count. A copy of its log
+# with the interrupt 1 ns later, past the 10 ns bound, must fail.
 check-timed-irq-bad:
 	@mkdir -p $(CHECKS_BAD)
 	grep -q "^BIST edge .* irq at" $(TIMED_OUT)/bist_slow_110/sim.log

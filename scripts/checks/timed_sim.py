@@ -211,21 +211,24 @@ def judge_bist(args):
         problems.append("spi_miso changes with no delay after SCLK, so the SDF does not act")
     # The interrupt is asynchronous and bounded to IRQ_BOUND_NS after its
     # PCLK edge, which at 110 MHz exceeds the period, so with the routed
-    # delays it can be seen one edge later. The count passes when the edge of
-    # the zero-delay count lies within that bound before the interrupt.
+    # delays it can be seen one edge later. Its delay from the edge of the
+    # zero-delay count is held to that bound in every run that logs the
+    # edges, whether or not the count moved, and a count one edge late passes
+    # only within it.
     irq_note = ""
-    if values["irq"] != expected["irq"] and re.fullmatch(r"\d+", values["irq"]) and re.fullmatch(r"\d+", expected["irq"]):
+    if re.fullmatch(r"\d+", values["irq"]) and re.fullmatch(r"\d+", expected["irq"]):
         edges = {int(count): (float(edge), float(rise)) for count, edge, rise in
                  re.findall(r"^BIST edge (-?\d+) at ([\d.]+) ns, irq at ([\d.]+) ns", timed, re.M)}
         edge = edges.get(int(expected["irq"]))
         if edge and 0 < edge[1] - edge[0] <= IRQ_BOUND_NS:
             irq_note = ", irq %.3f ns after the edge of cycle %s (bound %g ns)" % (edge[1] - edge[0], expected["irq"], IRQ_BOUND_NS)
-            values["irq_seen"] = values["irq"]
-            values["irq"] = expected["irq"]
+            if values["irq"] != expected["irq"]:
+                values["irq_seen"] = values["irq"]
+                values["irq"] = expected["irq"]
         elif edge:
             problems.append("irq %.3f ns after the edge of cycle %s, over its bound of %g ns"
                             % (edge[1] - edge[0], expected["irq"], IRQ_BOUND_NS))
-        else:
+        elif values["irq"] != expected["irq"]:
             problems.append("no PCLK edge time for cycle %s" % expected["irq"])
     for field in fields:
         if values[field] != expected[field]:
