@@ -592,6 +592,7 @@ while {1} {
 }
 set group [llength $centres]
 odb::dbIntProperty_create $block spare_groups $group
+global_connect
 puts [format "spares: %d groups of %d cells, %d on the grid (%d moved off their point, at most %.0f um) and %d for reach,\
   every row within %.0f um of a group" $group [llength [concat {*}$spare_rows]] $grid_groups $moved $farthest \
   [expr {$group - $grid_groups}] [um [tcl::mathfunc::max {*}$reach]]]
