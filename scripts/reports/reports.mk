@@ -184,11 +184,14 @@ reports-bad-scan: reports-bad-links
 	    --out $(REPORTS_BAD)/scan.rst 2> $(REPORTS_BAD)/scan.err
 	grep "chains.log: unparsed line" $(REPORTS_BAD)/scan.err
 
-# the chain list with the first register of the RTL marked as a spare
+# The chain list with the first register of the RTL marked as a spare. It
+# damages a mirror of its own, since the case before it cuts the chain log
+# of the shared one.
 reports-bad-scan-spare: reports-bad-links
-	$(call reports_damage,$(REPORTS_BAD_CHECKS)/scan/chains.txt,perl -pe 'if (!$$seen && /^\d+ u_core\.\S+ rise$$/) { s/$$/ spare/; $$seen = 1 }')
-	grep -q "^[0-9]* u_core\.[^ ]* rise spare$$" $(REPORTS_BAD_CHECKS)/scan/chains.txt
-	! $(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(REPORTS_BAD_CHECKS) \
+	$(call timing_mirror,$(CHECKS_RUN),$(REPORTS_BAD)/spare_checks)
+	$(call reports_damage,$(REPORTS_BAD)/spare_checks/scan/chains.txt,perl -pe 'if (!$$seen && /^\d+ u_core\.\S+ rise$$/) { s/$$/ spare/; $$seen = 1 }')
+	grep -q "^[0-9]* u_core\.[^ ]* rise spare$$" $(REPORTS_BAD)/spare_checks/scan/chains.txt
+	! $(PYTHON) scripts/reports/scan_report.py --signoff $(SIGNOFF_RUN) --checks $(REPORTS_BAD)/spare_checks \
 	    --out $(REPORTS_BAD)/scan.rst 2> $(REPORTS_BAD)/scan.err
 	grep "chains.txt: u_core\.[^ ]* is marked spare, but its name does not start with spare_" $(REPORTS_BAD)/scan.err
 
