@@ -219,7 +219,7 @@ of release 2.1, its spare cells and its trunk estimate.
        (``runs/balance-stage.rst``). The PCLK port skew in capture is a
        budget of the 110 MHz grade.
      - sign-off ``clocks`` at both grades in every mode and corner, and the
-       port skew of each corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)
+       port skew of each corner in the timing report (release run of 2.1, ``runs/release-2.1.rst``)
    * - S2
      - A video-out offset of 0.3 ns at the fast corner leaves about 0.04 ns
        of output hold after the pads' 5% variation and the 50 ps
@@ -229,12 +229,12 @@ of release 2.1, its spare cells and its trunk estimate.
      - The output registers are placed beside the east pads, ``vout_clk``
        leaves from the tree level above them, and delay cells on the data
        are to give at least 0.45 ns at the fast corner. On the release
-       layout of 2.0 the timing report reads a least offset of 0.287 ns at
+       layout of 2.1 the timing report reads a least offset of 0.285 ns at
        the fast corner (``vout_valid``), with output hold still met, and
        the slow-corner range of 1.1 to 1.5 ns is not met either (row S4).
      - output hold of ``vout_*`` at the fast corner in sign-off and through
        the views, and the offset of each corner in the timing report
-       (release run of 2.0, ``runs/release-2.0.rst``; ``runs/io-registers.rst``)
+       (release run of 2.1, ``runs/release-2.1.rst``; ``runs/io-registers.rst``)
    * - S3
      - At 9.0909 ns the budget table's 1.5 ns of wire for the SRAM capture
        registers and 9 ns of logic in the diffusion loop miss by up to
@@ -246,7 +246,7 @@ of release 2.1, its spare cells and its trunk estimate.
        RTL at their cause.
      - the worst SRAM read and diffusion loop paths at the slow corner in
        the timing report by group, and sign-off ``slack`` at 110 MHz
-       (release run of 2.0, ``runs/release-2.0.rst``; ``runs/synthesis.rst``)
+       (release run of 2.1, ``runs/release-2.1.rst``; ``runs/synthesis.rst``)
    * - S4
      - The 16 mA output pad falls about 0.3 ns sooner than it rises into the
        10 pF board load at the fast corner, so the falling data edge is the
@@ -257,15 +257,15 @@ of release 2.1, its spare cells and its trunk estimate.
        1.1 to 1.5 ns.
      - minor
      - None yet. Both offsets stay an open item with their figures from
-       the release run of 2.0: at the slow corner the largest is 2.652 ns
+       the release run of 2.1: at the slow corner the largest is 2.651 ns
        (``vout_psync``, target 1.1 to 1.5 ns), and at the fast corner the
-       least is 0.287 ns (``vout_valid``, target at least 0.45 ns), by the
+       least is 0.285 ns (``vout_valid``, target at least 0.45 ns), by the
        timing report's measure, which counts the 5% OCV. Output hold of
-       ``vout_*`` is met at the fast corner (+0.245 ns through the views at
-       110 MHz), and output setup at the slow corner keeps +1.175 ns at
+       ``vout_*`` is met at the fast corner (+0.241 ns through the views at
+       110 MHz), and output setup at the slow corner keeps +1.176 ns at
        110 MHz instead of 1.8 to 2.3 ns.
      - output setup of ``vout_*`` at the slow corner and the offset of each
-       corner in the timing report (release run of 2.0, ``runs/release-2.0.rst``)
+       corner in the timing report (release run of 2.1, ``runs/release-2.1.rst``)
    * - T1
      - The antenna stage removes every core cell that drives nothing, in
        rounds until none is left. With open outputs, 12 of the 16 gates of

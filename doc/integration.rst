@@ -92,8 +92,8 @@ to the west 2.5 ns later, and chains 2k and 2k + 1 lie in quarter k. Each
 edge of the quarter that reads it, which the pinout names. Each chain ends in a
 retiming flop on ``tclk`` beside the south pads, so ``scan_out`` changes on
 the rising edge of ``tclk`` and is strobed 20 ns before the next one. The
-chains are 1,176 to 1,178 shift cycles long, so a load and unload takes 1,178
-cycles.
+chains are 1,208 to 1,210 shift cycles long, so a load and unload takes 1,210
+cycles. They hold the 238 spare flops, which capture 0 in every pattern.
 
 Scan capture. With ``scan_en`` low and ``tclk`` low, one PCLK pulse captures.
 The video inputs are driven 0 to 4.5 ns after the PCLK edge and ``spi_cs_n``,
@@ -102,7 +102,7 @@ strobed as in functional use and ``spi_miso`` at the next falling PCLK edge.
 ``rst_n`` reaches every flop directly in test mode, so it stays high through
 shift and capture.
 
-A pattern captures 9,411 bits. The 736 read data registers of the 13 SRAM
+A pattern captures 9,664 bits. The 736 read data registers of the 13 SRAM
 wrappers capture unknown values, because nothing reads the macros while the
 chains load, and the tester masks their unload bits in every pattern. The
 mask file with chain, unload cycle and flop is written by ``make check-scan``.
@@ -131,8 +131,8 @@ timing model leaves out the board driver, the load and the derates, which
 its user adds, and the exceptions that name ``-through`` or ``-to`` points,
 so it may be tighter than the chip. Each grade gets its own models, since
 the minimum period of ``vin_clk`` in a model holds the grade's setup
-uncertainty (7.94 ns from the 100 MHz constraints and 7.91 ns from the
-110 MHz ones at the slow corner, on a development layout). Their arcs and
+uncertainty (8.05 ns from the 100 MHz constraints and 8.02 ns from the
+110 MHz ones at the slow corner, on the layout of release 2.1). Their arcs and
 checks are the same, and so are the SPEF files, which serve both grades. The
 netlist leaves out the bond pads and
 the corner and filler cells of the pad ring, which hold no logic, have no
@@ -226,26 +226,27 @@ output budget and two added buffers that drive nothing, one of them with
        netlist.
 
 The check also prints the worst slack of each corner and mode as the views
-give it. On the layout of release 2.0 every mode and corner meets setup
+give it. On the layout of release 2.1 every mode and corner meets setup
 and hold and every port budget through the views at both grades, as on
-release 1.1. The closest is ``spi_miso`` at the slow corner in func and
-bist, with +0.056 ns, where sign-off gives +0.053 ns (+0.032 and +0.023 ns
-on release 1.1). The worst hold is +0.090 ns at the fast corner (release
-run of 2.0, ``make check-views`` in the release clone).
+releases 1.1 and 2.0. The closest is ``spi_miso`` at the slow corner in func
+and bist, with +0.046 ns, where sign-off gives +0.040 ns (release 2.0:
++0.056 and +0.053 ns). The worst hold is +0.098 ns at the fast corner
+(release run of 2.1, ``make check-views`` in the release clone).
 Release 1.0 missed that budget by 0.282 ns through the views. Its MISO
 flop was clocked through the SPI clock mux and an inverter, and it drove the
 pad through two inverters. The MISO stage of the layout (``flow/miso.tcl``)
 clocks it through one ``sg13g2_a21oi_2`` from the SCLK pad, which takes the
-test clock from an ``sg13g2_and2_2`` off the functional path, and gives the
-flop an inverted output (``sg13g2_sdfrbp_2``), so that one inverter drives
-the pad. On the 110 MHz layout the path is the board driver and pad
-(1.79 ns), the gate (0.14 ns), the flop (0.38 ns), the inverter (0.08 ns)
-and the output pad into 10.389 pF (4.55 ns), against 7 ns, which leaves
-+0.052 ns at the slow corner in sign-off at both grades. In capture the same
-flop launches on the falling PCLK edge and the tester strobes the next one;
-its test clock is taken at the group 2 mux, ahead of the delay cells that
-balance that group, and sign-off lists the flop as clocked apart for pin
-timing. The timing
+test clock off the functional path through an ``sg13g2_nand2_2`` and an
+``sg13g2_inv_8``, and gives the flop an inverted output
+(``sg13g2_sdfrbp_2``), so that one inverter drives the pad. On the layout of
+release 2.1 the path is the board driver and pad (1.79 ns), the gate
+(0.14 ns), the flop (0.39 ns), the inverter (0.08 ns) and the output pad
+into 10.389 pF (4.55 ns), against 7 ns, which leaves +0.040 ns at the slow
+corner in sign-off at both grades. In capture the same flop launches on the
+falling PCLK edge and the tester strobes the next one. Its test clock is
+taken at the group 2 mux, ahead of any delay cells that balance that group,
+and sign-off lists the flop as clocked apart for pin timing. That path keeps
++0.124 ns at the slow corner at 110 MHz. The timing
 report (``doc/reports/timing.rst``) gives each interface's worst slack from
 both analyses side by side.
 
@@ -254,8 +255,9 @@ Weaknesses
 
 These are the known limits of the design and of its verification.
 
-* ``spi_miso`` meets its 40 ns budget with 23 ps to spare at the slow
-  corner in sign-off (40 ps through the views). The output pad into the
+* ``spi_miso`` meets its 40 ns budget with 40 ps to spare at the slow
+  corner in sign-off (46 ps through the views) on the layout of release
+  2.1. The output pad into the
   10 pF board load takes 4.5 ns of the 7 ns, and the input pad's falling
   edge behind a ``sg13g2_buf_4`` driver another 1.8 ns, so a slower SCLK
   edge from the host than that driver's eats the margin.
@@ -286,8 +288,9 @@ These are the known limits of the design and of its verification.
 * The layout stages extract the routed wires with the technology LEF's via
   resistances, as sign-off does, but without its capacitance scale of 1.12 at
   the slow corner and 0.88 at the fast one. Their estimates take the scale.
-  After routing, a path of weak cells on long nets can read up to 0.54 ns
-  better in the flow than at sign-off (``runs/flow-timing.rst``).
+  After routing, a path of weak cells on long nets reads better in the
+  flow than at sign-off, by up to 0.101 ns on the layout of release 2.1
+  (capture setup at the slow corner, ``runs/flow-timing.rst``).
 * The equivalence of the routed netlist is seen to refute a copy in which
   one output port shows its register inverted, with a trace from reset. A
   gate changed deep in the datapath, whose registers have no reset, such as

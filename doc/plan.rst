@@ -301,7 +301,7 @@ every row and adds a group beside the sample farthest from any group until
 none is more than 150 um away. On the release layout of 2.1 that gives
 113 groups on the grid and 6 for reach, 119 in all, 2,142 cells and
 0.034 mm2, about 4% of the cells. The farthest logic cell on the routed
-layout is 146.4 um from its nearest group, and the mean distance is
+layout is 146.2 um from its nearest group, and the mean distance is
 78 um. Core utilization rises from 52.8% to 53.3% routed, within the
 52% +/- 2 band.
 
