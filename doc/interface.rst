@@ -183,14 +183,26 @@ address, data) and a toggle, which crosses to PCLK through a two-flop
 synchronizer. The PCLK side answers with an acknowledge toggle, which comes
 back the same way, with the read data held beside it.
 
-In the command byte the SPI also sends a probe toggle to PCLK, which PCLK
-echoes back when it is running and out of reset. At the rising edge of bit 0,
-``READY`` and ``OVERRUN`` are captured for bits 1 and 2, ``OVERRUN`` is then
-cleared, and a new probe is sent if the last one has returned.
+Each frame also sends one probe toggle to PCLK, which PCLK echoes back when
+it is running and out of reset. The echo comes back through a two-flop
+synchronizer clocked by SCLK alone, so an echo is seen at the third SCLK
+rising edge after the one that sent its probe at the earliest, and an echo
+that arrives after the last SCLK edge of a frame is seen only in the next
+frame, at its bit 2. A frame sends its probe at the first of its SCLK rising
+edges at which the previous probe is seen back: at bit 0 as a rule, at bit 2
+after a frame that was cut after its probe or whose PCLK stopped, and not at
+all while the previous probe has not returned. A request is issued only if
+the probe of its own frame has been seen back at the edge that issues it, so
+a probe sent at bit 0 serves a read from bit 3 and one sent at bit 2 from
+bit 5.
 
-* A write is issued at the rising edge of bit 31 if, at that edge, the probe
-  has returned and no request is in flight. Otherwise it is dropped and
-  ``OVERRUN`` is set.
+At the rising edge of bit 0, ``READY`` and ``OVERRUN`` are captured for
+bits 1 and 2. ``OVERRUN`` is cleared at the rising edge of bit 2, at which
+the host samples it, so a frame cut before that edge leaves it set.
+
+* A write is issued at the rising edge of bit 31 if, at that edge, the
+  frame's probe has returned and no request is in flight. Otherwise it is
+  dropped and ``OVERRUN`` is set.
 * A read is issued at the rising edge of bit 15 under the same conditions.
   If it is not issued, or its answer has not returned by the rising edge of
   bit 23, the frame returns 0 and ``OVERRUN`` is set.
@@ -198,11 +210,14 @@ cleared, and a new probe is sent if the last one has returned.
 A write lands at PCLK rising edge ``E3``, and a read takes the register's
 value at ``E3``, where ``E1`` is the first PCLK rising edge after the SCLK
 rising edge that issued the request and ``E2`` and ``E3`` the next two. With
-PCLK stopped or its domain in reset from the start of the frame, the probe
-does not return and the write is dropped with ``OVERRUN``. A PCLK that stops
-later, once the probe of bit 0 has returned (about 30 ns after that SCLK
-edge) and before ``E3``, leaves the write pending, and it lands when PCLK runs
-again, as the table under Requests that meet gives.
+PCLK stopped or its domain in reset from the start of the frame, the frame's
+probe is not sent, or it is sent and does not return, and the request is
+dropped with ``OVERRUN``. If PCLK starts during such a frame, the previous
+probe's echo comes back, the frame sends its probe at the third SCLK rising
+edge after the echo, and the request is issued if that probe is seen back
+by the edge that issues it. A PCLK that stops later, once the frame's probe
+has returned to the SPI and before ``E3``, leaves the write pending, and it
+lands when PCLK runs again, as the table under Requests that meet gives.
 
 After ``rst_n`` rises, the SPI takes no frame until ``spi_cs_n`` has been
 high, so a frame cut by the reset is never half taken.
@@ -333,7 +348,7 @@ a clearing write lands wins, so the bit stays set.
      - the BIST is running (live)
    * - 2
      - ``FLUSH_DONE``
-     - the third flush slot of a page ends
+     - the last flush slot of a page ends
    * - 3
      - ``BIST_DONE``
      - the BIST ends
@@ -352,9 +367,8 @@ a clearing write lands wins, so the bit stays set.
    * - 8
      - ``FLUSH_CONFLICT``
      - a row is ignored because the output is busy with a flush slot that
-       carries a row or because two pages already wait for their flush
-       slots, or a new page is cut to the width of the flush slots before it
-       (functional specification, Flush lines)
+       carries a row, or a new page is cut to the width of the flush slots
+       before it (functional specification, Flush lines)
    * - 9
      - ``COEF_IN_PAGE``
      - a write to a ``COEF`` tap of a used set lands while ``PAGE_ACTIVE``
@@ -416,17 +430,20 @@ specification.
        enable is low for at least two cycles before ``A_BIST_EN`` rises
        until at least two cycles after it falls.
    * - ``BIST_START`` while the BIST runs
-     - Ignored. The same write still sets or clears ``SOFT_RESET`` from its
-       bit 0.
+     - Ignored when it lands at any edge from ``E3 + 1`` to ``E3 + 10255``
+       of the running BIST, that is from the start pulse to the last edge at
+       which ``BIST_BUSY`` reads 1. The same write still sets or clears
+       ``SOFT_RESET`` from its bit 0.
    * - A second SPI request while one is in flight
      - Dropped, ``OVERRUN`` set.
    * - An SPI request with PCLK stopped or its domain in reset from the
        start of the frame
-     - Dropped, ``OVERRUN`` set, because the probe sent at bit 0 does not
-       return.
+     - Dropped, ``OVERRUN`` set, because the frame's probe is not sent or
+       does not return (Register crossing). This holds when the frame
+       before was cut after its probe or ran into a PCLK stop.
    * - A write frame whose PCLK stops after the probe of the frame has
-       returned, which takes three PCLK rising edges after the SCLK rising
-       edge of bit 0
+       returned to the PCLK side, which takes three PCLK rising edges after
+       the SCLK rising edge that sent it
      - The write is issued at bit 31 with no ``OVERRUN`` and lands at the
        third PCLK rising edge after PCLK runs again. Until then ``READY``
        reads 0 and every further request is dropped with ``OVERRUN``. A read

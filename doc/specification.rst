@@ -105,25 +105,30 @@ Flush lines
 ~~~~~~~~~~~
 
 The last three rows of a page (``H - 3`` to ``H - 1``) have no rows ``H`` to
-``H + 2`` to carry them. They are output in three flush slots, numbered 0
-to 2, which output rows ``H - 3 + k``. A flush slot whose row index is
-negative (a page of one or two rows) outputs nothing, but it is timed like
-the others. A flush slot outputs ``W`` pixels of the old page, even when the
+``H + 2`` to carry them. They are output in flush slots, numbered ``k`` from
+0 to 2, where slot ``k`` outputs row ``H - 3 + k``. A page has a flush slot
+``k`` only where that row exists (``k`` of at least ``3 - H``): a page of two
+rows has flush slots 1 and 2, and a page of one row has flush slot 2 alone,
+so every flush slot outputs a row and a page of ``H`` rows has ``min(H, 3)``
+of them. A flush slot outputs ``W`` pixels of the old page, even when the
 next page has another length, and its first pixel is at ``vout_pix`` 20
 cycles after the slot starts.
 
 Every slot has a reference cycle ``R``: the start of the input row that it
 carries, or its own start if it carries none. ``P``, the measured line
 period, is the number of cycles between the starts of the page's last two
-rows (``W`` for a page of one row). A flush slot starts at the earlier of:
+rows (``W`` for a page of one row). A page's flush slots wait in a queue
+from the end of the page, in page order (below), and the oldest waiting
+slot starts at the earlier of:
 
-* the start of the next row of the next page, if the output is idle then, and
+* the start of a row of a later page, if the output is idle then, and
 * cycle ``R_prev + P``, where ``R_prev`` is the reference cycle of the page's
-  previous slot (its last input row for flush slot 0).
+  previous slot (its last input row for the page's first flush slot), or the
+  first cycle after that in which the output is idle.
 
-A slot started by the timer carries no row at its start. A row of the next
+A slot started by the timer carries no row at its start. A row of a later
 page that starts while such a slot is active is paired with it. The row is
-stored as usual, counted as a row of the new page, and becomes the slot's
+stored as usual, counted as a row of its page, and becomes the slot's
 reference cycle, but it starts no slot of its own. A second row that starts
 while a slot that already carries a row is active is ignored
 (``FLUSH_CONFLICT``). This occurs only when the new page's line period is
@@ -131,23 +136,41 @@ shorter than the old page's row length during the old page's flush, which the
 host must avoid. A flush slot that carries no row writes nothing into the
 line buffers.
 
-A page that opens while the previous page's flush slots have not all started
-takes ``LINE_LENGTH`` as usual, but no more than the previous page's row
-length. If ``LINE_LENGTH`` is larger, the new page's rows are cut to the old
-length (their extra pixels count as a long row) and ``FLUSH_CONFLICT`` is set.
-The line buffers then never hold a row wider than the flush slots that shift
-them.
+A page that opens while flush slots still wait takes ``LINE_LENGTH`` as
+usual, but no more than the row length of the page before it. If
+``LINE_LENGTH`` is larger, the new page's rows are cut to that length (their
+extra pixels count as a long row) and ``FLUSH_CONFLICT`` is set. Row lengths
+therefore never grow along the queue, and the line buffers never hold a row
+wider than the flush slots that shift them.
 
-Flush slots of successive pages queue in page order, which matters only for
-pages of one or two rows. A flush slot whose timer expires while the output
-is busy starts when the output is free. At most two pages can have flush
-slots waiting, and a row that would open a third page then is ignored with
-``FLUSH_CONFLICT``. The reference model does not cover these nested flushes.
+Flush queue
+~~~~~~~~~~~
 
-Flush slot 0 of a page that was cut by ``vin_psync`` is the slot of the new
-page's first row. When the third flush slot ends, ``FLUSH_DONE`` is set. Rows
-0 to 2 of the new page carry the old page's flush slots when they follow at
-once, so back-to-back pages lose no time.
+The flush slots of successive pages queue in page order, oldest first, and
+every row of a later page that starts while slots wait carries the oldest of
+them, one slot a row, whatever page it belongs to. A page that a
+``vin_psync`` cuts ends at that row, so its flush slots join the queue
+before the row carries the oldest waiting slot: with no older page waiting,
+the new page's first row carries the cut page's first flush slot. A page of
+one row whose ``PAGE_LINES`` is 1 ends at its own row, which carries an older
+slot if one waits and otherwise starts the row's own slot, as any row does.
+
+At most three flush slots wait at any time. A page that opens with ``n``
+slots waiting (``n`` at most 3) and ends after ``h`` rows has carried or seen
+the timer start at least ``min(h, n)`` of them and adds ``min(h, 3)``, which leaves at
+most ``max(n, min(h, 3))``. So at most three pages wait, each with at least
+one slot, and rows 0 to 2 of every page carry all the slots that wait when it
+opens: its row 3 always starts the slot of its own output row 0, 20 cycles
+later, and no row of any page is lost unless it is ignored with
+``FLUSH_CONFLICT`` (Input rows). The line buffers hold the six rows stored
+last before the row that is being stored. When flush slot ``k`` of a page starts, each row stored after that page
+carried one of the at most ``k`` slots ahead of it, so the six rows still
+hold the page's rows ``H - 6 + k`` to ``H - 1``, which are all that its
+window reads (Window).
+
+When the last flush slot of a page ends, ``FLUSH_DONE`` is set. Rows 0 to 2
+of the new page carry the old page's flush slots when they follow at once,
+so back-to-back pages lose no time.
 
 Example: pages of 7,168-pixel rows with no gap. The last row of page A starts
 at cycle 0. No row follows, so flush slot 0 starts at 7,168 by the timer.
