@@ -1,10 +1,9 @@
 Design review
 =============
 
-The implementation plan was reviewed against the requirements before design
-work started, by reviewers who had no part in it, each working concrete cases
-through it. A second set of cases was later worked through the plan and the
-requirements. Each row gives the failing case, its severity, the fix now in
+The implementation plan was checked against the requirements before design
+work started by working concrete cases through it. A second set of cases was
+later worked through the plan and the requirements. Each row gives the failing case, its severity, the fix now in
 the specification or the plan, and the test or run that covers it. Runs of
 the testbench are named by their plusarg (``+test=pages`` and so on).
 Rows S1 to S3 were worked through the plan of the 110 MHz grade, and row S4

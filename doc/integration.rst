@@ -37,17 +37,25 @@ Bring-up
 5. Write the coefficient table, the class map, ``DEFAULT_SET``, the edge and
    screen levels, ``LINE_LENGTH`` and ``PAGE_LINES`` between pages.
 6. Stream pages. The output row ``y`` starts 20 PCLK cycles after row
-   ``y + 3`` starts at the input. The last three rows of a page leave with
-   the next page's first three rows, or on their own after one line period
-   when no page follows.
+   ``y + 3`` starts at the input. The last three rows of a page (fewer for
+   a page of one or two rows) leave with the next page's first rows, or on
+   their own one line period apart when no page follows.
 
 A write lands three PCLK edges after the SCLK edge that issues it. PCLK
-must run while a frame is sent. A frame that starts with PCLK stopped is
-dropped and shows ``OVERRUN`` in the next command byte. If PCLK stops later in
-the frame, the write is still issued and lands only when PCLK runs again, and
-the next command byte shows ``READY`` at 0 (interface specification, Requests
-that meet). Software that stops PCLK should therefore read ``READY`` before it
-relies on a write.
+must run while a frame is sent. Each frame sends a probe to PCLK, at bit 0
+as a rule, and its request is issued only once that probe has come back
+(interface specification, Register crossing). A frame that starts with PCLK
+stopped is therefore dropped and shows ``OVERRUN`` in the next command byte.
+The same holds for every frame while PCLK stays stopped, also after a frame
+that was cut just after its probe. If PCLK starts during such a frame, the
+frame sends its probe about three SCLK periods later, and its request is
+issued if the probe is back by bit 31 of a write or bit 15 of a read. If
+PCLK stops later in the frame, once its probe has returned, the write is
+still issued and lands only when PCLK runs again, and the next command byte
+shows ``READY`` at 0 (interface specification, Requests that meet).
+Software that stops PCLK should therefore read ``READY`` before it relies
+on a write. ``OVERRUN`` is cleared only by a frame that reaches bit 2, so a
+frame cut before then leaves it for the next one to show.
 
 Test floor
 ----------
@@ -271,9 +279,6 @@ These are the known limits of the design and of its verification.
   text edge, so coarse screens are tagged.
 * The tile sum's saturation and the error clamp of the diffusion cannot be
   reached by any input, so neither has been seen to work.
-* Flush slots of pages of one or two rows that queue behind each other are
-  not covered by the reference model. The testbench's ``queue`` run checks
-  one such sequence from the specification's flush rules.
 * A write whose PCLK stops after the probe of its frame has returned lands
   when PCLK runs again, as described under Bring-up.
 * Three mutants of the testbench's draw survive. Each is proved by

@@ -27,6 +27,15 @@ slot, also in a timer-started flush slot before it is known whether a row
 will join it, and a slot that then carries no row would push the next page's
 first row out one slot too early (review row R18).
 
+Flush slots wait in a queue of three pages, the most that the flush rule
+allows (specification, Flush queue). An entry holds the page's row length,
+row count and line period, the age of its last row for the first timer, the
+number of rows stored since that row, and the index of its next flush slot,
+which starts at 2 for a page of one row, at 1 for a page of two rows and at
+0 otherwise. Flush slot ``k`` reads the page's rows ``H - 6 + k`` to
+``H - 1``. Every row stored after the page carried one of the at most ``k``
+slots ahead of it, so those rows are still in the six SRAMs (review row U1).
+
 .. list-table::
    :header-rows: 1
    :widths: 22 46 14 14
