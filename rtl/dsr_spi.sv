@@ -3,8 +3,9 @@
 // Every frame shifts in a command byte and an address byte, then either the
 // write data (issued at bit 31) or a turnaround byte and the read data (read
 // issued at bit 15, answer loaded at bit 23 for bits 24 to 39). A request is
-// a held word and a toggle towards PCLK, and it is only issued when the probe
-// toggle sent at bit 0 has come back and the previous request has been
+// a held word and a toggle towards PCLK. Each frame sends one probe toggle at
+// its first edge that sees the previous probe back, and a request is only
+// issued when that probe has come back and the previous request has been
 // answered. Otherwise it is dropped and OVERRUN is set. The frame logic is
 // reset by spi_cs_n high, and after a chip reset it stays in reset until
 // spi_cs_n has been high.
@@ -28,11 +29,12 @@ module dsr_spi (
   logic        armed;
   logic        arm_set_n;
   logic        frame_rst_n;
-  logic        frame_start;
   logic        ack_sync;
   logic        echo_sync;
   logic        answered;
   logic        probe_back;
+  logic        probe_send;
+  logic        probe_sent;
   logic        can_issue;
   logic        overrun;
   logic [5:0]  bit_count;
@@ -62,17 +64,18 @@ module dsr_spi (
 
   assign frame_rst_n = test_mode ? rst_n : (rst_n & armed & ~spi_cs_n);
 
-  // The bit counter also reads 0 between frames, so the first edge of a
-  // frame is qualified with the frame reset itself.
-  assign frame_start = frame_rst_n & (bit_count == 6'd0);
-
   // answers from PCLK
   dsr_sync u_ack_sync (.clk(clk_spi), .rst_n(rst_n), .d(ack_toggle), .q(ack_sync));
   dsr_sync u_echo_sync (.clk(clk_spi), .rst_n(rst_n), .d(probe_echo), .q(echo_sync));
 
   assign answered   = (ack_sync == req_toggle);
   assign probe_back = (echo_sync == probe_toggle);
-  assign can_issue  = answered & probe_back;
+
+  // An echo that returned after the last edge of the frame before is seen
+  // only at bit 2, so the probe goes at the first edge that sees it back. The
+  // frame reset term keeps the probe still while the SPI is disarmed.
+  assign probe_send = frame_rst_n & ~probe_sent & probe_back;
+  assign can_issue  = answered & probe_sent & probe_back;
 
   // frame bits
   always_ff @(posedge clk_spi or negedge frame_rst_n) begin
@@ -80,6 +83,7 @@ module dsr_spi (
       bit_count   <= 6'd0;
       write_frame <= 1'b0;
       read_issued <= 1'b0;
+      probe_sent  <= 1'b0;
       tx_shift    <= 16'd0;
     end else begin
       if (bit_count != 6'd40) begin
@@ -90,6 +94,9 @@ module dsr_spi (
       end
       if (issue_read) begin
         read_issued <= 1'b1;
+      end
+      if (probe_send) begin
+        probe_sent <= 1'b1;
       end
       // READY compares the raw acknowledge, because the synchronizer has not
       // been clocked since the last frame. Only the MISO flop reads this bit,
@@ -145,12 +152,12 @@ module dsr_spi (
         req_write  <= 1'b0;
         req_addr   <= {rx_shift[8:0], spi_mosi};
       end
-      if (frame_start && probe_back) begin
+      if (probe_send) begin
         probe_toggle <= ~probe_toggle;
       end
       if (drop) begin
         overrun <= 1'b1;
-      end else if (frame_start) begin
+      end else if (frame_rst_n && bit_count == 6'd0) begin
         overrun <= 1'b0;
       end
     end
