@@ -6,9 +6,9 @@
 // a held word and a toggle towards PCLK. Each frame sends one probe toggle at
 // its first edge that sees the previous probe back, and a request is only
 // issued when that probe has come back and the previous request has been
-// answered. Otherwise it is dropped and OVERRUN is set. The frame logic is
-// reset by spi_cs_n high, and after a chip reset it stays in reset until
-// spi_cs_n has been high.
+// answered. Otherwise it is dropped and OVERRUN is set, which the frame clears
+// at bit 2 once it has shown it. The frame logic is reset by spi_cs_n high,
+// and after a chip reset it stays in reset until spi_cs_n has been high.
 module dsr_spi (
   input  logic        clk_spi,
   input  logic        rst_n,
@@ -157,7 +157,7 @@ module dsr_spi (
       end
       if (drop) begin
         overrun <= 1'b1;
-      end else if (frame_rst_n && bit_count == 6'd0) begin
+      end else if (bit_count == 6'd2) begin
         overrun <= 1'b0;
       end
     end
