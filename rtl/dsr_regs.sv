@@ -142,7 +142,10 @@ module dsr_regs #(
     end else begin
       control_soft <= soft_next;
       soft_reset   <= soft_next | bist_busy;
-      bist_start   <= land_write && req_addr == ADDR_CONTROL && req_wdata[1];
+      // A start is judged against the BIST at the landing edge, because the
+      // controller is idle again in the cycle after its last busy one and
+      // would take a pulse registered at that edge.
+      bist_start   <= land_write && req_addr == ADDR_CONTROL && req_wdata[1] && !bist_busy && !bist_start;
       if (land_write) begin
         for (int entry = 0; entry < 16; entry++) begin
           if (req_addr == ADDR_CLASS_MAP + 10'(entry)) begin
