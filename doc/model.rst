@@ -53,7 +53,14 @@ output row appears.
 at that cycle whether the row opens a page, is counted, is paired with a timed
 flush slot, starts a slot of its own or is ignored. Timed flush slots are
 started lazily, when the next row or register write is reached, since nothing
-but a row can change their timing. The row's ``W`` columns are then taken with
+but a row can change their timing.
+
+The stream keeps the pages that have ended with flush slots still waiting, oldest
+first. A page of ``H`` rows queues flush slots ``3 - H`` to 2 (from 0 for three
+rows or more). Only the oldest waiting slot has a timer, and when it expires
+while the output is busy the slot starts in the first idle cycle. The model
+raises an error when more than three slots, or slots of more than three pages,
+wait at once, so every case that it writes also checks that bound. The row's ``W`` columns are then taken with
 the gap, long and short rules. When the stream has ended, every page goes
 through ``process_page`` with the registers copied at its ``vin_psync``, and
 each slot that carries an output row gets its pixels.
@@ -75,15 +82,14 @@ two.
   the start of a new row. For ``NO_PAGE`` the length is the last page's
   ``W``, or ``LINE_LENGTH`` before the first page. Gaps inside an ignored row
   still set ``PIXEL_GAP``.
-* If a page ends while an older page's flush slots are still waiting, the
-  flush slots are started oldest first.
 * A row that meets a flush slot carrying a row is ignored even when it has
   ``vin_psync``, so it neither ends the open page nor opens a new one.
 * A write to a coefficient, the class map, ``DEFAULT_SET``, ``EDGE_LEVEL``,
   ``EDGE_GAIN`` or ``SCREEN_LEVEL`` while a page is active may take effect at
   more than one pixel, so the model refuses it rather than pick one.
-* ``FLUSH_DONE`` is modelled when the third flush slot starts. Only its value
-  after ``end`` is compared, when every slot has ended.
+* ``FLUSH_DONE`` is set after the last cycle of a page's last flush slot, so a
+  write that clears it in that last cycle leaves it set. Only its value after
+  ``end`` is compared, when every slot has ended.
 
 Two limits in the specification can never be reached. A tile sum is at most
 16 times 2,032, so ``sat16`` never clamps, and the diffusion error stays
@@ -126,6 +132,18 @@ with 1 if any fails.
    * - stream errors
      - pairing, ``FLUSH_CONFLICT`` for a narrower page, the width cut, the
        flush timer on the measured line period, short rows and pixel gaps
+   * - short pages
+     - a page of one row has flush slot 2 alone and a page of two rows slots
+       1 and 2, and ``FLUSH_DONE`` comes with the end of the last one
+   * - flush queue
+     - the slots of the testbench's ``queue`` run, a page of one row between
+       a waiting page and a page of eight rows (every row of the last out
+       100 cycles apart from cycle 2,762), three slots of two pages waiting
+       when a page opens, and a timer that expires while a wider page's flush
+       slots run
+   * - queue of short pages
+     - 400 random chains of pages of one to four rows, ended or cut, with and
+       without gaps, lose no row and set no ``FLUSH_CONFLICT``
    * - registers
      - reset values, ``ID`` = 0xD528, sign extension and write-1-to-clear
 
@@ -134,7 +152,10 @@ itself was also changed in eleven places (round half up, scaling each product
 instead of each row sum, the last index on a tie, the timer on ``W`` instead
 of the line period, no pairing, no conflict, no width cut, a gap read as 0,
 the mean without rounding, a shorter gradient box and the error clamp). Every
-change but the error clamp made at least one check fail.
+change but the error clamp made at least one check fail. For the flush queue
+the model was run with three flush slots for every page, with a bound of two
+waiting slots and with a timer that does not wait for the output, and each
+of these made several checks fail.
 
 Test cases
 ----------
@@ -200,8 +221,44 @@ pass-through set, and screens go to the lowpass along their direction.
      - rows of 64 pixels with a pixel gap, a row sent short, a long row, a
        short row whose cut-off successor carries ``vin_psync``, and a row
        with no page open
+   * - ``flushes``
+     - 15,520
+     - 2,400
+     - rows of 100 pixels of a page cut with 150 cycles between its rows, a
+       page of two rows of 200 pixels whose flush slot 1 starts by its timer
+       and slot 2 with the first row of a narrower page, a row with no page
+       open, and five pages of one row 300 cycles apart
+   * - ``one_row_between``
+     - 3,662
+     - 1,400
+     - rows of 100 pixels back to back: a page of five rows ending by
+       ``PAGE_LINES``, a page of one row cut by a page of eight rows, whose
+       rows 0 to 2 carry the three waiting flush slots
+   * - ``three_waiting``
+     - 8,110
+     - 5,200
+     - rows of 400 pixels 408 cycles apart: a page of six rows, a page of one
+       row at its first flush timer, and a page of six rows 8 cycles before
+       the next timer, when three slots of two pages wait
+   * - ``three_pages_waiting``
+     - 3,762
+     - 1,200
+     - rows of 100 pixels 108 cycles apart: a page of six rows cut at its
+       first flush timer by a page of one row, a second page of one row 8
+       cycles before the next timer, so that one slot of each of three pages
+       waits and the timers start them one after the other, then a page of
+       four rows
+   * - ``short_pages``
+     - 87,320
+     - 85,600
+     - rows of 400 pixels back to back: pages of one and two rows, ended by
+       ``PAGE_LINES`` or cut, alone and in pairs in all 16 orders, each chain
+       behind a page of four rows whose flush slots wait and before a page of
+       four rows. Three slots of three pages wait at the most.
 
-The cases other than ``workload`` stream about 142,000 cycles in all.
+The cases other than ``workload`` stream about 260,000 cycles in all. In
+the four flush queue cases the generator also checks that every row of
+every page comes out once.
 
 Case file format
 ~~~~~~~~~~~~~~~~
@@ -230,6 +287,12 @@ Numbers are decimal, and register addresses and data are hexadecimal.
      - register write during streaming, its SPI frame starting at cycle
        ``C``. It must land within 2,000 cycles, and the generator checks
        that a landing anywhere in that window gives the same result.
+   * - ``land L H AAA DDDD``
+     - register write during streaming that must land at an edge from ``L``
+       to ``H``. The testbench starts its frame so that it lands as soon as
+       it can from ``L`` on, and the generator checks that landings at ``L``
+       and at ``H`` give the same result and that two such windows start at
+       least 400 cycles apart, the length of a frame.
    * - ``out C Y W HEX``
      - expected output row ``Y`` with its first pixel in cycle ``C``, one hex
        digit ``4 vout_tag + vout_pix`` per pixel

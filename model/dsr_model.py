@@ -362,7 +362,8 @@ class Page:
     starts: list = field(default_factory=list)
     rows: list = field(default_factory=list)
     period: int = 0
-    flush_started: int = 0
+    next_flush: int = 3          # flush slot k that starts next, 3 once all have started
+    last_reference: int = 0      # reference cycle of the page's latest flush slot
 
 
 @dataclass
@@ -380,6 +381,9 @@ class Slot:
         return self.start <= cycle < self.start + self.length
 
 
+MAX_WAITING_SLOTS = 3
+
+
 class Stream:
     """Row, page and line slot rules of the video input and output."""
 
@@ -388,7 +392,9 @@ class Stream:
         self.pages = []
         self.page = None             # open page
         self.slots = []
-        self.flush_queue = []        # pages whose flush slots have not all started
+        self.flush_queue = []        # ended pages, oldest first, with flush slots still waiting
+        self.flush_done = []         # last cycles of the pages' last flush slots
+        self.most_waiting = (0, 0)   # most flush slots and pages that waited at once
         self.events = []
 
     def set_status(self, bit):
@@ -406,42 +412,54 @@ class Stream:
         slot = self.last_slot()
         return slot is None or not slot.active(cycle)
 
-    def next_timer(self):
-        page = self.flush_queue[0]
-        previous = self.page_previous_reference(page)
-        return previous + page.period
+    def output_free(self):
+        slot = self.last_slot()
+        return 0 if slot is None else slot.start + slot.length
 
-    def page_previous_reference(self, page):
-        for slot in reversed(self.slots):
-            if slot.page is page and slot.flush:
-                return slot.reference
-        return page.starts[-1]
+    def waiting_slots(self):
+        return sum(3 - page.next_flush for page in self.flush_queue)
+
+    def check_queue(self):
+        self.most_waiting = max(self.most_waiting, (self.waiting_slots(), len(self.flush_queue)))
+        if self.waiting_slots() > MAX_WAITING_SLOTS or len(self.flush_queue) > MAX_WAITING_SLOTS:
+            raise AssertionError("%d flush slots of %d pages wait"
+                                 % (self.waiting_slots(), len(self.flush_queue)))
+
+    def apply_flush_done(self, before):
+        """FLUSH_DONE of every last flush slot whose last cycle is before cycle before."""
+        if any(last < before for last in self.flush_done):
+            self.set_status(FLUSH_DONE)
+        self.flush_done = [last for last in self.flush_done if last >= before]
+
+    # A timer that expires while the output is busy starts its slot at the
+    # first idle cycle, and only the oldest waiting slot has a timer.
+    def next_timed_start(self):
+        page = self.flush_queue[0]
+        return max(page.last_reference + page.period, self.output_free())
 
     def start_slot(self, start, length, reference, carries_row, flush, page, row, flush_index=None):
         slot = Slot(start, length, reference, carries_row, flush, page, row, flush_index)
         self.slots.append(slot)
-        if flush and flush_index == 2:
-            self.set_status(FLUSH_DONE)
         return slot
 
     def start_flush_slot(self, start, reference, carries_row):
         page = self.flush_queue[0]
-        k = page.flush_started
-        page.flush_started += 1
-        if page.flush_started == 3:
+        k = page.next_flush
+        page.next_flush += 1
+        page.last_reference = reference
+        if page.next_flush == 3:
             self.flush_queue.pop(0)
+            self.flush_done.append(start + page.width - 1)
         return self.start_slot(start, page.width, reference, carries_row, True,
                                page, len(page.rows) - 3 + k, k)
 
     def run_timers(self, until):
-        """Start every timed flush slot whose timer expires before cycle until."""
+        """Start every timed flush slot that starts before cycle until."""
         while self.flush_queue:
-            timer = self.next_timer()
-            if timer >= until:
+            start = self.next_timed_start()
+            if start >= until:
                 return
-            if not self.output_idle(timer):
-                raise AssertionError("flush timer expired while the output was busy")
-            self.start_flush_slot(timer, timer, False)
+            self.start_flush_slot(start, start, False)
 
     def end_page(self):
         page = self.page
@@ -449,8 +467,11 @@ class Stream:
             page.period = page.starts[-1] - page.starts[-2]
         else:
             page.period = page.width
+        page.next_flush = max(0, 3 - len(page.starts))
+        page.last_reference = page.starts[-1]
         self.flush_queue.append(page)
         self.page = None
+        self.check_queue()
 
     def row_start(self, cycle, psync):
         """Decide what a row starting at cycle does. Returns (length, page or None)."""
@@ -466,6 +487,7 @@ class Stream:
             self.events.append((cycle, "flush conflict"))
             return self.page.width if self.page else self.ignored_row_length(), None
 
+        # A cut page queues its flush slots before this row carries the oldest
         if psync:
             if self.page is not None:
                 self.end_page()
@@ -489,6 +511,7 @@ class Stream:
         if slot is not None and slot.flush and not slot.carries_row and slot.active(cycle):
             slot.carries_row = True
             slot.reference = cycle
+            slot.page.last_reference = cycle
             self.events.append((cycle, "paired"))
         elif self.flush_queue:
             if not self.output_idle(cycle):
@@ -534,6 +557,7 @@ def simulate(registers, rows, writes=()):
         while pending_writes and pending_writes[0][0] < before:
             cycle, address, data = pending_writes.pop(0)
             stream.run_timers(cycle)
+            stream.apply_flush_done(cycle)
             if address in PIXEL_PATH_REGISTERS or CLASS_MAP_BASE <= address < CLASS_MAP_BASE + 16:
                 if stream.page_active(cycle):
                     raise ValueError("the outcome of a write at 0x%03x during a page is free" % address)
@@ -570,6 +594,7 @@ def simulate(registers, rows, writes=()):
 
     land_writes(float("inf"))
     stream.run_timers(float("inf"))
+    stream.apply_flush_done(float("inf"))
 
     results = {}
     for page in stream.pages:

@@ -273,6 +273,133 @@ def test_short_and_gap_rows():
     assert registers.status & model.STICKY_BITS == expected
 
 
+def one_row(start, page, psync=True, width=100):
+    return model.InputRow(start, psync, [(37 * page + 5 * x) % 256 for x in range(width)])
+
+
+def output_starts(outputs):
+    return [(o.page, o.row, o.start) for o in outputs]
+
+
+def test_short_pages_have_one_slot_a_row():
+    # A page of one row has flush slot 2 alone, a page of two rows slots 1 and 2
+    registers = model.Registers()
+    registers.write(model.LINE_LENGTH, 100)
+    registers.write(model.PAGE_LINES, 1)
+    rows = [one_row(1000, 0), one_row(2000, 1, psync=True), one_row(2150, 1, psync=False)]
+    writes = [(1500, model.PAGE_LINES, 2)]
+    outputs, _, stream, _ = model.simulate(registers, rows, writes)
+    assert [(s.start, s.flush_index, s.row) for s in stream.slots if s.flush] == \
+        [(1100, 2, 0), (2300, 1, 0), (2450, 2, 1)]
+    assert output_starts(outputs) == [(0, 0, 1120), (1, 0, 2320), (1, 1, 2470)]
+    assert registers.status & model.STICKY_BITS == model.FLUSH_DONE
+
+
+def test_queue_run_table():
+    # The queue run of the testbench: A and B of one row cut by the next
+    # vin_psync, D of two rows ended by PAGE_LINES, rows W apart
+    registers = model.Registers()
+    registers.write(model.LINE_LENGTH, 100)
+    registers.write(model.PAGE_LINES, 2)
+    rows = [one_row(0, 0), one_row(100, 1), one_row(200, 2), one_row(300, 2, psync=False)]
+    outputs, _, stream, _ = model.simulate(registers, rows)
+    assert [(s.start, s.flush, s.carries_row) for s in stream.slots] == \
+        [(0, False, True), (100, True, True), (200, True, True), (300, False, True),
+         (400, True, False), (500, True, False)]
+    assert output_starts(outputs) == [(0, 0, 120), (1, 0, 220), (2, 0, 420), (2, 1, 520)]
+    assert registers.status & model.STICKY_BITS == model.FLUSH_DONE
+
+
+def test_one_row_page_behind_waiting_page():
+    # Page A of five rows ends by PAGE_LINES, B of one row is cut by C. A's
+    # slots 1 and 2 and B's one slot ride on C's rows 0 to 2, and C's row 3
+    # starts the slot of C's output row 0.
+    registers = model.Registers()
+    registers.write(model.LINE_LENGTH, 100)
+    registers.write(model.PAGE_LINES, 5)
+    rows = page_rows(1842, 100, 5) + [one_row(2342, 1)] + page_rows(2442, 100, 8, value=9)
+    writes = [(1843, model.PAGE_LINES, 16383), (2343, model.PAGE_LINES, 8)]
+    outputs, _, stream, _ = model.simulate(registers, rows, writes)
+    assert output_starts(outputs) == \
+        [(0, y, 2162 + 100 * y) for y in range(5)] + [(1, 0, 2662)] + \
+        [(2, y, 2762 + 100 * y) for y in range(8)]
+    assert registers.status & model.STICKY_BITS == model.FLUSH_DONE
+
+
+def test_three_slots_of_two_pages_wait():
+    # Rows 408 cycles apart. B of one row takes A's slot 0 at its timer and
+    # ends at once, so A's slots 1 and 2 and B's slot wait when C opens
+    registers = model.Registers()
+    registers.write(model.LINE_LENGTH, 400)
+    registers.write(model.PAGE_LINES, 6)
+    rows = [model.InputRow(1542 + 408 * y, y == 0, [(3 * x + y) % 256 for x in range(400)]) for y in range(6)]
+    rows += [one_row(3990, 1, width=400)]
+    rows += page_rows(4390, 400, 6, value=11)
+    writes = [(1552, model.PAGE_LINES, 1), (3993, model.PAGE_LINES, 6)]
+    outputs, _, stream, _ = model.simulate(registers, rows, writes)
+    assert [o.start for o in outputs if o.page == 0][3:] == [4010, 4410, 4810]
+    assert [o.start for o in outputs if o.page == 1] == [5210]
+    assert [o.start for o in outputs if o.page == 2] == [5610, 6010, 6410, 6810, 7210, 7610]
+    assert registers.status & model.STICKY_BITS == model.FLUSH_DONE
+
+
+def test_timer_waits_for_the_output():
+    # B's timer expires at 900 while A's wider flush slots run to 1399
+    registers = model.Registers()
+    registers.write(model.LINE_LENGTH, 200)
+    registers.write(model.PAGE_LINES, 4)
+    rows = page_rows(0, 200, 4) + [one_row(800, 1)]
+    writes = [(100, model.LINE_LENGTH, 100), (100, model.PAGE_LINES, 1)]
+    outputs, _, stream, _ = model.simulate(registers, rows, writes)
+    assert [(s.start, s.length, s.carries_row) for s in stream.slots if s.flush] == \
+        [(800, 200, True), (1000, 200, False), (1200, 200, False), (1400, 100, False)]
+    assert output_starts(outputs)[-1] == (1, 0, 1420)
+
+
+def test_flush_done_when_the_last_slot_ends():
+    # The one flush slot of a page of one row runs from 1100 to 1199
+    rows = [one_row(1000, 0)]
+    for clear, expected in ((1199, model.FLUSH_DONE), (1200, 0)):
+        registers = model.Registers()
+        registers.write(model.LINE_LENGTH, 100)
+        registers.write(model.PAGE_LINES, 1)
+        model.simulate(registers, rows, [(clear, model.STATUS, model.FLUSH_DONE)])
+        assert registers.status & model.FLUSH_DONE == expected
+
+
+def test_short_pages_in_every_order_lose_no_row():
+    # Random chains of pages of one to four rows, ended by PAGE_LINES or cut,
+    # with rows back to back or after a gap. Every row of every page must
+    # come out once, 20 cycles after the start of the slot that outputs it,
+    # and the model's own bound of three waiting slots must hold.
+    rng = np.random.default_rng(5)
+    width = 100
+    for trial in range(400):
+        registers = model.Registers()
+        registers.write(model.LINE_LENGTH, width)
+        rows, writes = [], []
+        cycle = 1000
+        lengths = []
+        for page in range(int(rng.integers(2, 7))):
+            height = int(rng.integers(1, 5))
+            ended = bool(rng.integers(0, 2))
+            writes.append((cycle - 1, model.PAGE_LINES, height if ended else 16383))
+            for y in range(height):
+                rows.append(model.InputRow(cycle, y == 0, [(page + y + x) % 256 for x in range(width)]))
+                cycle += width + int(rng.choice([0, 0, 0, 8, 100, 250]))
+            lengths.append(height)
+        writes.append((cycle - 1, model.PAGE_LINES, 1))
+        rows.append(one_row(cycle, len(lengths)))
+        lengths.append(1)
+        registers.write(model.PAGE_LINES, writes[0][2])
+        outputs, _, stream, _ = model.simulate(registers, rows, writes[1:])
+        assert sorted((o.page, o.row) for o in outputs) == \
+            [(page, y) for page, height in enumerate(lengths) for y in range(height)], trial
+        assert registers.status & model.FLUSH_CONFLICT == 0
+        starts = [s.start for s in stream.slots]
+        assert all(b - a >= width for a, b in zip(starts, starts[1:]))
+
+
 # Registers
 
 def test_register_reset_and_access():
