@@ -71,7 +71,9 @@
       "+test=resets",
       "+test=bist",
       "+test=coef",
-      "+test=queue"
+      "+test=queue",
+      "+test=shortpages",
+      "+test=pageactive"
     ]
   },
   "spec": "doc/specification.rst",

@@ -334,10 +334,14 @@ module dsr_tb;
     string hex;
   } out_row_t;
 
+  // A timed write lands at an edge from cycle to latest, any other from
+  // cycle to cycle + 2,000 with its frame started at cycle.
   typedef struct {
     int        cycle;
     bit [9:0]  address;
     bit [15:0] data;
+    int        latest;
+    bit        timed;
   } stream_write_t;
 
   string      case_name;
@@ -454,7 +458,9 @@ module dsr_tb;
       else if (tokens[0] == "out" && tokens.size() == 5 && running)
         case_out_rows.push_back('{tokens[1].atoi(), tokens[2].atoi(), tokens[3].atoi(), tokens[4]});
       else if (tokens[0] == "write" && tokens.size() == 4 && running)
-        case_writes.push_back('{tokens[1].atoi(), tokens[2].atohex(), tokens[3].atohex()});
+        case_writes.push_back('{tokens[1].atoi(), tokens[2].atohex(), tokens[3].atohex(), tokens[1].atoi() + 2000, 1'b0});
+      else if (tokens[0] == "land" && tokens.size() == 5 && running)
+        case_writes.push_back('{tokens[1].atoi(), tokens[3].atohex(), tokens[4].atohex(), tokens[2].atoi(), 1'b1});
       else if (tokens[0] == "end" && tokens.size() == 2 && running)
         case_end = tokens[1].atoi();
       else if (tokens[0] == "status" && tokens.size() == 2 && case_end >= 0) begin
@@ -673,15 +679,24 @@ module dsr_tb;
   end
 
   // Writes while streaming start at their cycle, so they land within the
-  // case's window of 2,000 cycles after it.
+  // case's window of 2,000 cycles after it. A timed write starts its frame
+  // so that it lands as soon as it can from its first edge on.
   task automatic stream_writes();
     foreach (case_writes[i]) begin
       longint land;
-      wait (edge_count >= stream_base + case_writes[i].cycle);
+      if (case_writes[i].timed)
+        while (predict_issue(31) + 3 < stream_base + case_writes[i].cycle)
+          @(negedge pclk);
+      else
+        wait (edge_count >= stream_base + case_writes[i].cycle);
       spi_write(case_writes[i].address, case_writes[i].data);
       land = spi_issue_edge + 3 - stream_base;
-      if (land < case_writes[i].cycle || land > case_writes[i].cycle + 2000)
-        fail($sformatf("%s: write at %0d landed at %0d", case_name, case_writes[i].cycle, land));
+      if (case_writes[i].timed)
+        $display("%s: write 0x%03h lands at %0d, from %0d to %0d", case_name, case_writes[i].address,
+                 land, case_writes[i].cycle, case_writes[i].latest);
+      if (land < case_writes[i].cycle || land > case_writes[i].latest)
+        fail($sformatf("%s: write at %0d landed at %0d, outside %0d to %0d", case_name, case_writes[i].cycle,
+                       land, case_writes[i].cycle, case_writes[i].latest));
     end
   endtask
 
@@ -1452,9 +1467,9 @@ module dsr_tb;
   // Flush slots of pages that queue. A and B have one row each and are cut
   // by the next vin_psync, D has two rows and ends by PAGE_LINES, and the
   // rows A0, B0, D0 and D1 start one row length W apart. In units of W, A's
-  // flush slots ride on B0, D0 and D1 (A row 0 out at 3), B's wait for the
-  // output and run at 4 to 6 (B row 0 at 6), and D's follow at 7 to 9 with
-  // its own period P = W (D rows 0 and 1 at 8 and 9). The reset kernels
+  // one flush slot rides on B0 (A row 0 out at 1), B's on D0 (B row 0 at 2),
+  // D1 starts a slot of its own, and D's slots 1 and 2 follow by the timer
+  // with D's period P = W (D rows 0 and 1 at 4 and 5). The reset kernels
   // pass the center pixel, so levels come out divided by 85.
   localparam int QUEUE_WIDTH = 100;
   localparam int QUEUE_START = 4;
@@ -1487,16 +1502,129 @@ module dsr_tb;
     queue_input_row(1, 1, 0, 1'b1);
     queue_input_row(2, 2, 0, 1'b1);
     queue_input_row(3, 2, 1, 1'b0);
-    queue_output_row(3, 0, 0);
-    queue_output_row(6, 1, 0);
-    queue_output_row(8, 2, 0);
-    queue_output_row(9, 2, 1);
+    queue_output_row(1, 0, 0);
+    queue_output_row(2, 1, 0);
+    queue_output_row(4, 2, 0);
+    queue_output_row(5, 2, 1);
 
     stream_start(edge_count + 2, 1'b1);
     stream_wait();
     if (seen_start.size() != 4)
       fail($sformatf("%0d output rows from the queued flushes, expected 4", seen_start.size()));
     expect_read(ADDR_STATUS, STATUS_FLUSH_DONE);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flush queue of short pages
+
+  task automatic test_short_pages();
+    run_case_file("one_row_between");
+    run_case_file("three_waiting");
+    run_case_file("three_pages_waiting");
+    run_case_file("short_pages");
+  endtask
+
+  // PAGE_ACTIVE from a page through its flush slots into the next page. With
+  // IRQ_MASK 0x001, irq is PAGE_ACTIVE one cycle later, and it must stay high
+  // in every cycle from the first row to the end of the last flush slot. The
+  // next page's first row comes in the cycle after the flush slot before it
+  // ends, or one or two cycles earlier, when it is paired with that slot.
+  localparam int ACTIVE_WIDTH = 64;
+  localparam int ACTIVE_START = 8;
+
+  typedef struct {
+    int cycle;
+    int page;
+    int row;
+  } active_row_t;
+
+  function automatic void active_input_row(active_row_t input_row);
+    for (int x = 0; x < ACTIVE_WIDTH; x++) begin
+      int index = ACTIVE_START + input_row.cycle + x;
+      drive_data[index] = 8'(85 * queue_level(x, input_row.page, input_row.row));
+      drive_ctrl[index] = {x == 0 && input_row.row == 0, x == 0, 1'b1};
+    end
+  endfunction
+
+  function automatic void active_output_row(active_row_t slot);
+    for (int x = 0; x < ACTIVE_WIDTH; x++)
+      expect_code[ACTIVE_START + slot.cycle + LATENCY + x] =
+        {1'b1, x == 0, x == 0 && slot.row == 0, 3'b000, 2'(queue_level(x, slot.page, slot.row))};
+  endfunction
+
+  task automatic active_scenario(string kind, int early);
+    active_row_t inputs[$];
+    active_row_t slots[$];
+    int          page_lines;
+    int          last;
+    int          next;
+
+    // Rows by cycle, page and row, and flush slots by start, page and row,
+    // from the first row of the first page
+    case (kind)
+      "one row": begin
+        page_lines = 1;
+        next = 2 * ACTIVE_WIDTH - early;
+        inputs = '{'{0, 0, 0}, '{next, 1, 0}};
+        slots = '{'{ACTIVE_WIDTH, 0, 0}, '{next + ACTIVE_WIDTH, 1, 0}};
+      end
+      "two rows": begin
+        page_lines = 2;
+        next = 4 * ACTIVE_WIDTH - early;
+        inputs = '{'{0, 0, 0}, '{ACTIVE_WIDTH, 0, 1}, '{next, 1, 0}, '{next + ACTIVE_WIDTH, 1, 1}};
+        slots = '{'{2 * ACTIVE_WIDTH, 0, 0}, '{3 * ACTIVE_WIDTH, 0, 1},
+                  '{next + 2 * ACTIVE_WIDTH, 1, 0}, '{next + 3 * ACTIVE_WIDTH, 1, 1}};
+      end
+      default: begin
+        page_lines = 2;
+        next = 5 * ACTIVE_WIDTH - early;
+        inputs = '{'{0, 0, 0}, '{ACTIVE_WIDTH, 1, 0}, '{2 * ACTIVE_WIDTH, 1, 1},
+                   '{next, 2, 0}, '{next + ACTIVE_WIDTH, 2, 1}};
+        slots = '{'{ACTIVE_WIDTH, 0, 0}, '{3 * ACTIVE_WIDTH, 1, 0}, '{4 * ACTIVE_WIDTH, 1, 1},
+                  '{next + 2 * ACTIVE_WIDTH, 2, 0}, '{next + 3 * ACTIVE_WIDTH, 2, 1}};
+      end
+    endcase
+    last = slots[slots.size() - 1].cycle + ACTIVE_WIDTH - 1;
+
+    if (shadow_page_lines != page_lines)
+      spi_write(ADDR_PAGE_LINES, 16'(page_lines));
+    clear_status();
+    case_name = $sformatf("PAGE_ACTIVE, %s, next page %0d early", kind, early);
+    stream_allocate(ACTIVE_START + last + LATENCY + 2 * ACTIVE_WIDTH);
+    foreach (inputs[i])
+      active_input_row(inputs[i]);
+    foreach (slots[i])
+      active_output_row(slots[i]);
+
+    stream_start(edge_count + 2, 1'b1);
+    fork
+      stream_wait();
+      while (stream_active) begin
+        int cycle;
+        @(negedge pclk);
+        cycle = int'(edge_count + 1 - stream_base) - ACTIVE_START;
+        if (cycle >= 3 && cycle <= last && irq !== 1'b1)
+          fail($sformatf("%s: irq is %b in cycle R + %0d, before the last flush slot ends at R + %0d",
+                         case_name, irq, cycle, last));
+        if (cycle >= last + 3 && irq !== 1'b0)
+          fail($sformatf("%s: irq is %b in cycle R + %0d, after the last flush slot ended at R + %0d",
+                         case_name, irq, cycle, last));
+      end
+    join
+    if (seen_start.size() != slots.size())
+      fail($sformatf("%s: %0d output rows, expected %0d", case_name, seen_start.size(), slots.size()));
+    expect_read(ADDR_STATUS, STATUS_FLUSH_DONE);
+  endtask
+
+  task automatic test_page_active();
+    spi_write(ADDR_LINE_LENGTH, 16'(ACTIVE_WIDTH));
+    spi_write(ADDR_IRQ_MASK, STATUS_PAGE_ACTIVE);
+    for (int early = 0; early <= 2; early++)
+      active_scenario("one row", early);
+    for (int early = 0; early <= 2; early++)
+      active_scenario("two rows", early);
+    for (int early = 0; early <= 2; early++)
+      active_scenario("after a cut", early);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1552,6 +1680,8 @@ module dsr_tb;
       "bist":     test_bist();
       "coef":     test_coef();
       "queue":    test_queue();
+      "shortpages": test_short_pages();
+      "pageactive": test_page_active();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
