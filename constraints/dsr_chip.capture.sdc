@@ -29,9 +29,9 @@ set_output_delay -clock vout_clk -max 5.0 $video_out
 set_output_delay -clock vout_clk -min 0.0 $video_out
 
 # SPI and scan pins on PCLK
-# The SPI inputs carry the hold delay that the functional SPI clock needs, and
-# in capture they reach flops that sit 2.6 ns down the PCLK tree. The tester
-# therefore drives these inputs at most 2 ns after the PCLK edge at its pad.
+# In capture the SPI flops sit 2.6 ns down the PCLK tree, so the flow pads the
+# SPI inputs for hold in this mode alone. The tester drives these inputs at
+# most 2 ns after the PCLK edge at its pad.
 # spi_miso leaves its falling-edge flop through the 16 mA pad, which takes
 # 4.5 ns into the board load, and is strobed at the next falling edge.
 set test_in [get_ports {spi_cs_n spi_mosi scan_in[*]}]

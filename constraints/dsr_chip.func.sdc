@@ -33,11 +33,14 @@ set video_out [get_ports {vout_pix[*] vout_tag vout_valid vout_lsync vout_psync}
 set_output_delay -clock vout_clk -max 5.0 $video_out
 set_output_delay -clock vout_clk -min 0.0 $video_out
 
-# SPI
+# SPI, mode 0
+# The host launches spi_mosi and moves spi_cs_n on the falling edge, so both
+# count from it and reach the sampling rising edge in the 10 ns left. The same
+# reference times the frame reset that spi_cs_n drives for recovery and removal.
 # spi_miso is launched on the falling edge and sampled by the host on the next rising edge.
 set spi_in [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock sclk -max 40.0 $spi_in
-set_input_delay -clock sclk -min 0.0 $spi_in
+set_input_delay -clock sclk -clock_fall -max 40.0 $spi_in
+set_input_delay -clock sclk -clock_fall -min 0.0 $spi_in
 set_output_delay -clock sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock sclk -min 0.0 [get_ports spi_miso]
 

@@ -107,9 +107,9 @@ modes = ["func", "bist"]
 output_ns = [0.0, 5.0]
 
 # In capture the SPI flops run on PCLK, 2.6 ns down its tree, behind inputs
-# that carry the hold delay of the functional SPI clock. The tester drives
-# them at most 2 ns after the PCLK edge, and strobes spi_miso, which leaves a
-# falling-edge flop through the 16 mA pad, at the next falling edge.
+# that the flow pads for hold in this mode. The tester drives them at most
+# 2 ns after the PCLK edge, and strobes spi_miso, which leaves a falling-edge
+# flop through the 16 mA pad, at the next falling edge.
 [[timing.port]]
 name = "spi_*"
 modes = ["capture"]

@@ -137,6 +137,23 @@ switch $view {
     read_spef [need $handoff/dsr_chip_$corner.spef]
     read_sdc [need $::env(CHECK_SDC)]
 
+    # SPI input reference
+    # A mode 0 host launches spi_mosi and moves spi_cs_n on the falling SCLK
+    # edge, so in func and bist both input delays of each must count from it.
+    if {$mode in {func bist}} {
+      set file [open $::env(CHECK_SDC)]
+      set text [read $file]
+      close $file
+      foreach port {spi_cs_n spi_mosi} {
+        set delays [regexp -all -inline -line "^set_input_delay .*\\{$port\\}.*\$" $text]
+        set falling [lsearch -all -inline -regexp $delays {-clock \[get_clocks \{sclk\}\] -clock_fall -m(in|ax) }]
+        if {[llength $delays] != 2 || [llength $falling] != 2} {
+          fail "$label: $port has [llength $delays] input delays, [llength $falling] of them from the falling edge of sclk, not 2 and 2"
+        }
+      }
+      puts "check-views: $label, spi_cs_n and spi_mosi count from the falling edge of sclk"
+    }
+
     # A driver whose net reaches nothing else carries no wire and needs no
     # parasitics.
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
