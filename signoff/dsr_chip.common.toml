@@ -78,12 +78,24 @@ from = ["u_core.u_regs.ack_rdata"]
 reason = "the read data, held from the acknowledge on and loaded into the SPI only once the acknowledge has passed its synchronizer"
 
 # Chip reset
+# SCLK may run while rst_n rises. The SPI registers that rst_n reaches are
+# listed by rule. Every flop that the frame reset clears goes in the first
+# group, a flop kept across frames only where the frame logic alone enables
+# it, and every stage of the two synchronizers. A new SPI flop that rst_n
+# reaches falls to the reset entry below, and fails there until it is listed.
+# rx_shift has no reset and rst_n reaches nothing of it.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_spi.*"]
+to = ["u_core.u_spi.bit_count", "u_core.u_spi.write_frame", "u_core.u_spi.read_issued",
+      "u_core.u_spi.tx_shift", "u_core.u_spi.spi_miso", "u_core.u_spi.scan_extra",
+      "u_core.u_spi.req_toggle", "u_core.u_spi.req_write", "u_core.u_spi.req_addr",
+      "u_core.u_spi.req_wdata", "u_core.u_spi.probe_toggle", "u_core.u_spi.overrun",
+      "u_core.u_spi.u_ack_sync.stage1", "u_core.u_spi.u_ack_sync.q",
+      "u_core.u_spi.u_echo_sync.stage1", "u_core.u_spi.u_echo_sync.q",
+      "u_core.u_spi.u_armed"]
 modes = ["func", "bist"]
-reason = "SCLK is idle whenever rst_n rises, since the host clocks only inside a frame and the SPI takes no frame after a reset until spi_cs_n has been high"
+reason = "u_armed is 0 when rst_n rises and holds its own value, so no SCLK edge sets it. While it is 0 the frame reset (rst_n, armed and not spi_cs_n) holds the bit counter and every frame register at its reset value, so no request, probe or OVERRUN is enabled, and the synchronizers sample toggles that the PCLK side holds at their reset value for two more PCLK edges"
 
 [[crossing]]
 scheme = "reset"
