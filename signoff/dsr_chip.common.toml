@@ -88,7 +88,8 @@ reason = "the read data, held from the acknowledge on and loaded into the SPI on
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.bit_count", "u_core.u_spi.write_frame", "u_core.u_spi.read_issued",
-      "u_core.u_spi.tx_shift", "u_core.u_spi.spi_miso", "u_core.u_spi.scan_extra",
+      "u_core.u_spi.probe_sent", "u_core.u_spi.tx_shift", "u_core.u_spi.spi_miso",
+      "u_core.u_spi.scan_extra",
       "u_core.u_spi.req_toggle", "u_core.u_spi.req_write", "u_core.u_spi.req_addr",
       "u_core.u_spi.req_wdata", "u_core.u_spi.probe_toggle", "u_core.u_spi.overrun",
       "u_core.u_spi.u_ack_sync.stage1", "u_core.u_spi.u_ack_sync.q",
