@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=bist",
       "+test=coef",
-      "+test=queue"
+      "+test=queue",
+      "+test=probe"
     ]
   },
   "spec": "doc/specification.rst",

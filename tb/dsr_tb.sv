@@ -1500,6 +1500,216 @@ module dsr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Probe and OVERRUN of the register crossing
+
+  // irq changes by cycle, recorded while irq_watch is set
+  bit     irq_watch = 1'b0;
+  bit     irq_last;
+  longint irq_changes[$];
+
+  always @(negedge pclk)
+    if (irq_watch) begin
+      if (irq !== irq_last)
+        irq_changes.push_back(edge_count + 1);
+      irq_last = irq;
+    end
+
+  task automatic irq_watch_start();
+    irq_changes.delete();
+    irq_last = irq;
+    irq_watch = 1'b1;
+  endtask
+
+  function automatic string cycle_list(longint cycles[$], longint origin);
+    string text = "";
+    foreach (cycles[i])
+      text = {text, (i > 0) ? " " : "", $sformatf("%0d", cycles[i] - origin)};
+    return (cycles.size() == 0) ? "none" : text;
+  endfunction
+
+  task automatic irq_expect_changes(string what, longint expected[$], longint origin);
+    irq_watch = 1'b0;
+    if (irq_changes != expected)
+      fail($sformatf("%s: irq changes in cycles %s, expected %s (counted from %0d)",
+                     what, cycle_list(irq_changes, origin), cycle_list(expected, origin), origin));
+  endtask
+
+  string probe_case;
+
+  // Each case starts from a chip reset with PCLK running
+  task automatic probe_begin(string name);
+    probe_case = name;
+    $display("case %s", name);
+    pclk_run = 1'b1;
+    chip_reset_assert();
+    wait_cycles(4);
+    chip_reset_release();
+    wait_cycles(4);
+  endtask
+
+  // READY of -1 is not checked: after a write the acknowledge may reach the
+  // SPI side only in a later frame
+  task automatic probe_command(string what, int ready, bit overrun);
+    string expected_ready = "either";
+    if (ready >= 0)
+      expected_ready = $sformatf("%0d", ready);
+    if ((ready >= 0 && spi_ready != ready[0]) || spi_overrun != overrun)
+      fail($sformatf("%s, %s: command byte shows READY %b OVERRUN %b, expected READY %s OVERRUN %b",
+                     probe_case, what, spi_ready, spi_overrun, expected_ready, overrun));
+  endtask
+
+  task automatic probe_read(string what, bit [9:0] address, bit [15:0] expected, int ready, bit overrun);
+    bit [15:0] data;
+    spi_strict = 1'b0;
+    spi_read(address, data);
+    spi_strict = 1'b1;
+    if (data != expected)
+      fail($sformatf("%s, %s: register 0x%03h reads 0x%04h, expected 0x%04h", probe_case, what, address, data, expected));
+    probe_command(what, ready, overrun);
+  endtask
+
+  // A write that may be dropped leaves the shadow alone
+  task automatic probe_write(string what, bit [9:0] address, bit [15:0] data, int ready, bit overrun);
+    spi_strict = 1'b0;
+    spi_frame(spi_command(1'b1, address, data), 32, 32, 31);
+    spi_status_bits(what, 15);
+    spi_strict = 1'b1;
+    probe_command(what, ready, overrun);
+  endtask
+
+  task automatic pclk_stop();
+    pclk_run = 1'b0;
+    wait (pclk == 1'b0);
+    #(period_ns);
+  endtask
+
+  task automatic pclk_start();
+    pclk_run = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // LONG_LINE pending with IRQ_MASK 0, so that a write of IRQ_MASK =
+  // LONG_LINE shows its landing edge E3 on irq, high from cycle E3 + 2
+  task automatic probe_long_line();
+    pixel_outside_row();
+    probe_read("LONG_LINE pending", ADDR_STATUS, STATUS_LONG_LINE, 1, 1'b0);
+  endtask
+
+  // The write of IRQ_MASK = LONG_LINE, issued or dropped. PCLK starts after
+  // the rising edge of bit start_bit when that is 0 or more.
+  task automatic probe_timed_write(string what, int ready, bit overrun, bit issued, int start_bit = -1);
+    longint expected[$];
+    string  landing = issued ? "landing edge E3 from bit 31" : "dropped";
+    irq_watch_start();
+    fork
+      probe_write(what, ADDR_IRQ_MASK, STATUS_LONG_LINE, ready, overrun);
+      if (start_bit >= 0) begin
+        @spi_frame_start;
+        repeat (start_bit + 1) @(posedge sclk);
+        pclk_run = 1'b1;
+      end
+    join
+    wait_cycles(8);
+    if (issued)
+      expected.push_back(spi_issue_edge + 3 + 2);
+    irq_expect_changes($sformatf("%s, %s (%s)", probe_case, what, landing), expected, spi_issue_edge + 3);
+  endtask
+
+  task automatic probe_stopped_pair(string name, bit run_between);
+    if (run_between) begin
+      probe_begin({name, " (PCLK stopped before a write frame, then runs 1 us with no frame)"});
+      spi_write(ADDR_IRQ_MASK, 16'h0001);
+      probe_read("IRQ_MASK set", ADDR_IRQ_MASK, 16'h0001, -1, 1'b0);
+      pclk_stop();
+      probe_write("write with PCLK stopped from before the frame", ADDR_IRQ_MASK, 16'h0003, 1, 1'b0);
+      pclk_run = 1'b1;
+      #(1000);
+      pclk_stop();
+    end
+    else begin
+      probe_begin({name, " (write frame cut after bit 0, PCLK stops 1 us later)"});
+      spi_write(ADDR_IRQ_MASK, 16'h0001);
+      probe_read("IRQ_MASK set", ADDR_IRQ_MASK, 16'h0001, -1, 1'b0);
+      spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+      #(1000);
+      pclk_stop();
+    end
+    probe_write("write of IRQ_MASK 0x003 with PCLK stopped", ADDR_IRQ_MASK, 16'h0003, 1, run_between);
+    probe_read("read of ID with PCLK stopped", ADDR_ID, 16'h0000, 1, 1'b1);
+    pclk_start();
+    probe_read("IRQ_MASK once PCLK runs", ADDR_IRQ_MASK, 16'h0001, 1, 1'b1);
+    probe_read("frame after OVERRUN was shown", ADDR_IRQ_MASK, 16'h0001, 1, 1'b0);
+  endtask
+
+  task automatic probe_cut_keeps_overrun(int cut_bit);
+    probe_begin($sformatf("3, OVERRUN pending, frame cut after bit %0d", cut_bit - 1));
+    probe_read("ID", ADDR_ID, 16'hD526, 1, 1'b0);
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0012, 1, 1'b0);
+    pclk_start();
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, cut_bit);
+    probe_read("read after the cut frame", ADDR_ID, 16'hD526, 1, 1'b1);
+    probe_read("frame after OVERRUN was shown", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+    probe_read("IRQ_MASK after the cut frame", ADDR_IRQ_MASK, 16'h0000, 1, 1'b0);
+  endtask
+
+  task automatic probe_issued_after_cut();
+    probe_begin("write and read right after a frame cut after bit 0, PCLK running");
+    probe_long_line();
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+    probe_timed_write("write right after the cut frame", 1, 1'b0, 1'b1);
+    probe_read("IRQ_MASK", ADDR_IRQ_MASK, STATUS_LONG_LINE, -1, 1'b0);
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+    probe_read("read right after the cut frame", ADDR_ID, 16'hD526, 1, 1'b0);
+    probe_read("IRQ_MASK after the second cut frame", ADDR_IRQ_MASK, STATUS_LONG_LINE, 1, 1'b0);
+  endtask
+
+  task automatic probe_issued_after_restart();
+    probe_begin("first write and read after PCLK restarts");
+    probe_long_line();
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0011, 1, 1'b0);
+    pclk_start();
+    probe_timed_write("first write after the restart", 1, 1'b1, 1'b1);
+    probe_read("next frame", ADDR_IRQ_MASK, STATUS_LONG_LINE, -1, 1'b0);
+    probe_read("EDGE_GAIN", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+    pclk_stop();
+    probe_write("second write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0022, 1, 1'b0);
+    pclk_start();
+    probe_read("first read after the restart", ADDR_ID, 16'hD526, 1, 1'b1);
+    probe_read("EDGE_GAIN after the second drop", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+  endtask
+
+  // The frame before leaves its probe unreturned, so no probe goes at bit 0.
+  // The old echo returns at the third PCLK edge and is seen at the third SCLK
+  // edge after it, start_bit + 3, where the frame sends its probe, which is
+  // seen back at start_bit + 6. The write is issued if that is bit 31 or
+  // earlier.
+  task automatic probe_pclk_starts_in_frame(int start_bit);
+    bit issued = start_bit + 6 <= 31;
+    probe_begin($sformatf("PCLK starts after bit %0d of a frame that began with it stopped", start_bit));
+    probe_long_line();
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0011, 1, 1'b0);
+    probe_timed_write("write whose PCLK starts in the frame", 1, 1'b1, issued, start_bit);
+    wait_cycles(20);
+    probe_read("next frame", ADDR_IRQ_MASK, issued ? STATUS_LONG_LINE : 16'h0000, issued ? -1 : 1, !issued);
+    probe_read("EDGE_GAIN", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+  endtask
+
+  task automatic test_probe();
+    probe_stopped_pair("2a", 1'b0);
+    probe_stopped_pair("2b", 1'b1);
+    probe_cut_keeps_overrun(1);
+    probe_cut_keeps_overrun(2);
+    probe_issued_after_cut();
+    probe_issued_after_restart();
+    probe_pclk_starts_in_frame(8);
+    probe_pclk_starts_in_frame(25);
+    probe_pclk_starts_in_frame(26);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   string test_name;
@@ -1552,6 +1762,7 @@ module dsr_tb;
       "bist":     test_bist();
       "coef":     test_coef();
       "queue":    test_queue();
+      "probe":    test_probe();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
