@@ -72,7 +72,8 @@
       "+test=bist",
       "+test=coef",
       "+test=queue",
-      "+test=probe"
+      "+test=probe",
+      "+test=bist_end"
     ]
   },
   "spec": "doc/specification.rst",

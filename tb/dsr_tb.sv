@@ -41,6 +41,10 @@ module dsr_tb;
   localparam real SCLK_HALF_NS  = 50.0;
   localparam real SCLK_PHASE_NS = 12.3;
 
+  // Moving the slots by whole PCLK periods keeps that distance, and lets a
+  // frame be aimed at any PCLK edge rather than at every fifth
+  real sclk_phase_ns = SCLK_PHASE_NS;
+
   // Pins
   logic       pclk      = 1'b0;
   logic       sclk      = 1'b0;
@@ -196,7 +200,7 @@ module dsr_tb;
   // Edge count at the rising edge of a bit of a frame that starts now
   function automatic longint predict_issue(int issue_bit);
     real start;
-    start = ($floor(($realtime - SCLK_PHASE_NS) / SCLK_HALF_NS + 1.0e-6) + 1.0) * SCLK_HALF_NS + SCLK_PHASE_NS;
+    start = ($floor(($realtime - sclk_phase_ns) / SCLK_HALF_NS + 1.0e-6) + 1.0) * SCLK_HALF_NS + sclk_phase_ns;
     return edge_count + longint'($floor((start + (2 * issue_bit + 1) * SCLK_HALF_NS - last_rise) / period_ns));
   endfunction
 
@@ -204,8 +208,8 @@ module dsr_tb;
     real now;
     real slot;
     now  = $realtime;
-    slot = $floor((now - SCLK_PHASE_NS) / SCLK_HALF_NS + 1.0e-6) + 1.0;
-    #(slot * SCLK_HALF_NS + SCLK_PHASE_NS - now);
+    slot = $floor((now - sclk_phase_ns) / SCLK_HALF_NS + 1.0e-6) + 1.0;
+    #(slot * SCLK_HALF_NS + sclk_phase_ns - now);
   endtask
 
   // Bit b of a frame is out_bits[b]. A frame stops before bit cut_bit when
@@ -1710,6 +1714,141 @@ module dsr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // BIST_START at the end of a running BIST
+
+  // Frame aimed so that its request lands at the given PCLK edge, with the
+  // SCLK slots moved by whole PCLK periods as needed
+  task automatic spi_aimed(input bit write, input bit [9:0] address, input bit [15:0] data,
+                           input longint land, output bit [15:0] read_data);
+    int issue_bit = write ? 31 : 15;
+    forever begin
+      longint earliest = -1;
+      for (int k = 0; k * period_ns < SCLK_HALF_NS; k++) begin
+        longint predicted;
+        sclk_phase_ns = SCLK_PHASE_NS + k * period_ns;
+        predicted = predict_issue(issue_bit) + 3;
+        if (predicted == land) begin
+          if (write)
+            spi_write(address, data);
+          else
+            spi_read(address, read_data);
+          sclk_phase_ns = SCLK_PHASE_NS;
+          if (spi_issue_edge + 3 != land)
+            fail($sformatf("%s aimed at edge %0d landed at %0d", write ? "write" : "read", land, spi_issue_edge + 3));
+          return;
+        end
+        if (earliest < 0 || predicted < earliest)
+          earliest = predicted;
+      end
+      sclk_phase_ns = SCLK_PHASE_NS;
+      if (earliest > land) begin
+        fail($sformatf("no frame can land at edge %0d any more", land));
+        return;
+      end
+      @(negedge pclk);
+    end
+  endtask
+
+  // With IRQ_MASK = BIST_BUSY, irq follows BIST_BUSY one cycle later: from
+  // cycle s + 3 to s + 10256 for a BIST started at edge s. A second
+  // BIST_START lands at s + write_offset (0 for the frame right after the
+  // first), a STATUS read at s + read_offset (-1 for none), and the small
+  // page is streamed with its first row sampled at s + 10257.
+  task automatic bist_end_case(int write_offset, int read_offset);
+    longint    start;
+    longint    expected[$];
+    bit [15:0] data;
+    string     what;
+
+    what = $sformatf("second start at s + %0d", write_offset);
+    if (write_offset == 0)
+      what = "second start in the next frame";
+    if (write_offset < 0)
+      what = "no second start";
+    if (read_offset >= 0)
+      what = $sformatf("%s, STATUS read at s + %0d", what, read_offset);
+    $display("case %s", what);
+
+    clear_status();
+    build_case_stream();
+    irq_watch_start();
+    fork
+      spi_write(ADDR_CONTROL, 16'h0002);
+      begin
+        @spi_frame_start;
+        start = spi_predicted_issue + 3;
+      end
+    join
+    stream_start(start + BIST_LENGTH + 1, 1'b1);
+
+    if (write_offset == 0) begin
+      spi_write(ADDR_CONTROL, 16'h0002);
+      $display("second start lands at s + %0d", spi_issue_edge + 3 - start);
+    end
+    else if (write_offset > 0)
+      spi_aimed(1'b1, ADDR_CONTROL, 16'h0002, start + write_offset, data);
+    if (read_offset >= 0) begin
+      spi_aimed(1'b0, ADDR_STATUS, 16'h0000, start + read_offset, data);
+      check_value($sformatf("%s: BIST_BUSY", what), data & STATUS_BIST_BUSY,
+                  (read_offset <= BIST_LENGTH - 1) ? STATUS_BIST_BUSY : 16'h0000);
+    end
+
+    stream_wait();
+    expected = '{start + 3, start + BIST_LENGTH + 1};
+    irq_expect_changes(what, expected, start);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE | STATUS_FLUSH_DONE, 16'hFFFE);
+
+    // BIST_DONE once: nothing sets it again by the end a second BIST would have
+    if (write_offset >= 0) begin
+      clear_status();
+      irq_watch_start();
+      wait (edge_count >= start + 2 * BIST_LENGTH + 4);
+      expected.delete();
+      irq_expect_changes({what, ", after the first BIST"}, expected, start);
+      expect_read(ADDR_STATUS, 16'h0000, 16'hFFFE);
+    end
+  endtask
+
+  // A start landing at s + 10256 finds the BIST ended and starts a new one
+  task automatic bist_restart_case();
+    longint    start;
+    longint    expected[$];
+    bit [15:0] data;
+
+    $display("case second start at s + %0d", BIST_LENGTH);
+    clear_status();
+    irq_watch_start();
+    fork
+      spi_write(ADDR_CONTROL, 16'h0002);
+      begin
+        @spi_frame_start;
+        start = spi_predicted_issue + 3;
+      end
+    join
+    spi_aimed(1'b1, ADDR_CONTROL, 16'h0002, start + BIST_LENGTH, data);
+    wait (edge_count >= start + BIST_LENGTH + 100);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_BUSY, 16'hFFFE);
+    clear_status();
+    wait (edge_count >= start + 2 * BIST_LENGTH + 4);
+    expected = '{start + 3, start + BIST_LENGTH + 1, start + BIST_LENGTH + 3, start + 2 * BIST_LENGTH + 1};
+    irq_expect_changes("second start at s + 10256", expected, start);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE, 16'hFFFE);
+    expect_read(ADDR_BIST_RESULT, 16'h0000);
+  endtask
+
+  task automatic test_bist_end();
+    if (!load_case("small"))
+      return;
+    program_case();
+    spi_write(ADDR_IRQ_MASK, STATUS_BIST_BUSY);
+    bist_end_case(BIST_LENGTH - 1, -1);
+    bist_end_case(BIST_LENGTH - 2, -1);
+    bist_end_case(0, BIST_LENGTH - 1);
+    bist_end_case(-1, BIST_LENGTH);
+    bist_restart_case();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   string test_name;
@@ -1763,6 +1902,7 @@ module dsr_tb;
       "coef":     test_coef();
       "queue":    test_queue();
       "probe":    test_probe();
+      "bist_end": test_bist_end();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
