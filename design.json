@@ -73,7 +73,9 @@
       "+test=coef",
       "+test=queue",
       "+test=shortpages",
-      "+test=pageactive"
+      "+test=pageactive",
+      "+test=probe",
+      "+test=bist_end"
     ]
   },
   "spec": "doc/specification.rst",

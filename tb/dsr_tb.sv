@@ -41,6 +41,10 @@ module dsr_tb;
   localparam real SCLK_HALF_NS  = 50.0;
   localparam real SCLK_PHASE_NS = 12.3;
 
+  // Moving the slots by whole PCLK periods keeps that distance, and lets a
+  // frame be aimed at any PCLK edge rather than at every fifth
+  real sclk_phase_ns = SCLK_PHASE_NS;
+
   // Pins
   logic       pclk      = 1'b0;
   logic       sclk      = 1'b0;
@@ -196,7 +200,7 @@ module dsr_tb;
   // Edge count at the rising edge of a bit of a frame that starts now
   function automatic longint predict_issue(int issue_bit);
     real start;
-    start = ($floor(($realtime - SCLK_PHASE_NS) / SCLK_HALF_NS + 1.0e-6) + 1.0) * SCLK_HALF_NS + SCLK_PHASE_NS;
+    start = ($floor(($realtime - sclk_phase_ns) / SCLK_HALF_NS + 1.0e-6) + 1.0) * SCLK_HALF_NS + sclk_phase_ns;
     return edge_count + longint'($floor((start + (2 * issue_bit + 1) * SCLK_HALF_NS - last_rise) / period_ns));
   endfunction
 
@@ -204,8 +208,8 @@ module dsr_tb;
     real now;
     real slot;
     now  = $realtime;
-    slot = $floor((now - SCLK_PHASE_NS) / SCLK_HALF_NS + 1.0e-6) + 1.0;
-    #(slot * SCLK_HALF_NS + SCLK_PHASE_NS - now);
+    slot = $floor((now - sclk_phase_ns) / SCLK_HALF_NS + 1.0e-6) + 1.0;
+    #(slot * SCLK_HALF_NS + sclk_phase_ns - now);
   endtask
 
   // Bit b of a frame is out_bits[b]. A frame stops before bit cut_bit when
@@ -1627,6 +1631,350 @@ module dsr_tb;
       active_scenario("after a cut", early);
   endtask
 
+  // Probe and OVERRUN of the register crossing
+
+  // irq changes by cycle, recorded while irq_watch is set
+  bit     irq_watch = 1'b0;
+  bit     irq_last;
+  longint irq_changes[$];
+
+  always @(negedge pclk)
+    if (irq_watch) begin
+      if (irq !== irq_last)
+        irq_changes.push_back(edge_count + 1);
+      irq_last = irq;
+    end
+
+  task automatic irq_watch_start();
+    irq_changes.delete();
+    irq_last = irq;
+    irq_watch = 1'b1;
+  endtask
+
+  function automatic string cycle_list(longint cycles[$], longint origin);
+    string text = "";
+    foreach (cycles[i])
+      text = {text, (i > 0) ? " " : "", $sformatf("%0d", cycles[i] - origin)};
+    return (cycles.size() == 0) ? "none" : text;
+  endfunction
+
+  task automatic irq_expect_changes(string what, longint expected[$], longint origin);
+    irq_watch = 1'b0;
+    if (irq_changes != expected)
+      fail($sformatf("%s: irq changes in cycles %s, expected %s (counted from %0d)",
+                     what, cycle_list(irq_changes, origin), cycle_list(expected, origin), origin));
+  endtask
+
+  string probe_case;
+
+  // Each case starts from a chip reset with PCLK running
+  task automatic probe_begin(string name);
+    probe_case = name;
+    $display("case %s", name);
+    pclk_run = 1'b1;
+    chip_reset_assert();
+    wait_cycles(4);
+    chip_reset_release();
+    wait_cycles(4);
+  endtask
+
+  // READY of -1 is not checked: after a write the acknowledge may reach the
+  // SPI side only in a later frame
+  task automatic probe_command(string what, int ready, bit overrun);
+    string expected_ready = "either";
+    if (ready >= 0)
+      expected_ready = $sformatf("%0d", ready);
+    if ((ready >= 0 && spi_ready != ready[0]) || spi_overrun != overrun)
+      fail($sformatf("%s, %s: command byte shows READY %b OVERRUN %b, expected READY %s OVERRUN %b",
+                     probe_case, what, spi_ready, spi_overrun, expected_ready, overrun));
+  endtask
+
+  task automatic probe_read(string what, bit [9:0] address, bit [15:0] expected, int ready, bit overrun);
+    bit [15:0] data;
+    spi_strict = 1'b0;
+    spi_read(address, data);
+    spi_strict = 1'b1;
+    if (data != expected)
+      fail($sformatf("%s, %s: register 0x%03h reads 0x%04h, expected 0x%04h", probe_case, what, address, data, expected));
+    probe_command(what, ready, overrun);
+  endtask
+
+  // A write that may be dropped leaves the shadow alone
+  task automatic probe_write(string what, bit [9:0] address, bit [15:0] data, int ready, bit overrun);
+    spi_strict = 1'b0;
+    spi_frame(spi_command(1'b1, address, data), 32, 32, 31);
+    spi_status_bits(what, 15);
+    spi_strict = 1'b1;
+    probe_command(what, ready, overrun);
+  endtask
+
+  task automatic pclk_stop();
+    pclk_run = 1'b0;
+    wait (pclk == 1'b0);
+    #(period_ns);
+  endtask
+
+  task automatic pclk_start();
+    pclk_run = 1'b1;
+    wait_cycles(20);
+  endtask
+
+  // LONG_LINE pending with IRQ_MASK 0, so that a write of IRQ_MASK =
+  // LONG_LINE shows its landing edge E3 on irq, high from cycle E3 + 2
+  task automatic probe_long_line();
+    pixel_outside_row();
+    probe_read("LONG_LINE pending", ADDR_STATUS, STATUS_LONG_LINE, 1, 1'b0);
+  endtask
+
+  // The write of IRQ_MASK = LONG_LINE, issued or dropped. PCLK starts after
+  // the rising edge of bit start_bit when that is 0 or more.
+  task automatic probe_timed_write(string what, int ready, bit overrun, bit issued, int start_bit = -1);
+    longint expected[$];
+    string  landing = issued ? "landing edge E3 from bit 31" : "dropped";
+    irq_watch_start();
+    fork
+      probe_write(what, ADDR_IRQ_MASK, STATUS_LONG_LINE, ready, overrun);
+      if (start_bit >= 0) begin
+        @spi_frame_start;
+        repeat (start_bit + 1) @(posedge sclk);
+        pclk_run = 1'b1;
+      end
+    join
+    wait_cycles(8);
+    if (issued)
+      expected.push_back(spi_issue_edge + 3 + 2);
+    irq_expect_changes($sformatf("%s, %s (%s)", probe_case, what, landing), expected, spi_issue_edge + 3);
+  endtask
+
+  task automatic probe_stopped_pair(string name, bit run_between);
+    if (run_between) begin
+      probe_begin({name, " (PCLK stopped before a write frame, then runs 1 us with no frame)"});
+      spi_write(ADDR_IRQ_MASK, 16'h0001);
+      probe_read("IRQ_MASK set", ADDR_IRQ_MASK, 16'h0001, -1, 1'b0);
+      pclk_stop();
+      probe_write("write with PCLK stopped from before the frame", ADDR_IRQ_MASK, 16'h0003, 1, 1'b0);
+      pclk_run = 1'b1;
+      #(1000);
+      pclk_stop();
+    end
+    else begin
+      probe_begin({name, " (write frame cut after bit 0, PCLK stops 1 us later)"});
+      spi_write(ADDR_IRQ_MASK, 16'h0001);
+      probe_read("IRQ_MASK set", ADDR_IRQ_MASK, 16'h0001, -1, 1'b0);
+      spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+      #(1000);
+      pclk_stop();
+    end
+    probe_write("write of IRQ_MASK 0x003 with PCLK stopped", ADDR_IRQ_MASK, 16'h0003, 1, run_between);
+    probe_read("read of ID with PCLK stopped", ADDR_ID, 16'h0000, 1, 1'b1);
+    pclk_start();
+    probe_read("IRQ_MASK once PCLK runs", ADDR_IRQ_MASK, 16'h0001, 1, 1'b1);
+    probe_read("frame after OVERRUN was shown", ADDR_IRQ_MASK, 16'h0001, 1, 1'b0);
+  endtask
+
+  task automatic probe_cut_keeps_overrun(int cut_bit);
+    probe_begin($sformatf("3, OVERRUN pending, frame cut after bit %0d", cut_bit - 1));
+    probe_read("ID", ADDR_ID, 16'hD526, 1, 1'b0);
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0012, 1, 1'b0);
+    pclk_start();
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, cut_bit);
+    probe_read("read after the cut frame", ADDR_ID, 16'hD526, 1, 1'b1);
+    probe_read("frame after OVERRUN was shown", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+    probe_read("IRQ_MASK after the cut frame", ADDR_IRQ_MASK, 16'h0000, 1, 1'b0);
+  endtask
+
+  task automatic probe_issued_after_cut();
+    probe_begin("write and read right after a frame cut after bit 0, PCLK running");
+    probe_long_line();
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+    probe_timed_write("write right after the cut frame", 1, 1'b0, 1'b1);
+    probe_read("IRQ_MASK", ADDR_IRQ_MASK, STATUS_LONG_LINE, -1, 1'b0);
+    spi_write_cut(ADDR_IRQ_MASK, 16'h03FF, 1);
+    probe_read("read right after the cut frame", ADDR_ID, 16'hD526, 1, 1'b0);
+    probe_read("IRQ_MASK after the second cut frame", ADDR_IRQ_MASK, STATUS_LONG_LINE, 1, 1'b0);
+  endtask
+
+  task automatic probe_issued_after_restart();
+    probe_begin("first write and read after PCLK restarts");
+    probe_long_line();
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0011, 1, 1'b0);
+    pclk_start();
+    probe_timed_write("first write after the restart", 1, 1'b1, 1'b1);
+    probe_read("next frame", ADDR_IRQ_MASK, STATUS_LONG_LINE, -1, 1'b0);
+    probe_read("EDGE_GAIN", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+    pclk_stop();
+    probe_write("second write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0022, 1, 1'b0);
+    pclk_start();
+    probe_read("first read after the restart", ADDR_ID, 16'hD526, 1, 1'b1);
+    probe_read("EDGE_GAIN after the second drop", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+  endtask
+
+  // The frame before leaves its probe unreturned, so no probe goes at bit 0.
+  // The old echo returns at the third PCLK edge and is seen at the third SCLK
+  // edge after it, start_bit + 3, where the frame sends its probe, which is
+  // seen back at start_bit + 6. The write is issued if that is bit 31 or
+  // earlier.
+  task automatic probe_pclk_starts_in_frame(int start_bit);
+    bit issued = start_bit + 6 <= 31;
+    probe_begin($sformatf("PCLK starts after bit %0d of a frame that began with it stopped", start_bit));
+    probe_long_line();
+    pclk_stop();
+    probe_write("write with PCLK stopped", ADDR_EDGE_GAIN, 16'h0011, 1, 1'b0);
+    probe_timed_write("write whose PCLK starts in the frame", 1, 1'b1, issued, start_bit);
+    wait_cycles(20);
+    probe_read("next frame", ADDR_IRQ_MASK, issued ? STATUS_LONG_LINE : 16'h0000, issued ? -1 : 1, !issued);
+    probe_read("EDGE_GAIN", ADDR_EDGE_GAIN, 16'h0000, 1, 1'b0);
+  endtask
+
+  task automatic test_probe();
+    probe_stopped_pair("2a", 1'b0);
+    probe_stopped_pair("2b", 1'b1);
+    probe_cut_keeps_overrun(1);
+    probe_cut_keeps_overrun(2);
+    probe_issued_after_cut();
+    probe_issued_after_restart();
+    probe_pclk_starts_in_frame(8);
+    probe_pclk_starts_in_frame(25);
+    probe_pclk_starts_in_frame(26);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // BIST_START at the end of a running BIST
+
+  // Frame aimed so that its request lands at the given PCLK edge, with the
+  // SCLK slots moved by whole PCLK periods as needed
+  task automatic spi_aimed(input bit write, input bit [9:0] address, input bit [15:0] data,
+                           input longint land, output bit [15:0] read_data);
+    int issue_bit = write ? 31 : 15;
+    forever begin
+      longint earliest = -1;
+      for (int k = 0; k * period_ns < SCLK_HALF_NS; k++) begin
+        longint predicted;
+        sclk_phase_ns = SCLK_PHASE_NS + k * period_ns;
+        predicted = predict_issue(issue_bit) + 3;
+        if (predicted == land) begin
+          if (write)
+            spi_write(address, data);
+          else
+            spi_read(address, read_data);
+          sclk_phase_ns = SCLK_PHASE_NS;
+          if (spi_issue_edge + 3 != land)
+            fail($sformatf("%s aimed at edge %0d landed at %0d", write ? "write" : "read", land, spi_issue_edge + 3));
+          return;
+        end
+        if (earliest < 0 || predicted < earliest)
+          earliest = predicted;
+      end
+      sclk_phase_ns = SCLK_PHASE_NS;
+      if (earliest > land) begin
+        fail($sformatf("no frame can land at edge %0d any more", land));
+        return;
+      end
+      @(negedge pclk);
+    end
+  endtask
+
+  // With IRQ_MASK = BIST_BUSY, irq follows BIST_BUSY one cycle later: from
+  // cycle s + 3 to s + 10256 for a BIST started at edge s. A second
+  // BIST_START lands at s + write_offset (0 for the frame right after the
+  // first), a STATUS read at s + read_offset (-1 for none), and the small
+  // page is streamed with its first row sampled at s + 10257.
+  task automatic bist_end_case(int write_offset, int read_offset);
+    longint    start;
+    longint    expected[$];
+    bit [15:0] data;
+    string     what;
+
+    what = $sformatf("second start at s + %0d", write_offset);
+    if (write_offset == 0)
+      what = "second start in the next frame";
+    if (write_offset < 0)
+      what = "no second start";
+    if (read_offset >= 0)
+      what = $sformatf("%s, STATUS read at s + %0d", what, read_offset);
+    $display("case %s", what);
+
+    clear_status();
+    build_case_stream();
+    irq_watch_start();
+    fork
+      spi_write(ADDR_CONTROL, 16'h0002);
+      begin
+        @spi_frame_start;
+        start = spi_predicted_issue + 3;
+      end
+    join
+    stream_start(start + BIST_LENGTH + 1, 1'b1);
+
+    if (write_offset == 0) begin
+      spi_write(ADDR_CONTROL, 16'h0002);
+      $display("second start lands at s + %0d", spi_issue_edge + 3 - start);
+    end
+    else if (write_offset > 0)
+      spi_aimed(1'b1, ADDR_CONTROL, 16'h0002, start + write_offset, data);
+    if (read_offset >= 0) begin
+      spi_aimed(1'b0, ADDR_STATUS, 16'h0000, start + read_offset, data);
+      check_value($sformatf("%s: BIST_BUSY", what), data & STATUS_BIST_BUSY,
+                  (read_offset <= BIST_LENGTH - 1) ? STATUS_BIST_BUSY : 16'h0000);
+    end
+
+    stream_wait();
+    expected = '{start + 3, start + BIST_LENGTH + 1};
+    irq_expect_changes(what, expected, start);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE | STATUS_FLUSH_DONE, 16'hFFFE);
+
+    // BIST_DONE once: nothing sets it again by the end a second BIST would have
+    if (write_offset >= 0) begin
+      clear_status();
+      irq_watch_start();
+      wait (edge_count >= start + 2 * BIST_LENGTH + 4);
+      expected.delete();
+      irq_expect_changes({what, ", after the first BIST"}, expected, start);
+      expect_read(ADDR_STATUS, 16'h0000, 16'hFFFE);
+    end
+  endtask
+
+  // A start landing at s + 10256 finds the BIST ended and starts a new one
+  task automatic bist_restart_case();
+    longint    start;
+    longint    expected[$];
+    bit [15:0] data;
+
+    $display("case second start at s + %0d", BIST_LENGTH);
+    clear_status();
+    irq_watch_start();
+    fork
+      spi_write(ADDR_CONTROL, 16'h0002);
+      begin
+        @spi_frame_start;
+        start = spi_predicted_issue + 3;
+      end
+    join
+    spi_aimed(1'b1, ADDR_CONTROL, 16'h0002, start + BIST_LENGTH, data);
+    wait (edge_count >= start + BIST_LENGTH + 100);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_BUSY, 16'hFFFE);
+    clear_status();
+    wait (edge_count >= start + 2 * BIST_LENGTH + 4);
+    expected = '{start + 3, start + BIST_LENGTH + 1, start + BIST_LENGTH + 3, start + 2 * BIST_LENGTH + 1};
+    irq_expect_changes("second start at s + 10256", expected, start);
+    expect_read(ADDR_STATUS, STATUS_BIST_DONE, 16'hFFFE);
+    expect_read(ADDR_BIST_RESULT, 16'h0000);
+  endtask
+
+  task automatic test_bist_end();
+    if (!load_case("small"))
+      return;
+    program_case();
+    spi_write(ADDR_IRQ_MASK, STATUS_BIST_BUSY);
+    bist_end_case(BIST_LENGTH - 1, -1);
+    bist_end_case(BIST_LENGTH - 2, -1);
+    bist_end_case(0, BIST_LENGTH - 1);
+    bist_end_case(-1, BIST_LENGTH);
+    bist_restart_case();
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -1682,6 +2030,8 @@ module dsr_tb;
       "queue":    test_queue();
       "shortpages": test_short_pages();
       "pageactive": test_page_active();
+      "probe":    test_probe();
+      "bist_end": test_bist_end();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
