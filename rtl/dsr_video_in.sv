@@ -3,8 +3,9 @@
 // words. Every stored row starts a line slot or joins a flush slot that a
 // timer started. Every slot reads LB0..LB5 once per eight columns for the
 // window, and a stored row overwrites the buffer that holds the oldest row,
-// after that buffer's read of each word. A page that ends queues its three
-// flush slots, which start at the next row or by the timer.
+// after that buffer's read of each word. A page that ends queues a flush slot
+// for each of its last three rows, and the queued slots start in page order
+// at the next row or by the timer.
 module dsr_video_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -103,17 +104,19 @@ module dsr_video_in (
   logic [12:0]          page_w;
   logic [13:0]          page_lines;
   logic [13:0]          page_rows;
+  logic [1:0]           page_first;
   logic [CountBits-1:0] page_period;
   logic [2:0]           write_ptr;
   logic [CountBits-1:0] gap_count;
 
-  logic                 queue_valid [2];
-  logic [12:0]          queue_w     [2];
-  logic [13:0]          queue_h     [2];
-  logic [CountBits-1:0] queue_p     [2];
-  logic [2:0]           queue_newer [2];
-  logic [CountBits-1:0] queue_age   [2];
-  logic [1:0]           head_k;
+  logic                 queue_valid   [3];
+  logic [12:0]          queue_w       [3];
+  logic [13:0]          queue_h       [3];
+  logic [CountBits-1:0] queue_p       [3];
+  logic [2:0]           queue_newer   [3];
+  logic [CountBits-1:0] queue_age     [3];
+  logic [1:0]           queue_k       [3];
+  logic                 queue_started [3];
 
   logic                 slot_busy;
   logic [12:0]          slot_left;
@@ -147,24 +150,15 @@ module dsr_video_in (
   assign pair      = take & slot_busy;
   assign ignored_w = have_page ? page_w : in_width;
 
-  // Width of a new page, cut to the last queued or cut page
+  // Width of a new page, cut to the last queued or cut page. That page is
+  // the last one taken, so its width is still in page_w.
   logic        limit_on;
-  logic [12:0] limit_w;
   logic        width_cut;
   logic [12:0] new_w;
 
-  always_comb begin
-    limit_on = page_open | queue_valid[0];
-    if (page_open) begin
-      limit_w = page_w;
-    end else if (queue_valid[1]) begin
-      limit_w = queue_w[1];
-    end else begin
-      limit_w = queue_w[0];
-    end
-    width_cut = limit_on & (in_width > limit_w);
-    new_w = width_cut ? limit_w : in_width;
-  end
+  assign limit_on  = page_open | queue_valid[0];
+  assign width_cut = limit_on & (in_width > page_w);
+  assign new_w     = width_cut ? page_w : in_width;
 
   // Row index and length of a starting row
   logic [13:0] row_index;
@@ -189,40 +183,61 @@ module dsr_video_in (
   // Flush queue with this cycle's closing pages appended. Each entry counts
   // the rows stored after the page's last row, which locates its rows in the
   // line buffers, and the age of that last row for the first flush timer.
+  // Its slot index starts at the page's first flush slot, which is 3 - H for
+  // a page of one or two rows, since only the page's own rows are flushed.
+  // The ages are stepped before they enter the list, which keeps the 24-bit
+  // increment off the path from the row rules to the queue.
   logic                 push_cut;
   logic                 push_end;
-  logic                 list_valid [4];
-  logic [12:0]          list_w     [4];
-  logic [13:0]          list_h     [4];
-  logic [CountBits-1:0] list_p     [4];
-  logic [2:0]           list_newer [4];
-  logic [CountBits-1:0] list_age   [4];
-  logic                 list_own   [4];
+  logic [1:0]           end_first;
+  logic [CountBits-1:0] age_next [3];
+  logic [CountBits-1:0] cut_age;
+  logic                 list_valid   [5];
+  logic [12:0]          list_w       [5];
+  logic [13:0]          list_h       [5];
+  logic [CountBits-1:0] list_p       [5];
+  logic [2:0]           list_newer   [5];
+  logic [CountBits-1:0] list_age     [5];
+  logic [1:0]           list_k       [5];
+  logic                 list_started [5];
+  logic                 list_own     [5];
   logic                 placed;
 
-  assign push_cut = take & in_psync & page_open;
-  assign push_end = take & row_closes;
+  assign push_cut  = take & in_psync & page_open;
+  assign push_end  = take & row_closes;
+  assign end_first = in_psync ? 2'd2 : ((page_first == 2'd0) ? 2'd0 : page_first - 2'd1);
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      list_valid[i] = 1'b0;
-      list_w[i]     = '0;
-      list_h[i]     = '0;
-      list_p[i]     = '0;
-      list_newer[i] = '0;
-      list_age[i]   = '0;
-      list_own[i]   = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      age_next[i] = queue_age[i] + CountBits'((queue_age[i] != '1) ? 1 : 0);
     end
-    for (int i = 0; i < 2; i++) begin
-      list_valid[i] = queue_valid[i];
-      list_w[i]     = queue_w[i];
-      list_h[i]     = queue_h[i];
-      list_p[i]     = queue_p[i];
-      list_newer[i] = queue_newer[i];
-      list_age[i]   = queue_age[i];
+    cut_age = gap_count + CountBits'((gap_count != '1) ? 1 : 0);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      list_valid[i]   = 1'b0;
+      list_w[i]       = '0;
+      list_h[i]       = '0;
+      list_p[i]       = '0;
+      list_newer[i]   = '0;
+      list_age[i]     = '0;
+      list_k[i]       = '0;
+      list_started[i] = 1'b0;
+      list_own[i]     = 1'b0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      list_valid[i]   = queue_valid[i];
+      list_w[i]       = queue_w[i];
+      list_h[i]       = queue_h[i];
+      list_p[i]       = queue_p[i];
+      list_newer[i]   = queue_newer[i];
+      list_age[i]     = age_next[i];
+      list_k[i]       = queue_k[i];
+      list_started[i] = queue_started[i];
     end
     placed = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (push_cut && !placed && !list_valid[i]) begin
         placed        = 1'b1;
         list_valid[i] = 1'b1;
@@ -230,11 +245,12 @@ module dsr_video_in (
         list_h[i]     = page_rows;
         list_p[i]     = page_period;
         list_newer[i] = '0;
-        list_age[i]   = gap_count;
+        list_age[i]   = cut_age;
+        list_k[i]     = page_first;
       end
     end
     placed = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (push_end && !placed && !list_valid[i]) begin
         placed        = 1'b1;
         list_valid[i] = 1'b1;
@@ -242,7 +258,8 @@ module dsr_video_in (
         list_h[i]     = in_psync ? 14'd1 : page_lines;
         list_p[i]     = in_psync ? CountBits'(new_w) : gap_count;
         list_newer[i] = '0;
-        list_age[i]   = '0;
+        list_age[i]   = CountBits'(1);
+        list_k[i]     = end_first;
         list_own[i]   = 1'b1;
       end
     end
@@ -256,16 +273,17 @@ module dsr_video_in (
   logic pop;
 
   assign go_row   = take & ~slot_busy;
-  // Flush slot 0 is timed from the page's last row, later slots from the
-  // reference of the slot before. A timer that expires while another page's
-  // slot is still active waits for it to end.
+  // A page's first flush slot is timed from its last row, later slots from
+  // the reference of the slot before. A timer that expires while another
+  // page's slot is still active waits for it to end.
   logic [CountBits-1:0] timer;
+  logic [1:0]           flush_k;
 
-  assign timer    = (head_k == 2'd0) ? queue_age[0] : ref_count;
+  assign timer    = queue_started[0] ? ref_count : queue_age[0];
   assign go_timer = ~take & ~slot_busy & ~soft_reset & queue_valid[0] & (timer >= queue_p[0]);
   assign go       = go_row | go_timer;
   assign go_flush = go_timer | (go_row & (queue_valid[0] | push_cut));
-  assign pop      = go_flush & (head_k == 2'd2);
+  assign pop      = go_flush & (flush_k == 2'd2);
 
   // Parameters of a starting slot
   logic [12:0] next_w;
@@ -292,7 +310,8 @@ module dsr_video_in (
   assign flush_w     = queue_valid[0] ? queue_w[0] : page_w;
   assign flush_h     = queue_valid[0] ? queue_h[0] : page_rows;
   assign flush_newer = queue_valid[0] ? queue_newer[0] : 3'd0;
-  assign flush_row   = {1'b0, flush_h} + 15'(head_k) - 15'd3;
+  assign flush_k     = queue_valid[0] ? queue_k[0] : page_first;
+  assign flush_row   = {1'b0, flush_h} + 15'(flush_k) - 15'd3;
 
   always_comb begin
     if (go_flush) begin
@@ -300,7 +319,7 @@ module dsr_video_in (
       next_y    = flush_row[13:0];
       next_out  = ~flush_row[14];
       next_top  = (flush_row == '0);
-      next_base = 3'd5 - 3'(head_k);
+      next_base = 3'd5 - 3'(flush_k);
       next_hi   = (flush_h >= 14'd7) ? 3'd6 : flush_h[2:0] - 3'd1;
       next_off  = {1'b0, flush_newer} + 4'd1;
     end else begin
@@ -378,6 +397,7 @@ module dsr_video_in (
       page_w      <= '0;
       page_lines  <= '0;
       page_rows   <= '0;
+      page_first  <= '0;
       page_period <= '0;
       gap_count   <= '0;
     end else if (soft_reset) begin
@@ -391,10 +411,12 @@ module dsr_video_in (
         page_w      <= new_w;
         page_lines  <= in_lines;
         page_rows   <= 14'd1;
+        page_first  <= 2'd2;
         page_period <= CountBits'(new_w);
       end else if (take) begin
         page_open   <= ~row_closes;
         page_rows   <= page_rows + 14'd1;
+        page_first  <= end_first;
         page_period <= gap_count;
       end
       if (take) begin
@@ -410,49 +432,54 @@ module dsr_video_in (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        queue_valid[i] <= 1'b0;
-        queue_w[i]     <= '0;
-        queue_h[i]     <= '0;
-        queue_p[i]     <= '0;
-        queue_newer[i] <= '0;
-        queue_age[i]   <= '0;
+      for (int i = 0; i < 3; i++) begin
+        queue_valid[i]   <= 1'b0;
+        queue_w[i]       <= '0;
+        queue_h[i]       <= '0;
+        queue_p[i]       <= '0;
+        queue_newer[i]   <= '0;
+        queue_age[i]     <= '0;
+        queue_k[i]       <= '0;
+        queue_started[i] <= 1'b0;
       end
-      head_k <= '0;
     end else if (soft_reset) begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
         queue_valid[i] <= 1'b0;
       end
-      head_k <= '0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
         if (pop) begin
-          queue_valid[i] <= list_valid[i + 1];
-          queue_w[i]     <= list_w[i + 1];
-          queue_h[i]     <= list_h[i + 1];
-          queue_p[i]     <= list_p[i + 1];
-          queue_newer[i] <= list_newer[i + 1] + 3'((take && list_valid[i + 1] && !list_own[i + 1] && list_newer[i + 1] != 3'd7) ? 1 : 0);
-          queue_age[i]   <= list_age[i + 1] + CountBits'((list_age[i + 1] != '1) ? 1 : 0);
+          queue_valid[i]   <= list_valid[i + 1];
+          queue_w[i]       <= list_w[i + 1];
+          queue_h[i]       <= list_h[i + 1];
+          queue_p[i]       <= list_p[i + 1];
+          queue_newer[i]   <= list_newer[i + 1] + 3'((take && list_valid[i + 1] && !list_own[i + 1] && list_newer[i + 1] != 3'd7) ? 1 : 0);
+          queue_age[i]     <= list_age[i + 1];
+          queue_k[i]       <= list_k[i + 1];
+          queue_started[i] <= list_started[i + 1];
         end else begin
-          queue_valid[i] <= list_valid[i];
-          queue_w[i]     <= list_w[i];
-          queue_h[i]     <= list_h[i];
-          queue_p[i]     <= list_p[i];
-          queue_newer[i] <= list_newer[i] + 3'((take && list_valid[i] && !list_own[i] && list_newer[i] != 3'd7) ? 1 : 0);
-          queue_age[i]   <= list_age[i] + CountBits'((list_age[i] != '1) ? 1 : 0);
+          queue_valid[i]   <= list_valid[i];
+          queue_w[i]       <= list_w[i];
+          queue_h[i]       <= list_h[i];
+          queue_p[i]       <= list_p[i];
+          queue_newer[i]   <= list_newer[i] + 3'((take && list_valid[i] && !list_own[i] && list_newer[i] != 3'd7) ? 1 : 0);
+          queue_age[i]     <= list_age[i];
+          queue_k[i]       <= list_k[i];
+          queue_started[i] <= list_started[i];
         end
       end
-      if (pop) begin
-        head_k <= '0;
-      end else if (go_flush) begin
-        head_k <= head_k + 2'd1;
+      if (go_flush && !pop) begin
+        queue_k[0]       <= flush_k + 2'd1;
+        queue_started[0] <= 1'b1;
       end
     end
   end
 
-  // A page that closes with two flushes already queued is dropped and counts
-  // as a flush conflict.
-  assign queue_overflow = pop ? list_valid[3] : list_valid[2];
+  // At most three flush slots wait, and every queued page has one of them, so
+  // a fourth page can never queue (functional specification, Flush queue).
+  // Should one close all the same, it is dropped and counts as a flush
+  // conflict.
+  assign queue_overflow = pop ? list_valid[4] : list_valid[3];
 
   // Slot state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -479,7 +506,7 @@ module dsr_video_in (
         slot_col   <= 13'd1;
         slot_row   <= go_row;
         slot_flush <= go_flush;
-        slot_final <= go_flush & (head_k == 2'd2);
+        slot_final <= pop;
       end else if (slot_busy) begin
         slot_busy <= (slot_left != 13'd1);
         slot_left <= slot_left - 13'd1;
@@ -752,6 +779,8 @@ module dsr_video_in (
     end
   end
 
-  assign page_active = page_open | queue_valid[0] | (slot_busy & slot_flush);
+  // A row that opens a page counts from its first cycle, because page_open
+  // rises only at its end and the flush before may have ended just then.
+  assign page_active = page_open | queue_valid[0] | (slot_busy & slot_flush) | (row_begin & in_psync);
 
 endmodule

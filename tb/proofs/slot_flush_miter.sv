@@ -115,7 +115,7 @@ module miter_top (
       assert (u_a.page_rows == u_b.page_rows);
       assert (u_a.page_period == u_b.page_period);
       assert (u_a.gap_count == u_b.gap_count);
-      assert (u_a.head_k == u_b.head_k);
+      assert (u_a.page_first == u_b.page_first);
       assert (u_a.slot_busy == u_b.slot_busy);
       assert (u_a.slot_left == u_b.slot_left);
       assert (u_a.slot_col == u_b.slot_col);
@@ -160,16 +160,28 @@ module miter_top (
       assert (u_a.ev_flush_done == u_b.ev_flush_done);
       assert (u_a.queue_valid[0] == u_b.queue_valid[0]);
       assert (u_a.queue_valid[1] == u_b.queue_valid[1]);
+      assert (u_a.queue_valid[2] == u_b.queue_valid[2]);
       assert (u_a.queue_w[0] == u_b.queue_w[0]);
       assert (u_a.queue_w[1] == u_b.queue_w[1]);
+      assert (u_a.queue_w[2] == u_b.queue_w[2]);
       assert (u_a.queue_h[0] == u_b.queue_h[0]);
       assert (u_a.queue_h[1] == u_b.queue_h[1]);
+      assert (u_a.queue_h[2] == u_b.queue_h[2]);
       assert (u_a.queue_p[0] == u_b.queue_p[0]);
       assert (u_a.queue_p[1] == u_b.queue_p[1]);
+      assert (u_a.queue_p[2] == u_b.queue_p[2]);
       assert (u_a.queue_newer[0] == u_b.queue_newer[0]);
       assert (u_a.queue_newer[1] == u_b.queue_newer[1]);
+      assert (u_a.queue_newer[2] == u_b.queue_newer[2]);
       assert (u_a.queue_age[0] == u_b.queue_age[0]);
       assert (u_a.queue_age[1] == u_b.queue_age[1]);
+      assert (u_a.queue_age[2] == u_b.queue_age[2]);
+      assert (u_a.queue_k[0] == u_b.queue_k[0]);
+      assert (u_a.queue_k[1] == u_b.queue_k[1]);
+      assert (u_a.queue_k[2] == u_b.queue_k[2]);
+      assert (u_a.queue_started[0] == u_b.queue_started[0]);
+      assert (u_a.queue_started[1] == u_b.queue_started[1]);
+      assert (u_a.queue_started[2] == u_b.queue_started[2]);
       if (u_b.slot_busy) assert (u_b.slot_flush);
       if (u_a.slot_busy && u_a.slot_flush) assert (u_b.slot_flush);
       if (u_a.slot_busy && !u_a.slot_flush) begin
