@@ -105,6 +105,7 @@ module dsr_video_in (
   logic [13:0]          page_lines;
   logic [13:0]          page_rows;
   logic [1:0]           page_first;
+  logic [13:0]          page_y;
   logic [CountBits-1:0] page_period;
   logic [2:0]           write_ptr;
   logic [CountBits-1:0] gap_count;
@@ -116,6 +117,7 @@ module dsr_video_in (
   logic [2:0]           queue_newer   [3];
   logic [CountBits-1:0] queue_age     [3];
   logic [1:0]           queue_k       [3];
+  logic [13:0]          queue_y       [3];
   logic                 queue_started [3];
 
   logic                 slot_busy;
@@ -184,12 +186,14 @@ module dsr_video_in (
   // the rows stored after the page's last row, which locates its rows in the
   // line buffers, and the age of that last row for the first flush timer.
   // Its slot index starts at the page's first flush slot, which is 3 - H for
-  // a page of one or two rows, since only the page's own rows are flushed.
+  // a page of one or two rows, since only the page's own rows are flushed,
+  // and the slot's output row is kept beside it.
   // The ages are stepped before they enter the list, which keeps the 24-bit
   // increment off the path from the row rules to the queue.
   logic                 push_cut;
   logic                 push_end;
   logic [1:0]           end_first;
+  logic [13:0]          end_y;
   logic [CountBits-1:0] age_next [3];
   logic [CountBits-1:0] cut_age;
   logic                 list_valid   [5];
@@ -199,6 +203,7 @@ module dsr_video_in (
   logic [2:0]           list_newer   [5];
   logic [CountBits-1:0] list_age     [5];
   logic [1:0]           list_k       [5];
+  logic [13:0]          list_y       [5];
   logic                 list_started [5];
   logic                 list_own     [5];
   logic                 placed;
@@ -206,6 +211,7 @@ module dsr_video_in (
   assign push_cut  = take & in_psync & page_open;
   assign push_end  = take & row_closes;
   assign end_first = in_psync ? 2'd2 : ((page_first == 2'd0) ? 2'd0 : page_first - 2'd1);
+  assign end_y     = (!in_psync && page_first == 2'd0) ? page_y + 14'd1 : '0;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -223,6 +229,7 @@ module dsr_video_in (
       list_newer[i]   = '0;
       list_age[i]     = '0;
       list_k[i]       = '0;
+      list_y[i]       = '0;
       list_started[i] = 1'b0;
       list_own[i]     = 1'b0;
     end
@@ -234,6 +241,7 @@ module dsr_video_in (
       list_newer[i]   = queue_newer[i];
       list_age[i]     = age_next[i];
       list_k[i]       = queue_k[i];
+      list_y[i]       = queue_y[i];
       list_started[i] = queue_started[i];
     end
     placed = 1'b0;
@@ -247,6 +255,7 @@ module dsr_video_in (
         list_newer[i] = '0;
         list_age[i]   = cut_age;
         list_k[i]     = page_first;
+        list_y[i]     = page_y;
       end
     end
     placed = 1'b0;
@@ -260,6 +269,7 @@ module dsr_video_in (
         list_newer[i] = '0;
         list_age[i]   = CountBits'(1);
         list_k[i]     = end_first;
+        list_y[i]     = end_y;
         list_own[i]   = 1'b1;
       end
     end
@@ -305,20 +315,20 @@ module dsr_video_in (
   logic [12:0] flush_w;
   logic [13:0] flush_h;
   logic [2:0]  flush_newer;
-  logic [14:0] flush_row;
+  logic [13:0] flush_y;
 
   assign flush_w     = queue_valid[0] ? queue_w[0] : page_w;
   assign flush_h     = queue_valid[0] ? queue_h[0] : page_rows;
   assign flush_newer = queue_valid[0] ? queue_newer[0] : 3'd0;
   assign flush_k     = queue_valid[0] ? queue_k[0] : page_first;
-  assign flush_row   = {1'b0, flush_h} + 15'(flush_k) - 15'd3;
+  assign flush_y     = queue_valid[0] ? queue_y[0] : page_y;
 
   always_comb begin
     if (go_flush) begin
       next_w    = flush_w;
-      next_y    = flush_row[13:0];
-      next_out  = ~flush_row[14];
-      next_top  = (flush_row == '0);
+      next_y    = flush_y;
+      next_out  = 1'b1;
+      next_top  = (flush_y == '0);
       next_base = 3'd5 - 3'(flush_k);
       next_hi   = (flush_h >= 14'd7) ? 3'd6 : flush_h[2:0] - 3'd1;
       next_off  = {1'b0, flush_newer} + 4'd1;
@@ -398,6 +408,7 @@ module dsr_video_in (
       page_lines  <= '0;
       page_rows   <= '0;
       page_first  <= '0;
+      page_y      <= '0;
       page_period <= '0;
       gap_count   <= '0;
     end else if (soft_reset) begin
@@ -412,11 +423,13 @@ module dsr_video_in (
         page_lines  <= in_lines;
         page_rows   <= 14'd1;
         page_first  <= 2'd2;
+        page_y      <= '0;
         page_period <= CountBits'(new_w);
       end else if (take) begin
         page_open   <= ~row_closes;
         page_rows   <= page_rows + 14'd1;
         page_first  <= end_first;
+        page_y      <= end_y;
         page_period <= gap_count;
       end
       if (take) begin
@@ -440,6 +453,7 @@ module dsr_video_in (
         queue_newer[i]   <= '0;
         queue_age[i]     <= '0;
         queue_k[i]       <= '0;
+        queue_y[i]       <= '0;
         queue_started[i] <= 1'b0;
       end
     end else if (soft_reset) begin
@@ -456,6 +470,7 @@ module dsr_video_in (
           queue_newer[i]   <= list_newer[i + 1] + 3'((take && list_valid[i + 1] && !list_own[i + 1] && list_newer[i + 1] != 3'd7) ? 1 : 0);
           queue_age[i]     <= list_age[i + 1];
           queue_k[i]       <= list_k[i + 1];
+          queue_y[i]       <= list_y[i + 1];
           queue_started[i] <= list_started[i + 1];
         end else begin
           queue_valid[i]   <= list_valid[i];
@@ -465,11 +480,13 @@ module dsr_video_in (
           queue_newer[i]   <= list_newer[i] + 3'((take && list_valid[i] && !list_own[i] && list_newer[i] != 3'd7) ? 1 : 0);
           queue_age[i]     <= list_age[i];
           queue_k[i]       <= list_k[i];
+          queue_y[i]       <= list_y[i];
           queue_started[i] <= list_started[i];
         end
       end
       if (go_flush && !pop) begin
         queue_k[0]       <= flush_k + 2'd1;
+        queue_y[0]       <= flush_y + 14'd1;
         queue_started[0] <= 1'b1;
       end
     end

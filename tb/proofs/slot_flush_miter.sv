@@ -116,6 +116,7 @@ module miter_top (
       assert (u_a.page_period == u_b.page_period);
       assert (u_a.gap_count == u_b.gap_count);
       assert (u_a.page_first == u_b.page_first);
+      assert (u_a.page_y == u_b.page_y);
       assert (u_a.slot_busy == u_b.slot_busy);
       assert (u_a.slot_left == u_b.slot_left);
       assert (u_a.slot_col == u_b.slot_col);
@@ -179,6 +180,9 @@ module miter_top (
       assert (u_a.queue_k[0] == u_b.queue_k[0]);
       assert (u_a.queue_k[1] == u_b.queue_k[1]);
       assert (u_a.queue_k[2] == u_b.queue_k[2]);
+      assert (u_a.queue_y[0] == u_b.queue_y[0]);
+      assert (u_a.queue_y[1] == u_b.queue_y[1]);
+      assert (u_a.queue_y[2] == u_b.queue_y[2]);
       assert (u_a.queue_started[0] == u_b.queue_started[0]);
       assert (u_a.queue_started[1] == u_b.queue_started[1]);
       assert (u_a.queue_started[2] == u_b.queue_started[2]);
