@@ -19,6 +19,13 @@ side feed the pad ring. The core runs at 1.2 V nominal (1.08 V to 1.32 V),
 the pad ring at 3.3 V, and every signal swings to IOVDD. Every output is a
 16 mA pad, and the outputs are timed into a 10 pF board load.
 
+The SPI runs in mode 0 with SCLK at up to 10 MHz. The host launches
+``spi_mosi`` and moves ``spi_cs_n`` on the falling edge of ``spi_sclk``, and
+both must be valid within 40 ns of that edge. That leaves 10 ns to the rising
+edge that samples them, 7 ns after the 3 ns setup uncertainty. The chip
+launches ``spi_miso`` on the falling edge in the same way, and the host
+samples it on the next rising edge.
+
 The pinout is written from the routed layout by ``make pinout``, so it
 follows the layout when it changes.
 
@@ -157,14 +164,15 @@ same edges at the pads. With the board's drivers modelled as
 ``make check-views`` reads every view as its user would, with the open tools,
 and fails on an error, a failed check or any warning in their logs, on a
 negative setup or hold slack in any mode and corner, which is also how a
-missed port budget shows, and on a cell that drives nothing. A spare gate,
-known by its name ``spare_gNNN_KIND_K``, leaves its output open by design, so
-the check counts the spare gates by kind instead of failing on them. It prints
-the worst port slack of each interface in each mode and corner. It reads the
-views where ``make handoff`` left them and rebuilds nothing, and ``make
-check-views-bad`` shows it failing on a copy of the views with a tightened
-output budget and two added buffers that drive nothing, one of them with
-``spare_`` inside its name.
+missed port budget shows, on func or bist constraints that time ``spi_cs_n``
+or ``spi_mosi`` from any but the falling SCLK edge, and on a cell that drives
+nothing. A spare gate, known by its name ``spare_gNNN_KIND_K``, leaves its
+output open by design, so the check counts the spare gates by kind instead of
+failing on them. It prints the worst port slack of each interface in each mode
+and corner. It reads the views where ``make handoff`` left them and rebuilds
+nothing, and ``make check-views-bad`` shows it failing on a copy of the views
+with a tightened output budget and two added buffers that drive nothing, one
+of them with ``spare_`` inside its name.
 
 .. list-table::
    :header-rows: 1

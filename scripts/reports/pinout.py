@@ -161,9 +161,9 @@ class Constraints:
         for name in ("get_ports", "get_clocks", "get_cells", "get_pins", "get_nets", "all_inputs",
                      "all_outputs", "all_clocks", "all_registers", "get_full_name", "get_property",
                      "create_clock", "create_generated_clock", "set_input_delay", "set_output_delay",
-                     "set_case_analysis", "set_max_delay"):
+                     "set_case_analysis", "set_max_delay", "set_clock_uncertainty"):
             self.tcl.createcommand(name, getattr(self, name))
-        for name in ("set_clock_uncertainty", "set_driving_cell", "set_load", "set_timing_derate",
+        for name in ("set_driving_cell", "set_load", "set_timing_derate",
                      "set_false_path", "set_propagated_clock"):
             self.tcl.createcommand(name, lambda *args: "")
 
@@ -304,7 +304,7 @@ class Constraints:
         found, rest = self.options(args, {"-add"}, {"-name", "-period", "-waveform"})
         ports = self.tagged(rest[-1], "port") if rest else []
         name = found.get("-name", ports[0] if ports else None)
-        self.clocks[name] = {"source": ports, "period": float(found["-period"]), "master": None}
+        self.clocks[name] = {"source": ports, "period": float(found["-period"]), "master": None, "setup": 0.0}
         for port in ports:
             self.timing[port]["clock"].append(name)
         return ""
@@ -316,11 +316,19 @@ class Constraints:
         name = found["-name"]
         master = self.untag(found.get("-master_clock", ""))
         period = self.clocks[master]["period"] if master in self.clocks else None
-        self.clocks[name] = {"source": [item.partition(":")[2] for item in targets], "period": period, "master": master}
+        self.clocks[name] = {"source": [item.partition(":")[2] for item in targets], "period": period, "master": master,
+                             "setup": 0.0}
         for item in targets:
             tag, _, target = item.partition(":")
             if tag == "port":
                 self.timing[target]["clock"].append(name)
+        return ""
+
+    def set_clock_uncertainty(self, *args):
+        found, rest = self.options(args, {"-setup", "-hold"}, set())
+        if "-hold" not in found or "-setup" in found:
+            for name in self.tagged(rest[1], "clock"):
+                self.clocks[name]["setup"] = float(rest[0])
         return ""
 
     def io_delay(self, kind, args):
@@ -352,7 +360,7 @@ class Constraints:
         return ""
 
 
-def describe(record):
+def describe(record, clocks):
     parts = []
     for clock in record["clock"]:
         parts.append(f"clock {clock}")
@@ -365,6 +373,13 @@ def describe(record):
             low, high = limits.get("-min"), limits.get("-max")
             window = number(high) if low == high else f"{number(low)} to {number(high)}"
             parts.append(f"{clock}{edge}, {kind} delay {window} ns")
+            # A half-cycle input gets the time it leaves to the rising edge that samples it.
+            period = clocks.get(clock, {}).get("period")
+            if kind == "input" and fall and period and high is not None:
+                left = period / 2 - high
+                setup = clocks[clock]["setup"]
+                parts.append(f"{number(left)} ns to the rising edge, {number(round(left - setup, 3))} ns after its "
+                             f"{number(setup)} ns setup uncertainty")
     if record["case"] is not None:
         parts.append(f"held at {record['case']}")
     for value in record["bound"]:
@@ -603,7 +618,7 @@ def write_document(path, pads, design, macros, def_path, lef_paths, sdc_files, c
     # modes with the same budgets share a column
     columns = []
     for mode in modes:
-        view = {signal: describe(timing[mode][signal]) for signal in timing[mode]}
+        view = {signal: describe(timing[mode][signal], clocks[mode]) for signal in timing[mode]}
         for column in columns:
             if column["view"] == view:
                 column["modes"].append(mode)
