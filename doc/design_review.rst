@@ -8,7 +8,9 @@ the specification or the plan, and the test or run that covers it. Runs of
 the testbench are named by their plusarg (``+test=pages`` and so on).
 Rows S1 to S3 were worked through the plan of the 110 MHz grade, and row S4
 was found in its first layout. Rows T1 to T5 were worked through the plan
-of release 2.1, its spare cells and its trunk estimate.
+of release 2.1, its spare cells and its trunk estimate. Rows U1 to U7 were
+found in release 2.1 and are mended in release 2.2, each with a run that
+fails on release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +330,76 @@ of release 2.1, its spare cells and its trunk estimate.
      - the trunk estimate record (``runs/trunk-price.rst``) and the
        insertion and group skew of the clock check, in the release run of
        2.1 (``runs/release-2.1.rst``)
+   * - U1
+     - Under the old flush rule a page of one row queued three flush slots,
+       two of them timed but empty, and at most two pages could wait. A page
+       cut after one row behind a waiting page left five slots for the next
+       page's rows 0 to 2, so its output rows 0 and 1 were never produced,
+       and the RTL dropped the queue entry of a page that closed behind two
+       others, both without a status bit.
+     - serious
+     - A page has a flush slot only for each of its own last rows, so at
+       most three slots of at most three pages wait and rows 0 to 2 of every
+       page carry them. The queue holds three pages, each entry with the
+       index of its next slot, and the line SRAMs hold every row that a
+       waiting slot reads (specification, Flush queue, and the plan).
+     - ``+test=shortpages`` (a page of one row between a waiting page and
+       the next, three slots of two and of three pages waiting, and pages
+       of one and two rows ended and cut in every order behind a waiting
+       page), ``+test=queue`` and ``+test=pages``, and the reference model's
+       checks of random chains of short pages
+   * - U2
+     - An echo that came back after the last SCLK edge of a frame (a frame
+       cut after bit 0, or one whose PCLK stopped) was seen only at bit 2 of
+       the next frame, which then sent no probe and issued its request with
+       PCLK stopped.
+     - serious
+     - Each frame sends its own probe at its first edge that sees the last
+       one back, and a request is issued only when that probe has returned
+       (interface specification, Register crossing).
+     - ``+test=probe``: writes and reads with PCLK stopped after a cut frame
+       and after PCLK ran between frames, and the requests that must still
+       be issued after a cut frame, after a restart and with PCLK starting
+       inside the frame
+   * - U3
+     - ``OVERRUN`` was cleared at bit 0, so a frame cut before bit 2 cleared
+       a dropped request that the host never saw.
+     - minor
+     - ``OVERRUN`` is cleared at the rising edge of bit 2, where the host
+       samples it.
+     - ``+test=probe``, frames cut after bit 0 and after bit 1
+   * - U4
+     - A ``BIST_START`` landing at the last busy edge of a running BIST was
+       taken by the BIST one cycle later in its idle state, so a second BIST
+       held the video in reset for another 10,256 cycles.
+     - minor
+     - The register file judges the start against the BIST as it runs at
+       the landing edge.
+     - ``+test=bist_end``, second starts landing at ``s + 10254``,
+       ``s + 10255`` and ``s + 10256``
+   * - U5
+     - ``PAGE_ACTIVE``, and with it ``irq``, read 0 for one cycle when a
+       page's first row started just as the last flush slot ended.
+     - minor
+     - The row that opens a page counts as active from its first cycle.
+     - ``+test=pageactive``, after pages of one row, two rows and a cut,
+       with the new page on time and one or two cycles early
+   * - U6
+     - The SPI inputs were timed from the rising SCLK edge, so sign-off
+       gave them 57 ns to spare where a mode 0 host leaves 7 ns, and asked
+       for hold against an edge at which the host never changes them.
+     - minor
+     - ``spi_cs_n`` and ``spi_mosi`` count their 0 to 40 ns from the
+       falling edge, in the functional and BIST constraints and in the
+       hand-off constraints, whose check fails on another edge.
+     - sign-off ``slack`` and ``sdc`` at both grades, and ``make
+       check-views``
+   * - U7
+     - The crossing from ``rst_n`` into the SPI was waived because SCLK was
+       taken to be idle when the reset ends, which the bring-up rules
+       contradict, and the waiver covered every SPI register.
+     - minor
+     - The waiver gives the frame reset as the reason and names the
+       registers that it covers, so that any other SPI register that
+       ``rst_n`` reaches fails the crossings check.
+     - sign-off ``crossings`` at both grades
