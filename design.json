@@ -73,9 +73,7 @@
       "+test=coef",
       "+test=queue",
       "+test=shortpages",
-      "+test=pageactive",
-      "+test=probe",
-      "+test=bist_end"
+      "+test=probe"
     ]
   },
   "spec": "doc/specification.rst",

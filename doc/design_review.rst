@@ -375,14 +375,14 @@ fails on release 2.1.
      - minor
      - The register file judges the start against the BIST as it runs at
        the landing edge.
-     - ``+test=bist_end``, second starts landing at ``s + 10254``,
+     - ``+test=bist``, second starts landing at ``s + 10254``,
        ``s + 10255`` and ``s + 10256``
    * - U5
      - ``PAGE_ACTIVE``, and with it ``irq``, read 0 for one cycle when a
        page's first row started just as the last flush slot ended.
      - minor
      - The row that opens a page counts as active from its first cycle.
-     - ``+test=pageactive``, after pages of one row, two rows and a cut,
+     - ``+test=shortpages``, after pages of one row, two rows and a cut,
        with the new page on time and one or two cycles early
    * - U6
      - The SPI inputs were timed from the rising SCLK edge, so sign-off

@@ -773,6 +773,14 @@ module dsr_tb;
     repeat (cycles) @(posedge pclk);
   endtask
 
+  // Chip reset between the parts of a run
+  task automatic restart_chip();
+    chip_reset_assert();
+    wait_cycles(8);
+    chip_reset_release();
+    wait_cycles(4);
+  endtask
+
   // Manual drive of one row start with a single valid pixel, sampled at the
   // given edge
   task automatic drive_row_start(longint at_edge, bit psync);
@@ -1991,7 +1999,8 @@ module dsr_tb;
 
     case (test_name)
       "workload": watchdog_us = 20000.0;
-      "bist":     watchdog_us = 2000.0;
+      "bist":     watchdog_us = 5000.0;
+      "shortpages": watchdog_us = 10000.0;
       default:    watchdog_us = 5000.0;
     endcase
     fork
@@ -2025,13 +2034,19 @@ module dsr_tb;
       "errors":   run_case_file("errors");
       "spi":      test_spi();
       "resets":   test_resets();
-      "bist":     test_bist();
+      "bist": begin
+        test_bist();
+        restart_chip();
+        test_bist_end();
+      end
       "coef":     test_coef();
       "queue":    test_queue();
-      "shortpages": test_short_pages();
-      "pageactive": test_page_active();
+      "shortpages": begin
+        test_short_pages();
+        restart_chip();
+        test_page_active();
+      end
       "probe":    test_probe();
-      "bist_end": test_bist_end();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
