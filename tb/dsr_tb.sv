@@ -1530,6 +1530,8 @@ module dsr_tb;
   // Flush queue of short pages
 
   task automatic test_short_pages();
+    run_case_file("long_rows_waiting");
+    run_case_file("no_page_in_flush");
     run_case_file("one_row_between");
     run_case_file("three_waiting");
     run_case_file("three_pages_waiting");

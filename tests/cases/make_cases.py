@@ -428,6 +428,36 @@ def three_pages_waiting():
     print_slots(case, case.build()[2])
 
 
+def long_rows_waiting():
+    width, start = 1100, 1000
+    case = Case("long_rows_waiting")
+    case.notes.append("rows of 1,100 pixels back to back: a page of four rows, then two pages of one row, whose")
+    case.notes.append("flush slots wait behind it with their timers expired for over 1,024 cycles")
+    case.every_row = True
+    case.kernels()
+    case.page_size(width, 4)
+    case.photo(start, width, 4, 40)
+    case.land(start + 1, start + 4 * width - 1, model.PAGE_LINES, 1)
+    case.photo(start + 4 * width, width, 1, 41)
+    case.photo(start + 5 * width, width, 1, 42)
+    print_slots(case, case.build()[2])
+
+
+def no_page_in_flush():
+    start = 1000
+    case = Case("no_page_in_flush")
+    case.notes.append("a row without vin_psync and with no page open, during a flush slot that carries the row")
+    case.notes.append("of a narrower page of one row: NO_PAGE alone")
+    case.kernels()
+    case.page_size(200, 6)
+    case.photo(start, 200, 6, 43)
+    case.land(start + 1, start + 400, model.LINE_LENGTH, 100)
+    case.land(start + 500, start + 1199, model.PAGE_LINES, 1)
+    case.photo(start + 1200, 100, 1, 44)
+    case.row(start + 1300, False, [model.photo(x, 1, 44) for x in range(100)])
+    print_slots(case, case.build()[2])
+
+
 SHORT_KINDS = {"1e": (1, True), "1c": (1, False), "2e": (2, True), "2c": (2, False)}
 
 
@@ -572,6 +602,7 @@ if __name__ == "__main__":
                 "lines": lines, "pages": pages, "errors": errors,
                 "flushes": flushes, "kernels": kernels, "one_row_between": one_row_between,
                 "three_waiting": three_waiting, "three_pages_waiting": three_pages_waiting,
-                "short_pages": short_pages}
+                "short_pages": short_pages, "long_rows_waiting": long_rows_waiting,
+                "no_page_in_flush": no_page_in_flush}
     for name in sys.argv[1:] or builders:
         builders[name]()
