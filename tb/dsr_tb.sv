@@ -1531,6 +1531,7 @@ module dsr_tb;
 
   task automatic test_short_pages();
     run_case_file("long_rows_waiting");
+    run_case_file("long_period_waiting");
     run_case_file("no_page_in_flush");
     run_case_file("one_row_between");
     run_case_file("three_waiting");

@@ -443,6 +443,23 @@ def long_rows_waiting():
     print_slots(case, case.build()[2])
 
 
+def long_period_waiting():
+    width, period, start = 1100, 3000, 1000
+    case = Case("long_period_waiting")
+    case.notes.append("rows of 1,100 pixels 3,000 cycles apart: a page of three rows and a page of two whose")
+    case.notes.append("rows carry the first two flush slots, so that the second page waits 3,000 cycles behind")
+    case.notes.append("the first and its first slot starts by its own timer")
+    case.every_row = True
+    case.kernels()
+    case.page_size(width, 3)
+    for y in range(3):
+        case.row(start + period * y, y == 0, [model.photo(x, y, 45) for x in range(width)])
+    case.land(start + 1, start + 3 * period - 1, model.PAGE_LINES, 2)
+    for y in range(2):
+        case.row(start + period * (3 + y), y == 0, [model.photo(x, y, 46) for x in range(width)])
+    print_slots(case, case.build()[2])
+
+
 def no_page_in_flush():
     start = 1000
     case = Case("no_page_in_flush")
@@ -603,6 +620,7 @@ if __name__ == "__main__":
                 "flushes": flushes, "kernels": kernels, "one_row_between": one_row_between,
                 "three_waiting": three_waiting, "three_pages_waiting": three_pages_waiting,
                 "short_pages": short_pages, "long_rows_waiting": long_rows_waiting,
+                "long_period_waiting": long_period_waiting,
                 "no_page_in_flush": no_page_in_flush}
     for name in sys.argv[1:] or builders:
         builders[name]()
