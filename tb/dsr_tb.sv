@@ -1887,6 +1887,17 @@ module dsr_tb;
     end
   endtask
 
+  // BIST_START over the SPI, with its landing edge s
+  task automatic bist_start_write(output longint start);
+    fork
+      spi_write(ADDR_CONTROL, 16'h0002);
+      begin
+        @spi_frame_start;
+        start = spi_predicted_issue + 3;
+      end
+    join
+  endtask
+
   // With IRQ_MASK = BIST_BUSY, irq follows BIST_BUSY one cycle later: from
   // cycle s + 3 to s + 10256 for a BIST started at edge s. A second
   // BIST_START lands at s + write_offset (0 for the frame right after the
@@ -1910,13 +1921,7 @@ module dsr_tb;
     clear_status();
     build_case_stream();
     irq_watch_start();
-    fork
-      spi_write(ADDR_CONTROL, 16'h0002);
-      begin
-        @spi_frame_start;
-        start = spi_predicted_issue + 3;
-      end
-    join
+    bist_start_write(start);
     stream_start(start + BIST_LENGTH + 1, 1'b1);
 
     if (write_offset == 0) begin
@@ -1956,13 +1961,7 @@ module dsr_tb;
     $display("case second start at s + %0d", BIST_LENGTH);
     clear_status();
     irq_watch_start();
-    fork
-      spi_write(ADDR_CONTROL, 16'h0002);
-      begin
-        @spi_frame_start;
-        start = spi_predicted_issue + 3;
-      end
-    join
+    bist_start_write(start);
     spi_aimed(1'b1, ADDR_CONTROL, 16'h0002, start + BIST_LENGTH, data);
     wait (edge_count >= start + BIST_LENGTH + 100);
     expect_read(ADDR_STATUS, STATUS_BIST_DONE | STATUS_BIST_BUSY, 16'hFFFE);
