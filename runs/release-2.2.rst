@@ -102,6 +102,35 @@ The last lines of each level, as the sign-off command printed them:
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 8 s
    PASS  structure    6 of 6 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 143 s
+   PASS  placement    3 of 3 items passed, 153 s
+   PASS  bench        17 of 17 items passed, 180 s
+   PASS  crossings    14 of 14 items passed, 180 s
+   PASS  grid         11 of 11 items passed, 204 s
+   PASS  parasitics   3 of 3 items passed, 212 s
+   PASS  electrical   37 of 37 items passed, 215 s
+   PASS  slack        78 of 78 items passed, 219 s
+   PASS  corners      18 of 18 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 271 s
+   PASS  constrained  33 of 33 items passed, 389 s
+   PASS  clocks       38 of 38 items passed, 390 s
+   PASS  exceptions   3 of 3 items passed, 390 s
+   PASS  sdc          40 of 40 items passed, 390 s
+   PASS  macros       15 of 15 items passed, 583 s
+   PASS  gatesim      24 of 24 items passed, 1096 s
+   PASS  power        4 of 4 items passed, 1176 s
+   PASS  routing      6 of 6 items passed, 1286 s
+   PASS  mutants      2 of 2 items passed, 1335 s
+   PASS  rtl          7 of 7 items passed, 1369 s
+   PASS  ir           2 of 2 items passed, 1385 s
+   PASS  lvs          26 of 26 items passed, 2515 s
+   PASS  drc          3 of 3 items passed, 3430 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS dsr_chip_110: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Own checks
 ----------
