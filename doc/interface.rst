@@ -154,7 +154,8 @@ byte:
      - 0
    * - 1
      - reserved, 0
-     - ``READY``: the previous request has been answered
+     - ``READY``: the previous request has been answered (1 when no
+       request has been made since the chip reset)
    * - 2
      - reserved, 0
      - ``OVERRUN``: a request was dropped since the last frame that showed 1
@@ -169,11 +170,13 @@ byte:
      - 0
 
 A write frame continues with the 16-bit data word (bits 16 to 31, most
-significant first) and is taken at bit 31. A read frame continues with a
-turnaround byte (bits 16 to 23, ``spi_miso`` 0) and returns the 16-bit word in
-bits 24 to 39. Bits after the end of a frame are ignored, and ``spi_miso`` is
-0 during them and while ``spi_cs_n`` is high. A frame cut short by
-``spi_cs_n`` has no effect.
+significant first, ``spi_miso`` 0) and is taken at bit 31. A read frame
+continues with a turnaround byte (bits 16 to 23, ``spi_miso`` 0) and returns
+the 16-bit word in bits 24 to 39. Bits after the end of a frame are ignored,
+and ``spi_miso`` is 0 during them and while ``spi_cs_n`` is high. A frame cut
+short by ``spi_cs_n`` lands no write. A read frame cut after bit 15 has issued
+its read, or set ``OVERRUN`` if it could not. Its probe and ``OVERRUN`` are as
+under Register crossing.
 
 Register crossing
 ~~~~~~~~~~~~~~~~~
@@ -196,9 +199,10 @@ the probe of its own frame has been seen back at the edge that issues it, so
 a probe sent at bit 0 serves a read from bit 3 and one sent at bit 2 from
 bit 5.
 
-At the rising edge of bit 0, ``READY`` and ``OVERRUN`` are captured for
-bits 1 and 2. ``OVERRUN`` is cleared at the rising edge of bit 2, at which
-the host samples it, so a frame cut before that edge leaves it set.
+At the rising edge of bit 0, ``READY`` and ``OVERRUN`` are captured for bits 1
+and 2. ``READY`` compares the acknowledge as it stands at that edge.
+``OVERRUN`` is cleared at the rising edge of bit 2, at which the host samples
+it, so a frame cut before that edge leaves it set.
 
 * A write is issued at the rising edge of bit 31 if, at that edge, the
   frame's probe has returned and no request is in flight. Otherwise it is
@@ -206,6 +210,11 @@ the host samples it, so a frame cut before that edge leaves it set.
 * A read is issued at the rising edge of bit 15 under the same conditions.
   If it is not issued, or its answer has not returned by the rising edge of
   bit 23, the frame returns 0 and ``OVERRUN`` is set.
+
+The issue at bit 15 or 31 and the answer of a read at bit 23 see the
+acknowledge and the probe echo through two flops on SCLK, at the second or
+third SCLK rising edge after the PCLK edge that gives them: ``E3`` for a
+request, the third PCLK rising edge after the probe was sent for its echo.
 
 A write lands at PCLK rising edge ``E3``, and a read takes the register's
 value at ``E3``, where ``E1`` is the first PCLK rising edge after the SCLK
@@ -248,8 +257,9 @@ are those of the chip reset. The soft reset changes no register.
        ``k`` (0 to 24). ``k = 0`` is the 12-bit signed center tap, taken
        from data bits 11:0. ``k`` from 1 to 24 are the 10-bit signed pair
        taps, taken from bits 9:0. A read returns the tap sign-extended to 16
-       bits. A write that lands while ``PAGE_ACTIVE`` is 1 sets
-       ``COEF_IN_PAGE``.
+       bits. A write to ``COEF[s][k]``, ``s`` below ``KERNEL_SETS`` and ``k``
+       from 0 to 24, that lands while ``PAGE_ACTIVE`` is 1 sets
+       ``COEF_IN_PAGE``, whether or not the page uses set ``s``.
    * - ``0x140`` + c
      - ``CLASS_MAP[c]``
      - rw
@@ -330,7 +340,10 @@ are those of the chip reset. The soft reset changes no register.
 
 ``STATUS`` bits 0 and 1 follow the chip's state, and bits 2 to 9 are sticky:
 set by the event and cleared by writing 1 to them. An event at the edge where
-a clearing write lands wins, so the bit stays set.
+a clearing write lands wins, so the bit stays set. An input event
+(``LONG_LINE``, ``SHORT_LINE``, ``PIXEL_GAP``, ``NO_PAGE``,
+``FLUSH_CONFLICT``) sets its bit at the second PCLK rising edge after the
+edge that samples it.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +370,7 @@ a clearing write lands wins, so the bit stays set.
      - a valid pixel arrives outside a row
    * - 5
      - ``SHORT_LINE``
-     - ``vin_lsync`` arrives inside a row
+     - ``vin_lsync`` arrives with ``vin_valid`` inside a row
    * - 6
      - ``PIXEL_GAP``
      - ``vin_valid`` is low inside a row
@@ -371,8 +384,9 @@ a clearing write lands wins, so the bit stays set.
        before it (functional specification, Flush lines)
    * - 9
      - ``COEF_IN_PAGE``
-     - a write to a ``COEF`` tap of a used set lands while ``PAGE_ACTIVE``
-       is 1
+     - a write to ``COEF[s][k]``, ``s`` below ``KERNEL_SETS`` and ``k`` from
+       0 to 24, lands while ``PAGE_ACTIVE`` is 1, whether or not the page
+       uses set ``s``. A write to an unlisted address sets nothing.
 
 ``irq`` is high while any ``STATUS`` bit and its ``IRQ_MASK`` bit are both 1.
 It is registered, so it follows ``STATUS`` and ``IRQ_MASK`` one cycle later.
@@ -399,11 +413,18 @@ specification.
      - Each coefficient is replaced whole at ``E3``. Pixels of the open page
        may use the old or the new value, and which pixel changes first is
        free. ``COEF_IN_PAGE`` is set. Coefficients should change only
-       between pages.
-   * - A ``CLASS_MAP``, ``DEFAULT_SET`` or ``SCREEN_LEVEL`` write during a
-       page
-     - It takes effect at the next tile classification or tile row that
-       reads it, and the order is free.
+       between pages. ``PAGE_ACTIVE`` falls and ``FLUSH_DONE`` is set while
+       the last pixels of the page's last flush slot are still in the
+       pipeline (functional specification, Flush queue), so a write that
+       lands just after ``PAGE_ACTIVE`` falls can still reach them and sets
+       no ``COEF_IN_PAGE``.
+   * - A ``CLASS_MAP`` or ``SCREEN_LEVEL`` write during a page
+     - It takes effect at the next tile classification that reads it, and
+       the order is free.
+   * - A ``DEFAULT_SET`` write during a page
+     - It is read for each tile in every row of tile row 0, so it takes
+       effect at the next tile that reads it, and a write during tile row 0
+       can give one 16x16 tile two sets.
    * - An ``EDGE_LEVEL`` or ``EDGE_GAIN`` write during a page
      - It takes effect within the row, and which pixel changes first is
        free.

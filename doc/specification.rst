@@ -40,8 +40,8 @@ and ``vin_valid``. ``LINE_LENGTH`` and ``PAGE_LINES`` are copied from their
 registers at that cycle and hold for the whole page.
 
 An ignored row (below) still occupies the input for ``W`` cycles, with ``W``
-of the last page (``LINE_LENGTH`` before the first page), and a gap in it
-counts as a pixel gap.
+of the last page (``LINE_LENGTH``, clamped to 64 to 7168, before the first
+page and after a soft reset), and a gap in it counts as a pixel gap.
 
 The error cases below each set a sticky status bit (interface specification,
 ``STATUS``), and none of them changes the timing of rows already started.
@@ -61,14 +61,18 @@ The error cases below each set a sticky status bit (interface specification,
        ``vin_lsync`` (long row), or outside any row
      - The pixel is ignored.
      - ``LONG_LINE``
-   * - ``vin_lsync`` high while a row is still being taken (short row)
-     - The sync is ignored, with any ``vin_psync``. A valid pixel in that
+   * - ``vin_lsync`` and ``vin_valid`` high while a row is still being
+       taken (short row)
+     - The sync is ignored, with any ``vin_psync``. The valid pixel in that
        cycle is taken as the current row's next column, and the rest of the
-       new row is ignored as a long row.
+       new row is ignored as a long row. ``vin_lsync`` without ``vin_valid``
+       inside a row is ignored, and the cycle is only a pixel gap.
      - ``SHORT_LINE``
    * - A row that starts when no page is open (after the page has ended and
        before the next ``vin_psync``)
-     - The row is ignored: it is not stored, counted or output.
+     - The row is ignored: it is not stored, counted or output. It sets
+       ``NO_PAGE`` alone, also while a flush slot that carries a row is
+       active.
      - ``NO_PAGE``
    * - A row that starts while the output is busy with a flush line that has
        already taken a row (see Flush lines)
@@ -155,22 +159,25 @@ the new page's first row carries the cut page's first flush slot. A page of
 one row whose ``PAGE_LINES`` is 1 ends at its own row, which carries an older
 slot if one waits and otherwise starts the row's own slot, as any row does.
 
-At most three flush slots wait at any time. A page that opens with ``n``
-slots waiting (``n`` at most 3) and ends after ``h`` rows has carried or seen
-the timer start at least ``min(h, n)`` of them and adds ``min(h, 3)``, which leaves at
-most ``max(n, min(h, 3))``. So at most three pages wait, each with at least
-one slot, and rows 0 to 2 of every page carry all the slots that wait when it
-opens: its row 3 always starts the slot of its own output row 0, 20 cycles
-later, and no row of any page is lost unless it is ignored with
+At most three flush slots wait at any time. A page that opens with ``n`` slots
+waiting (``n`` at most 3) and ends after ``h`` rows has carried or seen the
+timer start at least ``min(h, n)`` of them and adds ``min(h, 3)``, which
+leaves at most ``max(n, min(h, 3))``. So at most three pages wait, each with
+at least one slot, and rows 0 to 2 of every page carry all the slots that wait
+when it opens: its row 3 always starts the slot of its own output row 0, 20
+cycles later, and no row of any page is lost unless it is ignored with
 ``FLUSH_CONFLICT`` (Input rows). The line buffers hold the six rows stored
-last before the row that is being stored. When flush slot ``k`` of a page starts, each row stored after that page
-carried one of the at most ``k`` slots ahead of it, so the six rows still
-hold the page's rows ``H - 6 + k`` to ``H - 1``, which are all that its
-window reads (Window).
+last before the row that is being stored. When flush slot ``k`` of a page
+starts, each row stored after that page carried one of the at most ``k`` slots
+ahead of it, so the six rows still hold the page's rows ``H - 6 + k`` to
+``H - 1``, which are all that its window reads (Window).
 
-When the last flush slot of a page ends, ``FLUSH_DONE`` is set. Rows 0 to 2
-of the new page carry the old page's flush slots when they follow at once,
-so back-to-back pages lose no time.
+When the last flush slot of a page ends, ``FLUSH_DONE`` is set: with ``L`` the
+slot's last cycle, at edge ``L + 2``, and ``PAGE_ACTIVE`` reads 0 from cycle
+``L + 2`` if no other page is open or waiting. The last pixels of that slot's
+row are then still in the pipeline (interface specification, Requests that
+meet). Rows 0 to 2 of the new page carry the old page's flush slots when they
+follow at once, so back-to-back pages lose no time.
 
 Example: pages of 7,168-pixel rows with no gap. The last row of page A starts
 at cycle 0. No row follows, so flush slot 0 starts at 7,168 by the timer.
@@ -376,8 +383,11 @@ and output row in progress then is lost, a row whose first pixel is sampled
 at ``E3`` is not taken, and no output row is produced while the soft reset
 holds. A write that clears ``SOFT_RESET`` and lands at ``E3`` lets the video
 input take a row whose first pixel is sampled at edge ``E3 + 1`` or later,
-again from a ``vin_psync``. A row sampled at ``E3`` is still lost. During the chip reset the video input takes no pixel, the SPI
-lands no write and a read returns 0.
+again from a ``vin_psync``. A row sampled at ``E3`` is still lost. Input
+sampled from the edge at which the soft reset lands (``E3`` of a
+``SOFT_RESET`` write, ``E3 + 2`` of ``BIST_START``) until the edge at which it
+ends sets no ``STATUS`` bit. During the chip reset the video input takes no
+pixel, the SPI lands no write and a read returns 0.
 
 In test mode (``test_mode`` high) the synchronizers and the ``spi_cs_n`` reset
 are bypassed, so that ``rst_n`` drives every flop's reset directly.
