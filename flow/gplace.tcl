@@ -241,10 +241,29 @@ puts "delay line: $held cells held"
 set reset_net [output_net [$block findInst u_core.u_reset_sync.u_bypass.u_cell]]
 $reset_net setDoNotTouch 1
 
+# The nets from the video output registers to their pads are kept from it
+# too. Left to it, each got a pair of inverters, which the place stage's
+# hold on the register's own net then missed: the pairs stayed on whichever
+# outputs the setup repair did not strip them from, with three cells between
+# register and pad. The place stage holds these nets from then on.
+set video_out_nets {}
+foreach {pad flop} [video_out_registers] {
+  set net [[$flop findITerm Q] getNet]
+  if {[[$pad findITerm c2p] getNet] ne $net} {
+    error "[$flop getName] does not drive [$pad getName] directly before placement"
+  }
+  $net setDoNotTouch 1
+  lappend video_out_nets $net
+}
+
 # The band holds about a quarter of cell area over free area, so a target of
 # 0.5 keeps related logic together and leaves the rest of the band empty.
 global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
 $reset_net setDoNotTouch 0
+foreach net $video_out_nets {
+  $net setDoNotTouch 0
+}
+puts "video: [llength $video_out_nets] output register nets held through global placement"
 
 # Spare groups
 # A group stands at every point of a 200 um grid over the standard-cell area,
