@@ -1,4 +1,4 @@
-# Hold repair in one test mode on the routed database, both corners, with incremental routing
+# Hold repair in one test mode (and setup in capture) on the routed database, both corners, with incremental routing
 set corners {slow fast}
 source [file dirname [info script]]/setup.tcl
 load_stage $previous
@@ -25,6 +25,14 @@ report_checks -path_delay min -sort_by_slack -group_path_count 50 -endpoint_path
 # that misses.
 remove_fillers
 global_route -start_incremental
+# Capture runs PCLK at the grade's period through paths that the functional
+# constraints time against SCLK or leave out, and no other stage repairs
+# them for setup: the SPI frame reset from spi_cs_n reaches the falling-edge
+# MISO flop's reset in half a period. Its recovery is repaired here, with a
+# margin for the extraction's distance from sign-off's (about 40 ps).
+if {$mode eq "capture"} {
+  repair_timing -setup -setup_margin 0.1 -skip_pin_swap
+}
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
