@@ -6,11 +6,13 @@ REPORTS_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # Pinout
 # The generator reads the DEF where the flow left it, so this target never
-# starts the flow.
+# starts the flow. Its clock table gives the periods of the 100 MHz grade,
+# whatever grade the layout stages read, since the constraints take the
+# period from DSR_GRADE.
 PINOUT_DEF ?= $(FLOW_DIR)/final.def
 pinout:
 	@test -f $(PINOUT_DEF) || { echo "pinout: no $(PINOUT_DEF)"; exit 1; }
-	$(PYTHON) scripts/reports/pinout.py --def $(PINOUT_DEF) --lef $(REPORTS_PLATFORM)/lef/sg13g2_io.lef \
+	DSR_GRADE=100 $(PYTHON) scripts/reports/pinout.py --def $(PINOUT_DEF) --lef $(REPORTS_PLATFORM)/lef/sg13g2_io.lef \
 	    --lef $(REPORTS_PLATFORM)/lef/bondpad_70x70.lef -o doc/pinout.rst
 
 # Spare groups
