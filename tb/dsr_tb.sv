@@ -414,7 +414,7 @@ module dsr_tb;
     tokens.delete();
     for (int i = 0; i <= line.len(); i++) begin
       byte character = (i < line.len()) ? line.getc(i) : 8'd32;
-      bit blank = (character == " " || character == "\t" || character == "\n" || character == "\r");
+      bit blank = (character == " " || character == "\t" || character == "\n" || character == 8'd13);
       if (!blank && start < 0)
         start = i;
       if (blank && start >= 0) begin
@@ -1532,11 +1532,11 @@ module dsr_tb;
   task automatic test_short_pages();
     run_case_file("long_rows_waiting");
     run_case_file("long_period_waiting");
-    run_case_file("no_page_in_flush");
     run_case_file("one_row_between");
     run_case_file("three_waiting");
     run_case_file("three_pages_waiting");
     run_case_file("short_pages");
+    run_case_file("no_page_in_flush");
   endtask
 
   // PAGE_ACTIVE from a page through its flush slots into the next page. With
@@ -1605,6 +1605,8 @@ module dsr_tb;
       spi_write(ADDR_PAGE_LINES, 16'(page_lines));
     clear_status();
     case_name = $sformatf("PAGE_ACTIVE, %s, next page %0d early", kind, early);
+    // No writes while streaming, whatever case file ran before
+    case_writes.delete();
     stream_allocate(ACTIVE_START + last + LATENCY + 2 * ACTIVE_WIDTH);
     foreach (inputs[i])
       active_input_row(inputs[i]);
