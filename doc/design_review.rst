@@ -10,7 +10,8 @@ Rows S1 to S3 were worked through the plan of the 110 MHz grade, and row S4
 was found in its first layout. Rows T1 to T5 were worked through the plan
 of release 2.1, its spare cells and its trunk estimate. Rows U1 to U7 were
 found in release 2.1 and are mended in release 2.2, each with a run that
-fails on release 2.1.
+fails on release 2.1. Rows V1 and V2 were found in the layout of release 2.2
+and are mended in release 2.3.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +404,27 @@ fails on release 2.1.
        registers that it covers, so that any other SPI register that
        ``rst_n`` reaches fails the crossings check.
      - sign-off ``crossings`` at both grades
+   * - V1
+     - The timing-driven global placement put a pair of inverters between
+       each video output register and its pad, so the place stage's hold on
+       the register's own net missed the pad net. The setup repair stripped
+       the pairs from five outputs but not from ``vout_valid``, which kept
+       three cells ahead of its delay cells, and its output setup at
+       110 MHz through the views fell to +0.417 ns.
+     - minor
+     - The nets from the output registers to their pads are held through
+       global placement as well, and the stage stops if a register does
+       not drive its pad directly. Every output then gets the same three
+       delay cells from the clock tree stage.
+     - the floorplan check on the placed layout (at most one cell between
+       an output register and its pad), which continuous integration runs,
+       and the video out slack through the views (``make check-views``)
+   * - V2
+     - Capture mode was repaired for hold but not for setup. At 110 MHz
+       the SPI frame reset from ``spi_cs_n`` must reach the falling-edge
+       MISO flop's reset within half a period, over a route of about
+       800 um, and a new placement missed that recovery check by 0.014 ns.
+     - minor
+     - The capture stage repairs setup and recovery before hold, with
+       0.1 ns of margin for the extraction's distance from sign-off.
+     - sign-off ``slack`` at 110 MHz, capture mode, slow corner

@@ -386,8 +386,10 @@ rises at the fast corner, so the falling data edge is held against the rising
 clock and most of the offset there must come from delay cells. The clock tree
 stage adds them, smallest first, until the fast-corner offset at the pads
 reaches 0.5 ns on its own estimate. The nets from the output registers to
-their pads are kept from the repairs of later stages. Their scan links leave
-through buffers of their own, so that shift hold can still be repaired there.
+their pads are kept from the buffering of global placement and from the
+repairs of later stages, so each output register drives its pad with no cell
+but its delay cells. Their scan links leave through buffers of their own, so
+that shift hold can still be repaired there.
 
 The targets for the offset of data after clock at the pads are at least
 0.45 ns at the fast corner (about 0.18 ns of output hold) and 1.1 to 1.5 ns at
