@@ -289,9 +289,11 @@ These are the known limits of the design and of its verification.
   reached by any input, so neither has been seen to work.
 * A write whose PCLK stops after the probe of its frame has returned lands
   when PCLK runs again, as described under Bring-up.
-* Three mutants of the testbench's draw survive. Each is proved by
-  k-induction to reach no port, under assumptions on the blocks around it
-  that are argued and not proved (``tb/README.rst``). The tile-sum proof
+* Four mutants of the testbench's draw survive. Three are proved by
+  k-induction to reach no port, under assumptions on the blocks around
+  them that are argued and not proved, and the fourth, a coefficient
+  register's clock gate with its clock inverted, is argued alone
+  (``tb/README.rst``). The tile-sum proof
   holds ``shift_mode`` low and takes one PCLK cycle a step.
 * The testbench checks scan only through ``vout_clk`` and the SPI on the
   shift clock. Shift and capture, and the BIST, are checked by simulation of
