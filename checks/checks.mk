@@ -313,11 +313,13 @@ check-grades-bad:
 
 # The slow timed BIST at 110 MHz logs each PCLK edge and the interrupt's
 # rise, about 9 ns after the edge of the zero-delay count. A copy of its log
-# with the interrupt 1 ns later, past the 10 ns bound, must fail.
+# with the interrupt 10.5 ns after each logged edge, past the 10 ns bound,
+# must fail. A fixed delay added to the measured rise would stay inside the
+# bound on a layout with more margin.
 check-timed-irq-bad:
 	@mkdir -p $(CHECKS_BAD)
 	grep -q "^BIST edge .* irq at" $(TIMED_OUT)/bist_slow_110/sim.log
-	perl -pe 's/(irq at )([\d.]+)/$$1 . sprintf("%.3f", $$2 + 1.0)/e if /^BIST edge /' \
+	perl -pe 's/^(BIST edge \S+ at )([\d.]+)( ns, irq at )[\d.]+/$$1 . $$2 . $$3 . sprintf("%.3f", $$2 + 10.5)/e' \
 	    $(TIMED_OUT)/bist_slow_110/sim.log > $(CHECKS_BAD)/irq_late.log
 	set -o pipefail; ! $(PYTHON) scripts/checks/timed_sim.py judge-bist $(CHECKS_BAD)/irq_late.log --reference $(BIST_OUT_110)/sim.log \
 	    --corner slow --grade 110 $(CHECKS_SIM_FINDINGS) | tee $(CHECKS_BAD)/irq_late.judge
