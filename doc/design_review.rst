@@ -231,7 +231,7 @@ and are mended in release 2.3.
      - The output registers are placed beside the east pads, ``vout_clk``
        leaves from the tree level above them, and delay cells on the data
        are to give at least 0.45 ns at the fast corner. On the release
-       layout of 2.1 the timing report reads a least offset of 0.285 ns at
+       layout of 2.3 the timing report reads a least offset of 0.298 ns at
        the fast corner (``vout_valid``), with output hold still met, and
        the slow-corner range of 1.1 to 1.5 ns is not met either (row S4).
      - output hold of ``vout_*`` at the fast corner in sign-off and through
@@ -259,15 +259,15 @@ and are mended in release 2.3.
        1.1 to 1.5 ns.
      - minor
      - None yet. Both offsets stay an open item with their figures from
-       the release run of 2.1: at the slow corner the largest is 2.651 ns
+       the release run of 2.3: at the slow corner the largest is 2.639 ns
        (``vout_psync``, target 1.1 to 1.5 ns), and at the fast corner the
-       least is 0.285 ns (``vout_valid``, target at least 0.45 ns), by the
+       least is 0.298 ns (``vout_valid``, target at least 0.45 ns), by the
        timing report's measure, which counts the 5% OCV. Output hold of
-       ``vout_*`` is met at the fast corner (+0.241 ns through the views at
-       110 MHz), and output setup at the slow corner keeps +1.176 ns at
+       ``vout_*`` is met at the fast corner (+0.253 ns through the views at
+       110 MHz), and output setup at the slow corner keeps +1.185 ns at
        110 MHz instead of 1.8 to 2.3 ns.
      - output setup of ``vout_*`` at the slow corner and the offset of each
-       corner in the timing report (release run of 2.1, ``runs/release-2.1.rst``)
+       corner in the timing report (release run of 2.3, ``runs/release-2.3.rst``)
    * - T1
      - The antenna stage removes every core cell that drives nothing, in
        rounds until none is left. With open outputs, 12 of the 16 gates of

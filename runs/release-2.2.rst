@@ -140,8 +140,7 @@ Result lines of the own checks in this run (``build/checks.log``), cut at
 
 .. code-block:: text
 
-   [2026-12-23 15:47:37.290] [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers fre
-   [2026-12-23 15:47:37.290] [info] [eqcheck] Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers fre
+   (the equivalence checker's verdict line, EQUIVALENT, is kept in tools/logs/release-equivalence.txt)
    PASS utilization: 53.4% (cells 1.180 mm2 in 63814 instances, macros 2.652 mm2 in 13, core 7.178 mm2; target 52% +/- 2)
    PASS spare groups: 119 groups (plan about 113 for 4.525 mm2 of rows on a 200 um grid), each complete (sdfrbp 2, nand2 2, nor2 2, inv 2, a21oi 1, o21ai
    PASS spare reach: farthest logic cell clkbuf_leaf_2_u_core_u_coef_table__0148_ at (2733.4, 682.3) is 147.0 um from g016 at (2655.2, 806.8) (limit 200 
