@@ -225,10 +225,10 @@ These ran in the release clone on the run's folders after the release run:
 * ``make reports-bad``: every report generator failed on its damaged
   input.
 
-Continuous integration (``.ci/run``) was not run on this machine for the
-release commit; the layout flow through placement, the floorplan check, the
-equivalence of the placed netlist and the early sign-off check were run by
-hand on the same layout and passed.
+Continuous integration (``.ci/run``) was not run for the release commit
+itself. It passed 8 of 8 steps at commit 0f41fe1, which has the release's
+design, constraints and layout, in a clean clone with an empty ``HOME``
+(8 min 39 s), the floorplan check among them.
 
 After the release
 -----------------
