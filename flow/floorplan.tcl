@@ -41,7 +41,7 @@ set core_h [expr {ceil(($macro_area + $cell_area) / $utilization / $core_w / $ro
 
 # Die margin on every side, from the die edge inwards: seal ring offset 70,
 # bond pad 70 and pad 180 (the kit's platform values), then 40 um to the core
-# for the core ring (TopMetal1 and TopMetal2, 27 um) and the pad wires.
+# for the core ring (TopMetal1 and TopMetal2, 31 um) and the pad wires.
 set seal_offset 70.0
 set bondpad 70.0
 set pad_depth 180.0
