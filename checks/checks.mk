@@ -15,9 +15,9 @@ CHECKS_KIT_CELLS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_K
 
 .PHONY: checks checks-snapshot checks-bad check-scan check-reset check-clocks check-utilization check-ir check-bist check-antenna \
         check-bist-110 check-timed check-timed-bad check-grades-bad check-timed-irq-bad check-spares floorplan-check-bad \
-        check-spares-bad check-scan-spares-bad
+        check-spares-bad check-scan-spares-bad check-wide-space check-wide-space-bad
 
-checks: checks-snapshot check-antenna check-utilization check-spares check-scan check-reset check-bist check-bist-110 check-clocks \
+checks: checks-snapshot check-antenna check-wide-space check-utilization check-spares check-scan check-reset check-bist check-bist-110 check-clocks \
         check-ir check-timed
 
 # Speed grades
@@ -123,6 +123,19 @@ floorplan-check-bad:
 	$(PYTHON) tests/checks/make_bad_def.py no-spares $(FLOORPLAN_BAD_DEF) $(CHECKS_BAD)/no_spares_place.def
 	set -o pipefail; ! $(PYTHON) scripts/check_floorplan.py $(CHECKS_BAD)/no_spares_place.def | tee $(CHECKS_BAD)/no_spares_place.log
 	grep "^FAIL spare groups: 0 groups" $(CHECKS_BAD)/no_spares_place.log
+
+# 4c. TopMetal2 space beside wide lines in the final GDS
+# The kit's rule TM2.bR, which the DRC of sign-off leaves out on this die
+WIDE_SPACE_GDS ?= $(CHECKS_SNAPSHOT)/final.gds
+check-wide-space: checks-snapshot $(WIDE_SPACE_GDS)
+	$(PYTHON_EXE) scripts/checks/wide_space.py $(WIDE_SPACE_GDS)
+
+# One pair of 10 um lines 3 um apart over 200 um, beside three pairs that keep to the rule
+check-wide-space-bad:
+	@mkdir -p $(CHECKS_BAD)
+	$(PYTHON_EXE) tests/checks/make_bad_wide_space.py $(CHECKS_BAD)/wide_space.gds
+	set -o pipefail; ! $(PYTHON_EXE) scripts/checks/wide_space.py $(CHECKS_BAD)/wide_space.gds | tee $(CHECKS_BAD)/wide_space.log
+	grep "^FAIL wide-space: 1 markers of TM2.bR" $(CHECKS_BAD)/wide_space.log
 
 # 5. Static IR drop of the shift load
 IR_DEF ?= $(CHECKS_SNAPSHOT)/final.def
@@ -259,6 +272,7 @@ checks-bad: checks-snapshot $(CHECKS_DIR)/sim/logic.v $(CHECKS_DIR)/sim/cells.v 
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-utilization UTILIZATION_DEF=$(CHECKS_BAD)/half_rows.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-bist BIST_OUT=$(CHECKS_BAD)/bist BIST_STUCK=cl1:5
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-spares-bad
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-wide-space-bad
 	$(PYTHON) tests/checks/make_bad_def.py west-pad-only $(CHECKS_SNAPSHOT)/final.def $(CHECKS_BAD)/west_pad.def
 	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-ir IR_DEF=$(CHECKS_BAD)/west_pad.def IR_OUT=$(CHECKS_BAD)/ir
 	$(PYTHON_EXE) tests/checks/make_bad_antenna.py $(CHECKS_PLATFORM)/gds/sg13g2_stdcell.gds $(CHECKS_PLATFORM)/gds/sg13g2_io.gds \
