@@ -11,6 +11,7 @@ export DSR_GRADE := $(GRADE)
 
 include tools/tools.mk
 include tools/structure.mk
+include tools/bench.mk
 include flow/flow.mk
 include tools/checks.mk
 include checks/checks.mk
