@@ -255,10 +255,19 @@ pass-through set, and screens go to the lowpass along their direction.
        ``PAGE_LINES`` or cut, alone and in pairs in all 16 orders, each chain
        behind a page of four rows whose flush slots wait and before a page of
        four rows. Three slots of three pages wait at the most.
+   * - ``row_gaps``
+     - 5,139
+     - 3,920
+     - a page of 20 rows of 96 pixels and one of 20 rows of 100 pixels,
+       with a gap of ``y`` cycles after row ``y`` (0 to 18). An error row
+       write of a row meets an error row read of the next only at gaps of
+       17 cycles or less: here at a gap of 6 (the full last word of a
+       96-pixel row), 2 (a full word of a 100-pixel row) and 3 and 14 (its
+       short last word)
 
-The cases other than ``workload`` stream about 260,000 cycles in all. In
-the four flush queue cases the generator also checks that every row of
-every page comes out once.
+The cases other than ``workload`` stream about 265,000 cycles in all. In
+the four flush queue cases and ``row_gaps`` the generator also checks that
+every row of every page comes out once.
 
 Case file format
 ~~~~~~~~~~~~~~~~

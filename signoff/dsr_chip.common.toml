@@ -173,3 +173,18 @@ reason = "the 16 mA output pad's Liberty capacitance limit (2.1 pF) lies below t
 [[timing.offset]]
 name = ["u_core.u_spi.spi_miso$_DFF_NP0_"]
 reason = "clocked ahead of the group 2 root in capture for the spi_miso pin timing"
+
+# Second testbench
+# The row gaps case streamed at the pins. Its rows follow each other at every
+# gap at which an error row write of the rescreen meets a read and goes one
+# cycle late, which no run of the main bench does.
+[[extra_bench]]
+top = "dsr_stream_tb"
+files = ["tests/bench/dsr_stream_tb.sv"]
+plusargs = ["+case=row_gaps"]
+
+# Faults that the main bench misses
+[[fault]]
+patch = "tests/faults/late_write_last_pixel.patch"
+command = "make bench-stream"
+says = "BENCH FAIL"

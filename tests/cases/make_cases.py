@@ -475,6 +475,27 @@ def no_page_in_flush():
     print_slots(case, case.build()[2])
 
 
+def row_gaps():
+    """Rows with gaps of 0 to 18 cycles between them, at a width with a full last error word and one
+    with a short one, so that the last error word of every row meets the next row's first read."""
+    case = Case("row_gaps")
+    case.notes.append("a page of 96-pixel rows and a page of 100-pixel rows, the gap before each row one")
+    case.notes.append("cycle longer than the last, from 0 to 18 cycles")
+    case.every_row = True
+    case.kernels()
+    start = 0
+    for page, width in ((47, 96), (48, 100)):
+        if page == 48:
+            case.write(64, model.LINE_LENGTH, width)
+        else:
+            case.page_size(width, 20)
+        for y in range(20):
+            case.row(start, y == 0, [model.photo(x, y, page) for x in range(width)])
+            start += width + y
+        start += 4 * width
+    print_slots(case, case.build()[2])
+
+
 SHORT_KINDS = {"1e": (1, True), "1c": (1, False), "2e": (2, True), "2c": (2, False)}
 
 
@@ -621,6 +642,6 @@ if __name__ == "__main__":
                 "three_waiting": three_waiting, "three_pages_waiting": three_pages_waiting,
                 "short_pages": short_pages, "long_rows_waiting": long_rows_waiting,
                 "long_period_waiting": long_period_waiting,
-                "no_page_in_flush": no_page_in_flush}
+                "no_page_in_flush": no_page_in_flush, "row_gaps": row_gaps}
     for name in sys.argv[1:] or builders:
         builders[name]()
