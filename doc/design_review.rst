@@ -11,7 +11,9 @@ was found in its first layout. Rows T1 to T5 were worked through the plan
 of release 2.1, its spare cells and its trunk estimate. Rows U1 to U7 were
 found in release 2.1 and are mended in release 2.2, each with a run that
 fails on release 2.1. Rows V1 and V2 were found in the layout of release 2.2
-and are mended in release 2.3.
+and are mended in release 2.3. Rows W1 and W2 were found in release 2.3:
+W1 is mended in the layout of release 2.4, and W2 is a gap in the tests
+that a second testbench now fills, with no change to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -428,3 +430,29 @@ and are mended in release 2.3.
      - The capture stage repairs setup and recovery before hold, with
        0.1 ns of margin for the extraction's distance from sign-off.
      - sign-off ``slack`` at 110 MHz, capture mode, slow corner
+   * - W1
+     - The core ring had its two 10 um TopMetal2 lines 3 um apart along the
+       north and south sides, and the last TopMetal2 strap 4.1 um from the
+       inner north ring. The kit's rule TM2.bR asks for 5.0 um beside a
+       line wider than 5.0 um over a run of more than 50 um. Sign-off's DRC
+       leaves the kit's extra rules out on this die, and the kit's deck
+       for the rule reports neither case.
+     - serious
+     - The rings lie 5 um apart and the inner ring 6 um off the core, which
+       keeps it 5.1 um from the last strap.
+     - ``make check-wide-space`` on the final GDS, in ``make checks``
+       (three markers on release 2.3, none on release 2.4), and its bad
+       case in ``make checks-bad``
+   * - W2
+     - An error row write of the rescreen that meets an error row read goes
+       one cycle late with the delay line shifted by one. That happens only
+       when rows follow each other at a gap of 17 cycles or less, and no
+       case of the testbench had such a gap, so a late write that lost the
+       error of its word's last pixel passed every run.
+     - minor
+     - The ``row_gaps`` case streams rows of 96 and 100 pixels at every
+       gap from 0 to 18 cycles. The main testbench is locked, so a second
+       testbench streams it.
+     - ``make bench-stream`` and the sign-off fault that plants the lost
+       pixel, which must make it fail; the second testbench also counts
+       for the mutant and coverage checks
