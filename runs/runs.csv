@@ -24,3 +24,4 @@ release run of 2.0 (commit 9441db3; both grades signed off),final,0.053,0.000,0.
 release run of 2.1 (commit c71b36a; both grades signed off),final,0.040,0.000,0.078,7,0,1.170,53.3
 release run of 2.2 (commit 943a5cf; both grades signed off),final,0.044,0.000,0.085,7,0,1.180,53.4
 release run of 2.3 (commit 087074d; both grades signed off),final,0.039,0.000,0.086,8,0,1.181,53.4
+release run of 2.4 (commit ab0da72; both grades signed off),final,0.042,0.000,0.086,7,0,1.181,53.4
