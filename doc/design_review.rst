@@ -439,7 +439,7 @@ that a second testbench now fills, with no change to the RTL.
        for the rule reports neither case.
      - serious
      - The rings lie 5 um apart and the inner ring 6 um off the core, which
-       keeps it 5.1 um from the last strap.
+       keeps it 6.1 um from the last strap.
      - ``make check-wide-space`` on the final GDS, in ``make checks``
        (three markers on release 2.3, none on release 2.4), and its bad
        case in ``make checks-bad``

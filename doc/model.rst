@@ -145,7 +145,7 @@ with 1 if any fails.
      - 400 random chains of pages of one to four rows, ended or cut, with and
        without gaps, lose no row and set no ``FLUSH_CONFLICT``
    * - registers
-     - reset values, ``ID`` = 0xD528, sign extension and write-1-to-clear
+     - reset values, ``ID`` = 0xD526, sign extension and write-1-to-clear
 
 Each check was run once with a wrong expected value and failed. The model
 itself was also changed in eleven places (round half up, scaling each product

@@ -8,7 +8,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring's two 10 um lines run side by side along each side, horizontal on
 # TopMetal2, and the kit's rule TM2.bR asks for 5.0 um of TopMetal2 space beside
 # a line wider than 5.0 um over a run of more than 50 um. So the rings lie 5 um
-# apart, and the inner ring 6 um off the core, which keeps it 5.1 um from the
+# apart, and the inner ring 6 um off the core, which keeps it 6.1 um from the
 # last TopMetal2 strap, 6 um wide and ending 0.1 um inside the core's top edge.
 define_pdn_grid -name core -voltage_domains CORE -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 \

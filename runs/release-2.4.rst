@@ -62,7 +62,7 @@ final GDS. On release 2.3:
    FAIL wide-space: 3 markers of TM2.bR (space under 5.0 um beside a TopMetal2 line wider than 5.0 um over more than 50.0 um)
 
 The power stage now spaces the rings 5 um apart and sets the inner ring
-6 um off the core, which leaves it 5.1 um from the last strap. The ring
+6 um off the core, which leaves it 6.1 um from the last strap. The ring
 takes 31 um of the 40 um between the pads and the core. On the new layout
 (routed DEF MD5 a5f540b8):
 
